@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan.
+They worked concrete cases through it and reported faults that they could show.
+A second review of the plan, by reading alone, added cases S1 to S4.
+Bench runs are named by their ``+test=`` argument, as listed in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - No link credits: a partner granting 32 request credits receives reads 33 to 100 without credit, answers none, and the tracker fills.
+     - serious
+     - Issue needs a credit of the head's class; the partner's ``CREDIT`` messages add to the counters; the block grants and returns ``CMP`` credits.
+     - bench ``min_credit`` (partner enforces credits); pipeline model with the credit stall
+   * - R2
+     - A write issues two cycles after its header, before its second data beat arrives 5.4 cycles later; a read's answer is queued before the flit with its last data passes CRC.
+     - serious
+     - A write is queued only after its second beat is written; a read's answer is queued after its fourth data slot, which only a good flit delivers.
+     - bench ``write_burst`` (full-rate writes into an idle engine, CRC error on the flit with a read's last data)
+   * - R3
+     - The response header SRAM takes one header a cycle, but packed completions arrive at 1.4 to 2.7 a cycle and the receive path cannot stall.
+     - serious
+     - A 16-entry completion buffer ahead of the queue, bounded by the 16 ``CMP`` credits granted; a credit returns as a header moves into the SRAM.
+     - bench ``cmp_burst``
+   * - R4
+     - A reset of one FIFO side clears its Gray pointer in one edge while the peer reads it, so the core pops six stale words.
+     - serious
+     - Reset handshake per FIFO: request, answer, then pointers clear; the FIFO reopens once both sides are out of reset.
+     - FIFO unit test (each side alone, several phases); bench reset runs
+   * - R5
+     - A host read taken in the synchronizer window after ``core_rst_n`` falls is flushed and never answered.
+     - serious
+     - The handshake closes the port before the far side clears anything; no port accepts during it.
+     - bench ``reset_core`` and ``reset_tx`` with traffic on the port at the reset
+   * - R6
+     - After a core reset a new write gets link tag 0 and is retired by a stale completion; after an emu reset the next header is taken as a data beat.
+     - serious
+     - Core reset ends the session and initialises the link; emu reset drops partial messages and holds ``host_req_ready`` low until old requests have drained.
+     - bench ``reset_core`` and ``reset_emu`` with read-after-write checks after the reset
+   * - R7
+     - One lane stopping overflows the other deskew FIFOs in about 10 ns, and flit framing is lost for good.
+     - serious
+     - Loss of sync flushes and drops flits; lanes relock, realign on the next ``SKP`` markers, framing restarts there, and a ``RETRY`` recovers the flits.
+     - bench ``reset_rx`` (lane reset and a lane losing lock) and ``reset_tx``
+   * - R8
+     - 35,000 cells in 7,900 um2 at the centre (71% at synthesis), the ends 11% full, and replay stacks 43.2 um deep in a 42 um band.
+     - serious
+     - Regions sized from the cell table at 65% or less; north band 43.2 um; tracker alone at the centre.
+     - placement run with a density per region; floorplan check script
+   * - R9
+     - The same-cycle compare and issue path was about 847 ps with derates against 695 ps, mostly in the fan-out after the decision.
+     - serious
+     - Payload written every cycle into the offered entry, so the decision sets one valid bit; duplicated head address; compact region; fast cells on this cone within the SLVT cap.
+     - placed timing at SS at the chosen size and at 160 entries
+   * - R10
+     - In shift mode the scan clock reaches core registers 95 to 205 ps after lane registers, so short paths between domains need hold buffers.
+     - serious
+     - Each scan branch carries a matched delay so that branch and domain tree equal the core branch within 60 ps, within 380 ps in all.
+     - not built yet: shift-mode timing and the insertion and skew script, after the clock trees
+   * - R11
+     - Unequal ``SKP`` lengths add 16 bytes of marker spread to 5 ns of skew, about 10 FIFO entries against seven and some margin.
+     - minor
+     - Deskew FIFOs of 16 entries; the partner model sends unequal ``SKP`` lengths.
+     - bench ``skew_ppm``
+   * - R12
+     - The request queue cannot read and write its SRAM in one cycle, so issue falls to about 0.8 a cycle while the host enqueues.
+     - minor
+     - Dequeue wins, a register bypass serves an empty queue, and the host request FIFO absorbs waiting enqueues.
+     - bench ``hazards`` (issue rate after a long stall clears)
+   * - R13
+     - The lane latency budget left out the pointer's flight to its first synchronizer flop.
+     - minor
+     - Added: 0.14 cycles inside the slot, 11.19 cycles in all against 12.
+     - receive-path latency unit test
+   * - R14
+     - The plan's cost per entry (150 to 190 cells) cannot give a third of the cells off at 32 entries.
+     - minor
+     - The plan keeps its own estimate; synthesis at two values gives the real cost.
+     - first synthesis at two values of ``TRACKER_ENTRIES``
+   * - R15
+     - Scan outputs tied low in the RTL differ from the stitched netlist, so equivalence against the RTL fails.
+     - minor
+     - None in the plan; scan ports are declared as inserted and left out of the comparison.
+     - equivalence check with scan outputs removed
+   * - S1
+     - Entries 0 to 4 valid, entry 5 offered; entry 2 retires as write A issues into 5; the rule "second lowest free after an issue" offers 5 again and overwrites A, so a later read passes A or two requests share link tag 5.
+     - serious
+     - The offer is kept until a request issues into it; the successor is the lowest free entry with the offer masked out.
+     - tracker unit test (this case); pipeline model with a lower retire beside an issue
+   * - S2
+     - After a core reset, a write accepted by the expander before the reset can complete after a new write to the same line, or retire a new request's entry.
+     - serious
+     - After link initialisation a quiet time of ``QUIET_CYCLES`` drops completions and blocks issue; the bench's partner keeps its old requests across ``INIT``.
+     - bench ``reset_core``
+   * - S3
+     - A request taken after a core reset but before the host reads the void notice is counted by the host among the void tags, and its tag is reused.
+     - serious
+     - ``host_req_ready`` stays low after a core reset until the host has taken ``TAGS_VOID``.
+     - bench ``reset_core`` (first response is ``TAGS_VOID``; ready low until it is taken)
+   * - S4
+     - Scan capture clocks every domain from ``scan_clk`` with ``scan_en`` at 0, a case that neither ``func`` nor ``shift`` times, so hold between domains is never checked.
+     - serious
+     - Not built yet: a capture timing run (``test_mode`` 1, ``scan_en`` 0) at SS and FF, with cross-domain hold repaired within the Gray bus limits, comes with the scan chains and clock trees.
+     - open, listed in the pending items

@@ -1,0 +1,544 @@
+Kyoton-SPA interface
+====================
+
+Kyoton-SPA sits between the emulated host, which sends CXL.mem requests on a 256-bit stream at 250 MHz, and a memory expander on an x8 link at 32 GT/s.
+This note defines everything that can be seen at the block's ports: the host stream and its messages, the configuration registers, the lane encoding, the link flits and their messages, credits, and what each reset does at the ports.
+The testbench is written from this note and the specification.
+
+Ports
+-----
+
+All ports are single-bit or packed vectors.
+A lane number ``<i>`` runs from 0 (west) to 7 (east).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock, 1.35 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``emu_clk``
+     - in
+     - 1
+     - 
+     - host stream clock, 250 MHz
+   * - ``emu_rst_n``
+     - in
+     - 1
+     - async
+     - host domain reset, active low
+   * - ``rx_clk<i>``
+     - in
+     - 1
+     - 
+     - clock recovered by PHY lane i, 1.0 GHz
+   * - ``rx_rst_n<i>``
+     - in
+     - 1
+     - async
+     - lane i receive reset, active low
+   * - ``rx_data<i>``
+     - in
+     - 32
+     - ``rx_clk<i>``
+     - lane i receive bits, bit 0 first in time
+   * - ``tx_clk``
+     - in
+     - 1
+     - 
+     - transmit clock, 1.0 GHz
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - async
+     - transmit domain reset, active low
+   * - ``tx_data<i>``
+     - out
+     - 32
+     - ``tx_clk``
+     - lane i transmit bits, bit 0 first in time
+   * - ``host_req_valid``
+     - in
+     - 1
+     - ``emu_clk``
+     - request beat valid
+   * - ``host_req_ready``
+     - out
+     - 1
+     - ``emu_clk``
+     - block takes the beat
+   * - ``host_req_sop``
+     - in
+     - 1
+     - ``emu_clk``
+     - first beat of a message
+   * - ``host_req_data``
+     - in
+     - 256
+     - ``emu_clk``
+     - request beat
+   * - ``host_rsp_valid``
+     - out
+     - 1
+     - ``emu_clk``
+     - response beat valid
+   * - ``host_rsp_ready``
+     - in
+     - 1
+     - ``emu_clk``
+     - host takes the beat
+   * - ``host_rsp_sop``
+     - out
+     - 1
+     - ``emu_clk``
+     - first beat of a message
+   * - ``host_rsp_hdr``
+     - out
+     - 16
+     - ``emu_clk``
+     - response header, valid on the first beat
+   * - ``host_rsp_data``
+     - out
+     - 256
+     - ``emu_clk``
+     - response beat
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - test clock, 200 MHz, shift mode only
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - chain outputs, driven low until the chains are stitched
+
+Host stream
+-----------
+
+Both directions use a valid and ready handshake on the rising edge of ``emu_clk``.
+A beat moves when valid and ready are both high.
+The sender keeps valid and the beat unchanged until the beat moves, and valid never waits for ready.
+A message is one to three beats, and its first beat has ``sop`` high.
+Bytes are little-endian: byte k of a beat is ``data[8k+7:8k]``, and byte k of a 64-byte line is byte k of the first data beat for k below 32 and byte k-32 of the second.
+
+Requests
+~~~~~~~~
+
+The header of a request is ``host_req_data[63:0]`` of its first beat.
+Bits 255 to 64 of that beat are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - opcode
+   * - 11:4
+     - host tag
+   * - 57:12
+     - line address, address bits 51 to 6 (``MEM_RD``, ``MEM_WR``)
+   * - 27:12
+     - register index (``CFG_RD``, ``CFG_WR``)
+   * - 63:32
+     - register value (``CFG_WR``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - beats
+     - answer
+   * - 1
+     - ``MEM_RD``
+     - 1
+     - ``RD_DATA``
+   * - 2
+     - ``MEM_WR``
+     - 3: header, bytes 0 to 31, bytes 32 to 63
+     - ``WR_DONE``
+   * - 3
+     - ``CFG_RD``
+     - 1
+     - ``CFG_DATA``
+   * - 4
+     - ``CFG_WR``
+     - 1
+     - ``CFG_DATA``
+
+The host owns 256 tags.
+It must not reuse the tag of a memory request until that request's answer has been taken, or until a ``TAGS_VOID`` message has voided it.
+Configuration tags are only echoed, so they may equal the tag of an outstanding memory request.
+
+Malformed input is dropped and never answered.
+A beat without ``sop`` where a header is expected is dropped.
+A beat with ``sop`` where write data is expected ends the partial write, which is dropped, and is taken as a new header.
+A header with an opcode other than 1 to 4 is dropped.
+Each case sets the sticky ``host_error`` bit of ``STATUS``.
+
+Responses
+~~~~~~~~~
+
+The header of a response is ``host_rsp_hdr`` on its first beat.
+On later beats ``host_rsp_hdr`` is zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - opcode
+   * - 11:4
+     - host tag
+   * - 15:12
+     - status: 0 done, 1 refused (configuration only)
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - beats
+     - data
+   * - 1
+     - ``RD_DATA``
+     - 2
+     - bytes 0 to 31 of the line on the first beat, bytes 32 to 63 on the second
+   * - 2
+     - ``WR_DONE``
+     - 1
+     - zero
+   * - 3
+     - ``CFG_DATA``
+     - 1
+     - register value in ``data[31:0]``, the rest zero
+   * - 4
+     - ``TAGS_VOID``
+     - 1
+     - zero, tag field zero
+
+A ``CFG_DATA`` answers every configuration request, with the register's value after a write.
+Configuration requests are answered in the order received.
+Memory answers return in any order, and their order against configuration answers is free.
+
+Ordering of memory requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request is older than another when its header beat moved earlier on ``host_req``.
+Requests to one line are carried out as if in that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - older
+     - newer, same line
+     - outcome
+   * - ``MEM_WR``
+     - ``MEM_RD``
+     - the read returns the data of the newest older write
+   * - ``MEM_RD``
+     - ``MEM_WR``
+     - the read returns the data from before the write
+   * - ``MEM_WR``
+     - ``MEM_WR``
+     - the line holds the newer write's data
+   * - ``MEM_RD``
+     - ``MEM_RD``
+     - no constraint
+   * - any
+     - any, other line
+     - order is free
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers sit on the host side, in the ``emu_clk`` domain, and keep their values through a core reset.
+``emu_rst_n`` sets them to their reset values.
+A read or write of an index not listed, or a write to a read-only register, is answered with status 1 and value zero, and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - name
+     - access
+     - reset
+     - function
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4B59_5341
+     - block identity
+   * - 0x0001
+     - ``SCRATCH``
+     - RW
+     - 0
+     - free for the host
+   * - 0x0002
+     - ``STATUS``
+     - RO
+     - 
+     - bits 7:0 lane block lock, 8 receive path in sync, 9 link active, 10 quiet time running, 11 ``host_error`` (sticky)
+   * - 0x0003
+     - ``QUIET_CYCLES``
+     - RW
+     - 2048
+     - bits 15:0, core cycles of quiet time after link initialisation
+   * - 0x0004
+     - ``CMP_CREDITS``
+     - RW
+     - 16
+     - bits 4:0, completion credits granted to the partner at link initialisation; 0 and values above 16 read back as written and act as 16
+
+Bits 10 to 0 of ``STATUS`` follow core signals through two-stage synchronizers, so they lag by up to three ``emu_clk`` cycles.
+``host_error`` is cleared by ``emu_rst_n`` only.
+``QUIET_CYCLES`` and ``CMP_CREDITS`` are sampled by the core at link initialisation, so a write takes effect at the next one.
+
+Lanes
+-----
+
+Each lane carries 32 bits per cycle of its clock, ``rx_data<i>[0]`` first in time.
+The bit stream is cut into 130-bit blocks.
+The first two bits of a block are its sync header and the other 128 are its payload, payload bit 0 first.
+Payload byte k is payload bits 8k+7 to 8k, and payload word j (0 to 3) is payload bits 32j+31 to 32j.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - header, first bit then second
+     - payload
+   * - data
+     - 1, 0
+     - 128 scrambled bits of the flit stream
+   * - ``EIEOS``
+     - 0, 1
+     - bits 0 to 63 zero, bits 64 to 127 one
+   * - ``SKP``
+     - 0, 1
+     - bit k is k mod 2 (every byte 0xAA)
+
+A header of 0, 0 or 1, 1 is invalid.
+An ordered-set block with any other payload is treated as a block with an invalid header.
+
+Schedule
+~~~~~~~~
+
+Every transmitter repeats the same schedule on each lane: one ``EIEOS`` block, one ``SKP`` ordered set, then 17 data blocks.
+A ``SKP`` ordered set is one ``SKP`` block, or two, where a lane needs it.
+The block always sends one.
+The partner may send two on some lanes, and the extra blocks sent on any lane never exceed those sent on any other lane by more than one.
+A transmitter starts the schedule with its ``EIEOS`` after its reset, on all lanes at once.
+
+The 17 data blocks of one schedule carry 8 x 17 x 16 = 2176 bytes of the flit stream, which is exactly 32 flits.
+Byte n of this stream (n from 0 to 2175) travels on lane (n / 4) mod 8, in lane word n / 32, as byte n mod 4 of that word.
+Lane word w is payload word w mod 4 of data block w / 4.
+Flit f of the schedule is bytes 68f to 68f + 67, so a flit starts on byte 0 of lane 0 after every ``SKP`` ordered set.
+
+Scrambling
+~~~~~~~~~~
+
+The payload of every data block is scrambled, and ordered sets are not.
+Each lane has a 23-bit register ``s``, set to 0x1DBFBC + i for lane i at the end of every ``SKP`` ordered set, so the first data block after it starts from that value.
+For each payload bit of a data block, in order:
+
+.. code-block:: none
+
+   out = in ^ s[22]
+   s   = {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]}
+
+Descrambling is the same operation.
+
+Block lock
+~~~~~~~~~~
+
+A lane gains block lock on the first ``EIEOS`` that it finds at any bit offset, with a ``SKP`` block right after it.
+A locked lane counts blocks with an invalid header, clears the count on each ``EIEOS`` received in place, and loses lock at a count of 4.
+It also loses lock on ``rx_rst_n<i>``.
+Data blocks of a lane that is not locked are dropped.
+
+Flits
+-----
+
+A flit is 68 bytes, 544 bits, bit b in byte b / 8 at position b mod 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - kind: 0 ``NULL``, 1 ``PROTOCOL``, 2 ``RETRY``, 3 ``INIT``
+   * - 8:2
+     - sequence number (``PROTOCOL``), or the sequence number asked for (``RETRY``); zero otherwise
+   * - 15:9
+     - acknowledge: the sequence number that the sender expects next
+   * - 143:16
+     - slot 0
+   * - 271:144
+     - slot 1
+   * - 399:272
+     - slot 2
+   * - 527:400
+     - slot 3
+   * - 535:528
+     - CRC bits 15:8
+   * - 543:536
+     - CRC bits 7:0
+
+The CRC is CRC-16/CCITT-FALSE over bytes 0 to 65 in order: polynomial 0x1021, start value 0xFFFF, each byte most significant bit first, no reflection, no final inversion.
+Its check value for the ASCII string ``123456789`` is 0x29B1.
+Slots of flits other than ``PROTOCOL`` are zero and ignored.
+
+Link layer
+~~~~~~~~~~
+
+Only ``PROTOCOL`` flits are numbered, from 0 after link initialisation, modulo 128.
+A receiver keeps the sequence number it expects next.
+A ``PROTOCOL`` flit with a good CRC and that number is taken, and the number advances.
+One with a good CRC and an older number (up to 64 behind) is a duplicate and is dropped.
+One with a good CRC and any other number, or any flit with a bad CRC, is dropped, and the receiver sends a ``RETRY`` flit naming the number it expects, unless it has sent one within the last 256 core cycles without taking a flit since.
+
+Every flit carries the sender's current acknowledge, which is also written afresh when a flit is replayed; the CRC is computed as the flit is sent.
+An acknowledge of a good flit frees every flit before that number from the sender's replay buffer.
+One that frees nothing is ignored.
+A sender keeps at most 127 flits unacknowledged.
+
+On a ``RETRY`` naming number s, the sender sends again every unacknowledged flit from s onward, then goes on with new flits.
+A sender whose oldest unacknowledged flit has not been acknowledged for 1024 core cycles replays from that flit.
+A receiver that regains sync after losing it sends one ``RETRY`` as soon as it is in sync again.
+A sender with nothing to send sends ``NULL`` flits.
+
+Link initialisation
+~~~~~~~~~~~~~~~~~~~
+
+After a core reset the block sends ``INIT`` flits until it receives a good ``INIT`` flit.
+It then sends ``NULL`` and ``PROTOCOL`` flits, numbering from 0, and ignores further ``INIT`` flits until the next core reset.
+Its first ``PROTOCOL`` flit carries a ``CREDIT`` message granting ``CMP_CREDITS`` completion credits.
+
+The partner, on each good ``INIT`` flit, clears its link state (sequence numbers, replay buffer, credits held) and sends ``INIT`` flits until it receives a good flit of another kind.
+It then sends its own grant of request credits in a ``CREDIT`` message.
+A partner may keep the requests that it accepted before the ``INIT``, and complete them later.
+The block therefore runs a quiet time of ``QUIET_CYCLES`` core cycles from the moment that it leaves ``INIT``.
+During it nothing issues, and each ``CMP`` or ``MEM_DATA`` received is dropped, with its data, and its credit returned.
+
+Messages
+~~~~~~~~
+
+Each slot holds one message, or one data slot of a message.
+A message header's bits 3:0 are its opcode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - sender
+     - fields
+     - class
+   * - 0
+     - ``EMPTY``
+     - both
+     - 
+     - 
+   * - 1
+     - ``MEM_RD``
+     - block
+     - 11:4 link tag, 57:12 line address
+     - ``REQ``
+   * - 2
+     - ``MEM_WR``
+     - block
+     - 11:4 link tag, 57:12 line address, then four data slots
+     - ``RWD``
+   * - 3
+     - ``CMP``
+     - partner
+     - 11:4 link tag; the write is done
+     - ``CMP``
+   * - 4
+     - ``MEM_DATA``
+     - partner
+     - 11:4 link tag, then four data slots
+     - ``CMP``
+   * - 5
+     - ``CREDIT``
+     - both
+     - 11:4 ``REQ`` credits, 19:12 ``RWD`` credits, 27:20 ``CMP`` credits returned
+     - 
+
+Other header bits are zero.
+Data slot j of a line holds bytes 16j to 16j+15, byte k of the slot in bits 8k+7 to 8k.
+The four data slots follow their header in the next four slots, in flit order and across flits if needed, with nothing between.
+``EMPTY`` slots may only stand where no data slot is due.
+The link tag is the index of the request's tracker entry, so a link tag is in use until its ``CMP`` or ``MEM_DATA`` arrives.
+
+Credits
+~~~~~~~
+
+Each message of a class needs one credit of that class, held by its sender.
+The partner grants ``REQ`` and ``RWD`` credits to the block, and the block grants ``CMP`` credits to the partner; ``CREDIT`` messages add to the receiver's count.
+The block returns a ``CMP`` credit for each completion once its header has moved from the completion buffer into the response queue, or at once when it is dropped.
+The partner returns ``REQ`` and ``RWD`` credits as it takes requests, at its own pace.
+A completion that arrives without a credit, a ``CMP`` or ``MEM_DATA`` whose link tag is not in use, or a reserved opcode, is dropped and sets the sticky protocol error bit that core reset clears.
+
+Resets at the ports
+-------------------
+
+Each domain can be reset alone, and the others go on.
+No port takes a beat while the logic behind it is in reset, or while a reset handshake at its FIFO is running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - seen at the ports
+   * - ``core_rst_n``
+     - ``host_req_ready`` falls, and ``host_rsp_valid`` falls, possibly in the middle of a response.
+       Every outstanding host tag is void.
+       After the reset the link initialises again and the quiet time runs.
+       The first response is one ``TAGS_VOID``, and ``host_req_ready`` stays low until the host has taken it, so every request taken later belongs to the new session.
+   * - ``emu_rst_n``
+     - ``host_req_ready`` and ``host_rsp_valid`` fall, and the registers take their reset values.
+       The core drops any partial message, carries out every request that it had taken, and drops their answers.
+       ``host_req_ready`` stays low until those requests have completed.
+   * - ``tx_rst_n``
+     - ``tx_data`` lanes send zero during the reset, then restart the schedule with ``EIEOS`` and ``SKP``.
+       Flits in flight are lost, and the partner asks for their replay.
+   * - ``rx_rst_n<i>``
+     - lane i loses lock.
+       The receive path leaves sync, drops flits until every lane has locked again, realigns on the next ``SKP`` ordered set, restarts flit framing on the first data word after it, and sends a ``RETRY``.
+       A lane that loses lock on its own has the same effect.
+
+Single-port memories inside the block never change an outcome above.
+Where a read and a write meet on one in a cycle, the write from the link wins and the read waits a cycle, a write-data read for the link wins over a host write, and a queue dequeue wins over an enqueue; the specification gives the stalls.
