@@ -308,7 +308,7 @@ A read or write of an index not listed, or a write to a read-only register, is a
      - ``STATUS``
      - RO
      - 
-     - bits 7:0 lane block lock, 8 receive path in sync, 9 link active, 10 quiet time running, 11 ``host_error`` (sticky)
+     - bits 7:0 lane block lock, 8 receive path in sync, 9 link active, 10 quiet time running, 11 ``host_error`` (sticky), 12 link protocol error (sticky in the core)
    * - 0x0003
      - ``QUIET_CYCLES``
      - RW
@@ -320,8 +320,8 @@ A read or write of an index not listed, or a write to a read-only register, is a
      - 16
      - bits 4:0, completion credits granted to the partner at link initialisation; 0 and values above 16 read back as written and act as 16
 
-Bits 10 to 0 of ``STATUS`` follow core signals through two-stage synchronizers, so they lag by up to three ``emu_clk`` cycles.
-``host_error`` is cleared by ``emu_rst_n`` only.
+Bits 12 and 10 to 0 of ``STATUS`` follow core signals through two-stage synchronizers, so they lag by up to three ``emu_clk`` cycles.
+``host_error`` is cleared by ``emu_rst_n`` only, and the link protocol error by ``core_rst_n`` only.
 ``QUIET_CYCLES`` and ``CMP_CREDITS`` are sampled by the core at link initialisation, so a write takes effect at the next one.
 
 Lanes
@@ -510,7 +510,7 @@ Each message of a class needs one credit of that class, held by its sender.
 The partner grants ``REQ`` and ``RWD`` credits to the block, and the block grants ``CMP`` credits to the partner; ``CREDIT`` messages add to the receiver's count.
 The block returns a ``CMP`` credit for each completion once its header has moved from the completion buffer into the response queue, or at once when it is dropped.
 The partner returns ``REQ`` and ``RWD`` credits as it takes requests, at its own pace.
-A completion that arrives without a credit, a ``CMP`` or ``MEM_DATA`` whose link tag is not in use, or a reserved opcode, is dropped and sets the sticky protocol error bit that core reset clears.
+A completion that arrives without a credit, a ``CMP`` or ``MEM_DATA`` whose link tag is not in use or belongs to a request of the other type, or an opcode that the partner may not send, is dropped and sets the link protocol error bit of ``STATUS``.
 
 Resets at the ports
 -------------------
@@ -528,6 +528,8 @@ No port takes a beat while the logic behind it is in reset, or while a reset han
        Every outstanding host tag is void.
        After the reset the link initialises again and the quiet time runs.
        The first response is one ``TAGS_VOID``, and ``host_req_ready`` stays low until the host has taken it, so every request taken later belongs to the new session.
+       Power-on counts as a core reset, so the first response after it is also ``TAGS_VOID``.
+       A configuration answer not yet taken at the reset is sent after ``TAGS_VOID``.
    * - ``emu_rst_n``
      - ``host_req_ready`` and ``host_rsp_valid`` fall, and the registers take their reset values.
        The core drops any partial message, carries out every request that it had taken, and drops their answers.
