@@ -312,7 +312,7 @@ A read or write of an index not listed, or a write to a read-only register, is a
    * - 0x0003
      - ``QUIET_CYCLES``
      - RW
-     - 2048
+     - 3072
      - bits 15:0, core cycles of quiet time after link initialisation
    * - 0x0004
      - ``CMP_CREDITS``

@@ -221,8 +221,8 @@ Link layer sizes
      - 1024 core cycles (760 ns)
      - recovers a lost ``RETRY`` or a lost last flit
    * - quiet time
-     - ``QUIET_CYCLES``, 2048 core cycles (1.52 us) at reset
-     - covers the expander's longest completion time
+     - ``QUIET_CYCLES``, 3072 core cycles (2.28 us) at reset
+     - covers the expander's longest completion time (1.1 us in the bench), one replay timer period and a round trip, as the message model showed
    * - completion buffer
      - 16 headers
      - equal to the ``CMP`` credits granted

@@ -46,7 +46,7 @@ module spa_host_registers (
   always_ff @(posedge clk) begin
     if (rst) begin
       scratch <= '0;
-      quiet_cycles <= 16'd2048;
+      quiet_cycles <= 16'd3072;
       cmp_credits <= 5'd16;
       cmp_credits_used <= 5'd16;
     end
