@@ -517,7 +517,7 @@ Resets at the ports
 
 Each domain can be reset alone, and the others go on.
 A reset pin is sampled on the rising edges of its own domain's clock through a three-stage synchronizer.
-The domain enters reset at the third rising edge after the pin falls and leaves it at the third rising edge after the pin rises, so its ports may still move a beat on the first four rising edges after the pin falls.
+The domain enters reset at the third rising edge after the pin falls and leaves it at the third rising edge after the pin rises, so its ports may still move a beat on the first three rising edges after the pin falls, and on none after that until the reset has ended.
 From then on no port takes a beat while the logic behind it is in reset, or while a reset handshake at its FIFO is running.
 
 .. list-table::

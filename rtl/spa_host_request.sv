@@ -45,6 +45,11 @@ module spa_host_request (
   logic         head_consume;
   logic         skid_valid_next;
 
+  // The registered ready is also cut by the reset itself, so no beat moves once the reset has
+  // reached this domain, even on the edge where the register would still show ready.
+  logic ready_q;
+
+  assign host_req_ready = ready_q & ~rst;
   assign beat_in = host_req_valid & host_req_ready;
   assign head_valid = skid_valid | beat_in;
   assign head_sop = skid_valid ? skid_sop : host_req_sop;
@@ -54,11 +59,11 @@ module spa_host_request (
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
-      host_req_ready <= 1'b0;
+      ready_q <= 1'b0;
     end
     else begin
       skid_valid <= skid_valid_next;
-      host_req_ready <= ~block & ~skid_valid_next;
+      ready_q <= ~block & ~skid_valid_next;
     end
   end
 

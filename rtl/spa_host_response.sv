@@ -39,6 +39,11 @@ module spa_host_response (
   logic send_answer;
   logic send_fifo;
 
+  // The registered valid is also cut by the reset itself, so no beat moves once the reset has
+  // reached this domain, even on the edge where the register would still show valid.
+  logic valid_q;
+
+  assign host_rsp_valid = valid_q & ~rst;
   assign output_free = ~host_rsp_valid | host_rsp_ready;
   assign moved = host_rsp_valid & host_rsp_ready;
 
@@ -73,7 +78,7 @@ module spa_host_response (
   // dropped this way stays in its slot and is offered again after TAGS_VOID.
   always_ff @(posedge clk) begin
     if (rst) begin
-      host_rsp_valid <= 1'b0;
+      valid_q <= 1'b0;
       host_rsp_sop <= 1'b0;
       holds_answer <= 1'b0;
       holds_tags_void <= 1'b0;
@@ -81,14 +86,14 @@ module spa_host_response (
       in_message <= 1'b0;
     end
     else if (core_reset_seen) begin
-      host_rsp_valid <= 1'b0;
+      valid_q <= 1'b0;
       holds_answer <= 1'b0;
       holds_tags_void <= 1'b0;
       answer_loaded <= 1'b0;
       in_message <= 1'b0;
     end
     else if (send_tags_void || send_answer || send_fifo) begin
-      host_rsp_valid <= 1'b1;
+      valid_q <= 1'b1;
       host_rsp_sop <= send_fifo ? fifo_sop : 1'b1;
       holds_answer <= send_answer;
       holds_tags_void <= send_tags_void;
@@ -98,7 +103,7 @@ module spa_host_response (
       end
     end
     else if (moved) begin
-      host_rsp_valid <= 1'b0;
+      valid_q <= 1'b0;
       holds_answer <= 1'b0;
       holds_tags_void <= 1'b0;
       answer_loaded <= answer_loaded & ~answer_taken;
