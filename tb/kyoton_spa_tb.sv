@@ -1,0 +1,877 @@
+`timescale 1ns/1ps
+
+module kyoton_spa_tb;
+
+  import spa_tb_pkg::*;
+  import spa_ref_pkg::*;
+  import spa_tb_lane_pkg::*;
+  import spa_tb_partner_pkg::*;
+  import spa_tb_host_pkg::*;
+
+  // PORTS
+  logic core_clk = 0;
+  logic emu_clk = 0;
+  logic tx_clk = 0;
+  logic scan_clk = 0;
+  logic [7:0] rx_clk = '0;
+  logic core_rst_n = 0;
+  logic emu_rst_n = 0;
+  logic tx_rst_n = 0;
+  logic [7:0] rx_rst_n = '0;
+  logic [7:0][31:0] rx_data = '0;
+  wire [7:0][31:0] tx_data;
+  logic host_req_valid = 0;
+  wire host_req_ready;
+  logic host_req_sop = 0;
+  logic [255:0] host_req_data = '0;
+  wire host_rsp_valid;
+  logic host_rsp_ready = 0;
+  wire host_rsp_sop;
+  wire [15:0] host_rsp_hdr;
+  wire [255:0] host_rsp_data;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  kyoton_spa dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .emu_clk        (emu_clk),
+    .emu_rst_n      (emu_rst_n),
+    .rx_clk0        (rx_clk[0]),
+    .rx_clk1        (rx_clk[1]),
+    .rx_clk2        (rx_clk[2]),
+    .rx_clk3        (rx_clk[3]),
+    .rx_clk4        (rx_clk[4]),
+    .rx_clk5        (rx_clk[5]),
+    .rx_clk6        (rx_clk[6]),
+    .rx_clk7        (rx_clk[7]),
+    .rx_rst_n0      (rx_rst_n[0]),
+    .rx_rst_n1      (rx_rst_n[1]),
+    .rx_rst_n2      (rx_rst_n[2]),
+    .rx_rst_n3      (rx_rst_n[3]),
+    .rx_rst_n4      (rx_rst_n[4]),
+    .rx_rst_n5      (rx_rst_n[5]),
+    .rx_rst_n6      (rx_rst_n[6]),
+    .rx_rst_n7      (rx_rst_n[7]),
+    .rx_data0       (rx_data[0]),
+    .rx_data1       (rx_data[1]),
+    .rx_data2       (rx_data[2]),
+    .rx_data3       (rx_data[3]),
+    .rx_data4       (rx_data[4]),
+    .rx_data5       (rx_data[5]),
+    .rx_data6       (rx_data[6]),
+    .rx_data7       (rx_data[7]),
+    .tx_clk         (tx_clk),
+    .tx_rst_n       (tx_rst_n),
+    .tx_data0       (tx_data[0]),
+    .tx_data1       (tx_data[1]),
+    .tx_data2       (tx_data[2]),
+    .tx_data3       (tx_data[3]),
+    .tx_data4       (tx_data[4]),
+    .tx_data5       (tx_data[5]),
+    .tx_data6       (tx_data[6]),
+    .tx_data7       (tx_data[7]),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_sop   (host_req_sop),
+    .host_req_data  (host_req_data),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_sop   (host_rsp_sop),
+    .host_rsp_hdr   (host_rsp_hdr),
+    .host_rsp_data  (host_rsp_data),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // BENCH OBJECTS
+  spa_ref_model model;
+  spa_tb_partner partner;
+  spa_tb_host host;
+  bit bench_ready = 0;
+  string test = "workload";
+  real watchdog_ns = 30000.0;
+
+  // CLOCK ENGINE
+  // One process makes every clock edge, so that each port is driven after its own falling edge
+  // and sampled just before its rising edge, with no race against the design.
+  localparam int CORE = 0;
+  localparam int EMU = 1;
+  localparam int TX = 2;
+  localparam int RX = 3;
+  localparam int CLOCKS = 11;
+
+  real half_ps [CLOCKS];
+  real phase_ps [CLOCKS];
+  longint edges [CLOCKS];
+  longint next_ps [CLOCKS];
+  bit level [CLOCKS];
+  longint core_cycles = 0;
+
+  function automatic longint edge_time(int clock);
+    return longint'($rtoi(phase_ps[clock] + real'(edges[clock]) * half_ps[clock] + 0.5));
+  endfunction
+
+  function automatic void set_period(int clock, real period_ps);
+    phase_ps[clock] = real'(next_ps[clock]);
+    edges[clock] = 0;
+    half_ps[clock] = period_ps / 2.0;
+  endfunction
+
+  function automatic void set_lane_period(real period_ps);
+    for (int lane = 0; lane < LANES; lane++)
+      set_period(RX + lane, period_ps);
+  endfunction
+
+  function automatic void stamp();
+    now_ns = $realtime;
+  endfunction
+
+  initial begin : clock_engine
+    bit due [CLOCKS];
+    longint now_ps;
+    longint next;
+    real step_ns;
+    wait (bench_ready);
+    now_ps = 0;
+    for (int clock = 0; clock < CLOCKS; clock++) begin
+      level[clock] = 0;
+      edges[clock] = 0;
+      next_ps[clock] = edge_time(clock);
+    end
+    forever begin
+      next = next_ps[0];
+      for (int clock = 1; clock < CLOCKS; clock++)
+        if (next_ps[clock] < next)
+          next = next_ps[clock];
+      step_ns = real'(next - now_ps) / 1000.0;
+      #(step_ns);
+      now_ps = next;
+      now_ns = real'(now_ps) / 1000.0;
+      for (int clock = 0; clock < CLOCKS; clock++)
+        due[clock] = next_ps[clock] == next;
+      for (int clock = 0; clock < CLOCKS; clock++)
+        if (due[clock] && !level[clock])
+          before_rise(clock);
+      for (int clock = 0; clock < CLOCKS; clock++)
+        if (due[clock]) begin
+          level[clock] = !level[clock];
+          edges[clock]++;
+          next_ps[clock] = edge_time(clock);
+        end
+      core_clk = level[CORE];
+      emu_clk = level[EMU];
+      tx_clk = level[TX];
+      for (int lane = 0; lane < LANES; lane++)
+        rx_clk[lane] = level[RX + lane];
+      for (int clock = 0; clock < CLOCKS; clock++)
+        if (due[clock] && !level[clock])
+          after_fall(clock);
+    end
+  end
+
+  // PORT CHECKS AROUND RESETS
+  // A reset pin is asynchronous and reaches its logic through a synchronizer, so a port is judged
+  // from a few edges after the pin falls.
+  localparam real CROSS_GRACE_NS = 16.0;            // four emu_clk cycles for a reset that starts in the core
+  localparam int EMU_GRACE_EDGES = 3;
+  localparam int TX_GRACE_EDGES = 5;
+  bit ports_live = 0;                              // the power-on reset is over
+  real core_fall_ns = -1.0e30;
+  int emu_low_edges = 0;
+  int tx_low_edges = 0;
+  bit emu_drain_check = 0;
+  int request_beats = 0;
+  int response_beats = 0;
+
+  // Nothing is judged at the host ports before the power-on reset ends, because a gate-level start
+  // state may show valid or ready there until the reset has acted.
+  function automatic void emu_edge();
+    bit request_moved = host_req_valid && host_req_ready;
+    bit response_moved = host_rsp_valid && host_rsp_ready;
+    bit core_in_reset = !core_rst_n && now_ns - core_fall_ns > CROSS_GRACE_NS;
+    emu_low_edges = emu_rst_n ? 0 : emu_low_edges + 1;
+    if (!ports_live)
+      return;
+    if (request_moved) begin
+      request_beats++;
+      if (emu_low_edges > EMU_GRACE_EDGES)
+        fail("host_req took a beat while emu_rst_n was low");
+      if (core_in_reset)
+        fail("host_req took a beat while core_rst_n was low");
+      if (host.tags_void_due && now_ns - core_fall_ns > CROSS_GRACE_NS)
+        fail("host_req took a beat after a core reset before the host took TAGS_VOID");
+      if (emu_drain_check && emu_rst_n) begin
+        emu_drain_check = 0;
+        if (partner.outstanding() != 0)
+          fail($sformatf("host_req_ready rose after an emu reset with %0d requests still at the expander",
+                         partner.outstanding()));
+      end
+    end
+    if (response_moved) begin
+      response_beats++;
+      if (emu_low_edges > EMU_GRACE_EDGES)
+        fail("host_rsp gave a beat while emu_rst_n was low");
+      if (core_in_reset)
+        fail("host_rsp gave a beat while core_rst_n was low");
+    end
+    host.sample(request_moved, response_moved, host_rsp_sop, host_rsp_hdr, host_rsp_data);
+  endfunction
+
+  function automatic void tx_edge();
+    tx_low_edges = tx_rst_n ? 0 : tx_low_edges + 1;
+    if (ports_live && tx_low_edges > TX_GRACE_EDGES && tx_data != 0)
+      fail("tx_data not zero during tx reset");
+    partner.take_lane_words(tx_data);
+  endfunction
+
+  function automatic void before_rise(int clock);
+    case (clock)
+      CORE: core_cycles++;
+      EMU: emu_edge();
+      TX: tx_edge();
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void drive_host();
+    bit valid;
+    bit sop;
+    logic [255:0] data;
+    bit ready;
+    host.drive(valid, sop, data, ready);
+    host_req_valid = valid;
+    host_req_sop = sop;
+    host_req_data = data;
+    host_rsp_ready = ready;
+  endfunction
+
+  function automatic void after_fall(int clock);
+    if (clock == EMU && ports_live) begin
+      drive_host();
+    end else if (clock >= RX) begin
+      rx_data[clock - RX] = partner.encoder[clock - RX].next_word();
+    end
+  endfunction
+
+  // WATCHDOG
+  initial begin : watchdog
+    wait (bench_ready);
+    #(watchdog_ns);
+    stamp();
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test, watchdog_ns));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // SEQUENCING HELPERS
+  task automatic wait_ns(real length_ns);
+    #(length_ns);
+    stamp();
+  endtask
+
+  task automatic wait_link(real limit_ns);
+    real start = $realtime;
+    while (partner.in_init || !partner.synced) begin
+      wait_ns(10.0);
+      if ($realtime - start > limit_ns) begin
+        fail("the link did not come up");
+        return;
+      end
+    end
+  endtask
+
+  task automatic startup();
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_ns(rng_real(1.0, 3.0));
+      rx_rst_n[lane] = 1;
+    end
+    wait_ns(rng_real(1.0, 5.0));
+    tx_rst_n = 1;
+    wait_ns(rng_real(1.0, 5.0));
+    emu_rst_n = 1;
+    wait_ns(rng_real(1.0, 5.0));
+    core_rst_n = 1;
+    host.core_reset_ended(0.0);
+    ports_live = 1;
+    wait_link(5000.0);
+  endtask
+
+  task automatic wait_traffic(int answers);
+    int start = model.reads_answered + model.writes_answered;
+    while (model.reads_answered + model.writes_answered < start + answers) begin
+      wait_ns(20.0);
+      if ($realtime > watchdog_ns - 1000.0) begin
+        fail("traffic did not start");
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit settled();
+    return host.idle() && !host.presenting && model.outstanding() == 0 && partner.outstanding() == 0;
+  endfunction
+
+  task automatic drain(real limit_ns);
+    real start = $realtime;
+    while (!settled()) begin
+      wait_ns(20.0);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("not drained after %0.0f ns: %0d answers owed, %0d requests at the expander, credits at the block %0d REQ %0d RWD, %0d returns queued, %0d CMP credits at the partner, %0d flits unacknowledged from %0d, partner %s and expecting flit %0d",
+                       limit_ns, model.outstanding(), partner.outstanding(), partner.block_req_credits,
+                       partner.block_rwd_credits, partner.credit_due_ns.size(), partner.cmp_credits, partner.replay_count,
+                       partner.replay_oldest, partner.in_init ? "in INIT" : (partner.synced ? "in sync" : "out of sync"),
+                       partner.rx_expected));
+        return;
+      end
+    end
+  endtask
+
+  // The reset is placed where the host shows no write, because the interface leaves open what
+  // becomes of the data beats of a write whose header was taken just before a core reset.
+  task automatic core_reset(real length_ns);
+    wait_ns(rng_real(0.0, 4.0));
+    while (host.active && host.current.opcode == HOST_MEM_WR)
+      wait_ns(1.0);
+    core_rst_n = 0;
+    core_fall_ns = now_ns;
+    partner.strict_resume_ns = 1.0e30;
+    host.core_reset_started();
+    note($sformatf("core reset for %0.1f ns", length_ns));
+    wait_ns(length_ns);
+    core_rst_n = 1;
+    host.core_reset_ended(core_fall_ns + CROSS_GRACE_NS);
+    partner.strict_resume_ns = now_ns + 500.0;
+  endtask
+
+  // The host shares emu_rst_n, so it shows nothing during the reset. Its first request is driven
+  // on the falling edge just before the reset ends, to be seen at the first rising edge after it.
+  task automatic emu_reset(real length_ns);
+    wait_ns(rng_real(0.0, 4.0));
+    emu_rst_n = 0;
+    host_req_valid = 0;
+    host.emu_reset();
+    emu_drain_check = 1;
+    note($sformatf("emu reset for %0.1f ns", length_ns));
+    wait_ns(length_ns);
+    @(negedge emu_clk);
+    stamp();
+    host.in_reset = 0;
+    drive_host();
+    wait_ns(rng_real(0.2, 1.8));
+    emu_rst_n = 1;
+  endtask
+
+  task automatic tx_reset(real length_ns);
+    wait_ns(rng_real(0.0, 1.0));
+    tx_rst_n = 0;
+    partner.strict_resume_ns = 1.0e30;
+    note($sformatf("tx reset for %0.1f ns", length_ns));
+    wait_ns(length_ns);
+    tx_rst_n = 1;
+    add_access();
+    wait_ns(500.0);
+    if (!partner.synced)
+      fail("the partner did not regain lock within 500 ns of the end of a tx reset");
+    partner.strict_resume_ns = now_ns;
+  endtask
+
+  task automatic rx_reset(int lane, real length_ns);
+    int retries = partner.retries_received;
+    wait_ns(rng_real(0.0, 1.0));
+    rx_rst_n[lane] = 0;
+    note($sformatf("rx reset of lane %0d for %0.1f ns", lane, length_ns));
+    wait_ns(length_ns);
+    rx_rst_n[lane] = 1;
+    add_access();
+    wait_ns(600.0);
+    if (partner.retries_received == retries)
+      fail($sformatf("no RETRY from the block within 600 ns of the end of the reset of lane %0d", lane));
+  endtask
+
+  task automatic lane_noise(int lane, int words);
+    int retries = partner.retries_received;
+    note($sformatf("noise on lane %0d for %0d words", lane, words));
+    partner.encoder[lane].garbage_words = words;
+    wait_ns(real'(words));
+    add_access();
+    wait_ns(600.0);
+    if (partner.retries_received == retries)
+      fail($sformatf("no RETRY from the block within 600 ns of lane %0d losing lock", lane));
+  endtask
+
+  // A write and a read of one line, shown to the block as soon as the host can.
+  function automatic void add_access();
+    addr_t line = addr_t'(rng64());
+    host.add_write(line, rng_line());
+    host.add_read(line);
+  endfunction
+
+  function automatic void fresh_lines(int count);
+    host.pool.delete();
+    for (int k = 0; k < count; k++)
+      host.pool.push_back(addr_t'(rng64()));
+  endfunction
+
+  task automatic final_checks();
+    model.check_drained();
+    foreach (partner.memory[line])
+      model.check_line(line, partner.memory[line]);
+    foreach (model.lines[line])
+      if (!partner.memory.exists(line))
+        model.check_line(line, line_pattern(line));
+    if (partner.held.size() != 0)
+      fail($sformatf("%0d requests never completed by the expander", partner.held.size()));
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real first_ns;
+    real start_ns;
+    int start_count;
+    real figure;
+    set_lane_period(1000.3);
+    partner.latency_min_ns = 900.0;
+    partner.latency_max_ns = 1100.0;
+    host.write_per_mille = 0;
+    host.config_per_mille = 0;
+    host.gap_per_mille = 0;
+    host.beat_gap_per_mille = 0;
+    host.ready_per_mille = 1000;
+    host.requests_left = 1000000;
+    host.enabled = 1;
+    startup();
+    while (model.reads_answered == 0 && $realtime < 8000.0)
+      wait_ns(10.0);
+    first_ns = $realtime;
+    wait_ns(500.0);
+    start_ns = $realtime;
+    start_count = model.reads_answered;
+    wait_ns(10000.0);
+    figure = real'(model.reads_answered - start_count) * 1000.0 / ($realtime - start_ns);
+    $display("FIGURE read_lines_per_us %0.1f", figure);
+    note($sformatf("first answer at %0.0f ns, window %0.0f to %0.0f ns", first_ns, start_ns, $realtime));
+    host.requests_left = 0;
+    drain(4000.0);
+  endtask
+
+  task automatic test_skew_ppm();
+    partner.skp_extra_per_mille = 500;
+    partner.latency_min_ns = 50.0;
+    partner.latency_max_ns = 300.0;
+    fresh_lines(16);
+    host.pool_per_mille = 150;
+    host.requests_left = 400;
+    host.enabled = 1;
+    startup();
+    wait_ns(1500.0);
+    note("lane clocks move from -300 ppm to +300 ppm");
+    set_lane_period(1000.3);
+    drain(6000.0);
+    if (partner.retries_received != 0 || partner.bad_flits != 0)
+      fail($sformatf("%0d RETRY flits from the block and %0d bad flits at the partner in a run without injected errors",
+                     partner.retries_received, partner.bad_flits));
+  endtask
+
+  task automatic test_hazards();
+    addr_t slow_line;
+    real first_ns;
+    real last_ns;
+    real rate;
+    real best;
+    partner.reverse_hazards = 1;
+    partner.latency_min_ns = 40.0;
+    partner.latency_max_ns = 250.0;
+    partner.req_grant = 200;
+    fresh_lines(6);
+    host.write_per_mille = 400;
+    host.gap_per_mille = 100;
+    host.requests_left = 60;
+    host.enabled = 1;
+    startup();
+    drain(10000.0);
+
+    // The stall clears while the host is still sending, so the queue drains and fills in the
+    // same cycles. Completions wait 600 ns or more, so none shares the link with the burst.
+    // An ordered set on the lanes holds arrivals back for about 12 ns wherever it falls, so the
+    // burst runs five times and the fastest counts.
+    partner.slow_latency_ns = 400.0;
+    partner.latency_min_ns = 600.0;
+    partner.latency_max_ns = 800.0;
+    partner.slow_line_enabled = 1;
+    host.gap_per_mille = 0;
+    host.beat_gap_per_mille = 0;
+    best = 0.0;
+    for (int burst = 0; burst < 5; burst++) begin
+      slow_line = addr_t'(rng64());
+      partner.slow_line = slow_line;
+      partner.record_arrivals = 1;
+      partner.arrival_ns.delete();
+      host.add_write(slow_line, rng_line());
+      host.add_read(slow_line);
+      for (int k = 0; k < 140; k++)
+        host.add_read(addr_t'(rng64()));
+      drain(6000.0);
+      if (partner.arrival_ns.size() != 142) begin
+        fail($sformatf("expected 142 requests at the expander, saw %0d", partner.arrival_ns.size()));
+        break;
+      end
+      first_ns = partner.arrival_ns[1];
+      last_ns = partner.arrival_ns[121];
+      rate = 120.0 * core_period_ns / (last_ns - first_ns);
+      note($sformatf("burst %0d: 120 reads in %0.1f ns after the stall, %0.2f a core cycle", burst, last_ns - first_ns, rate));
+      if (rate > best)
+        best = rate;
+      if (first_ns - partner.arrival_ns[0] < 390.0)
+        fail("the read behind the slow write reached the expander before the write completed");
+    end
+    $display("FIGURE issue_per_cycle_after_stall %0.2f", best);
+    if (best < 0.88)
+      fail($sformatf("issue after a hazard stall runs at %0.2f requests a core cycle", best));
+  endtask
+
+  task automatic test_min_credit();
+    partner.req_grant = 1;
+    partner.rwd_grant = 1;
+    partner.credit_delay_min_ns = 5.0;
+    partner.credit_delay_max_ns = 30.0;
+    partner.latency_min_ns = 50.0;
+    partner.latency_max_ns = 300.0;
+    fresh_lines(16);
+    host.requests_left = 60;
+    host.gap_per_mille = 50;
+    host.enabled = 1;
+    startup();
+    drain(10000.0);
+  endtask
+
+  task automatic test_write_burst();
+    addr_t lines[$];
+    partner.latency_min_ns = 50.0;
+    partner.latency_max_ns = 300.0;
+    host.gap_per_mille = 0;
+    host.beat_gap_per_mille = 0;
+    startup();
+    host.add_read(addr_t'(rng64()));
+    drain(4000.0);
+
+    note("writes at full host rate into an idle engine");
+    for (int k = 0; k < 64; k++) begin
+      lines.push_back(addr_t'(rng64()));
+      host.add_write(lines[k], rng_line());
+    end
+    drain(4000.0);
+
+    note("reads with errors on the flit that carries their last data");
+    partner.last_data_error_per_mille = 400;
+    foreach (lines[k])
+      host.add_read(lines[k]);
+    drain(4000.0);
+    host.pool = lines;
+    host.gap_per_mille = 200;
+    host.beat_gap_per_mille = 100;
+    host.requests_left = 100;
+    host.enabled = 1;
+    drain(4000.0);
+    if (partner.last_data_errors == 0 || partner.retries_received == 0)
+      fail($sformatf("%0d flits with a read's last data corrupted, %0d RETRY from the block",
+                     partner.last_data_errors, partner.retries_received));
+  endtask
+
+  task automatic test_cmp_burst();
+    partner.burst_size = 16;
+    partner.latency_min_ns = 200.0;
+    partner.latency_max_ns = 300.0;
+    host.write_per_mille = 700;
+    host.gap_per_mille = 0;
+    host.beat_gap_per_mille = 0;
+    host.ready_per_mille = 500;
+    host.requests_left = 250;
+    host.enabled = 1;
+    startup();
+    drain(8000.0);
+    $display("FIGURE completion_bursts %0d", partner.bursts);
+    if (partner.bursts < 5)
+      fail($sformatf("only %0d bursts of 16 completions were sent", partner.bursts));
+  endtask
+
+  task automatic test_replay();
+    partner.crc_error_per_mille = 20;
+    partner.lost_per_mille = 10;
+    partner.rx_error_per_mille = 20;
+    partner.latency_min_ns = 50.0;
+    partner.latency_max_ns = 300.0;
+    fresh_lines(16);
+    host.pool_per_mille = 200;
+    host.requests_left = 200;
+    host.enabled = 1;
+    startup();
+    drain(8000.0);
+    if (partner.retries_received == 0 || partner.retries_sent == 0)
+      fail($sformatf("replay not exercised: %0d RETRY received, %0d sent",
+                     partner.retries_received, partner.retries_sent));
+  endtask
+
+  // The partner's session count moves on the first INIT after a core reset, so the grant read
+  // here belongs to the new link.
+  task automatic check_grant(int session, int expected);
+    while ((partner.session == session || partner.in_init || !partner.cmp_grant_seen) && $realtime < watchdog_ns)
+      wait_ns(10.0);
+    if (partner.cmp_grant != expected)
+      fail($sformatf("the block granted %0d completion credits, expected %0d", partner.cmp_grant, expected));
+  endtask
+
+  task automatic test_config();
+    addr_t line = addr_t'(rng64());
+    int session;
+    partner.latency_min_ns = 50.0;
+    partner.latency_max_ns = 300.0;
+    fresh_lines(16);
+    host.pool_per_mille = 200;
+    startup();
+
+    host.add_config(HOST_CFG_RD, 16'h0000, 32'h0);
+    host.add_config(HOST_CFG_WR, 16'h0001, 32'h1234_5678);
+    host.add_config(HOST_CFG_RD, 16'h0001, 32'h0);
+    host.add_config(HOST_CFG_WR, 16'h0000, 32'hFFFF_FFFF);
+    host.add_config(HOST_CFG_WR, 16'h0002, 32'hFFFF_FFFF);
+    host.add_config(HOST_CFG_RD, 16'h0005, 32'h0);
+    host.add_config(HOST_CFG_RD, 16'hFFFF, 32'h0);
+    host.add_config(HOST_CFG_WR, 16'h0003, 32'hABCD_0320);
+    host.add_config(HOST_CFG_RD, 16'h0003, 32'h0);
+    host.add_config(HOST_CFG_WR, 16'h0004, 32'hFFFF_FFE8);
+    host.add_config(HOST_CFG_RD, 16'h0004, 32'h0);
+    host.config_per_mille = 300;
+    host.requests_left = 200;
+    host.enabled = 1;
+    drain(6000.0);
+
+    note("STATUS in steady state");
+    wait_ns(200.0);
+    model.status_mask = 32'h0000_17FF;
+    host.add_config(HOST_CFG_RD, 16'h0002, 32'h0);
+    drain(1000.0);
+
+    note("malformed input");
+    host.add_malformed(HOST_MEM_RD, 1);
+    host.add_malformed(4'd0, 0);
+    host.add_malformed(4'd9, 0);
+    host.add_write(line, rng_line(), 1);
+    host.add_read(line);
+    host.add_write(line, rng_line(), 2);
+    host.add_config(HOST_CFG_RD, 16'h0002, 32'h0);
+    host.add_read(line);
+    drain(2000.0);
+    model.status_mask = 32'h0;
+
+    note("core reset with QUIET_CYCLES 800 and CMP_CREDITS 8");
+    for (int k = 0; k < 8; k++)
+      host.add_read(addr_t'(rng64()));
+    session = partner.session;
+    core_reset(20.0);
+    check_grant(session, 8);
+    drain(4000.0);
+    if (partner.first_request_ns - partner.init_exit_ns < 800.0 * core_period_ns - 20.0
+        || partner.first_request_ns - partner.init_exit_ns > 800.0 * core_period_ns + 200.0)
+      fail($sformatf("first request %0.0f ns after link initialisation, quiet time is %0.0f ns",
+                     partner.first_request_ns - partner.init_exit_ns, 800.0 * core_period_ns));
+
+    note("CMP_CREDITS 20 and 0 act as 16");
+    host.add_config(HOST_CFG_WR, 16'h0004, 32'h0000_0014);
+    drain(1000.0);
+    session = partner.session;
+    core_reset(20.0);
+    check_grant(session, 16);
+    host.add_read(addr_t'(rng64()));
+    host.add_config(HOST_CFG_WR, 16'h0004, 32'h0000_0000);
+    drain(4000.0);
+    session = partner.session;
+    core_reset(20.0);
+    check_grant(session, 16);
+    host.add_read(addr_t'(rng64()));
+    drain(4000.0);
+
+    note("emu reset sets the registers back");
+    emu_reset(20.0);
+    host.add_config(HOST_CFG_RD, 16'h0003, 32'h0);
+    host.add_config(HOST_CFG_RD, 16'h0004, 32'h0);
+    host.add_config(HOST_CFG_RD, 16'h0002, 32'h0);
+    host.requests_left = 100;
+    drain(4000.0);
+  endtask
+
+  task automatic test_reset_core();
+    int session;
+    partner.latency_min_ns = 60.0;
+    partner.latency_max_ns = 300.0;
+    fresh_lines(16);
+    host.pool_per_mille = 200;
+    host.config_per_mille = 20;
+    host.requests_left = 100000;
+    host.enabled = 1;
+    startup();
+    host.add_config(HOST_CFG_WR, 16'h0003, 32'd1000);
+    wait_traffic(30);
+    for (int k = 0; k < 3; k++) begin
+      wait_ns(rng_real(600.0, 900.0));
+      session = partner.session;
+      core_reset(rng_real(8.0, 60.0));
+      while ((partner.session == session || partner.in_init) && $realtime < watchdog_ns)
+        wait_ns(10.0);
+    end
+    wait_ns(rng_real(600.0, 900.0));
+    host.requests_left = 0;
+    drain(6000.0);
+    if (host.tags_void_count < 3)
+      fail($sformatf("%0d TAGS_VOID messages after 3 core resets", host.tags_void_count));
+    if (partner.late_completions == 0)
+      fail("no request from before a core reset was completed after the new INIT");
+  endtask
+
+  task automatic test_reset_emu();
+    partner.latency_min_ns = 60.0;
+    partner.latency_max_ns = 300.0;
+    fresh_lines(16);
+    host.pool_per_mille = 200;
+    host.config_per_mille = 20;
+    host.requests_left = 100000;
+    host.enabled = 1;
+    startup();
+    wait_traffic(30);
+    for (int k = 0; k < 6; k++) begin
+      wait_ns(rng_real(500.0, 800.0));
+      emu_reset(4.0 * real'((k % 2 == 0) ? 3 : rng_range(3, 10)));
+    end
+    wait_ns(rng_real(500.0, 800.0));
+    host.requests_left = 0;
+    drain(6000.0);
+  endtask
+
+  task automatic test_reset_tx();
+    partner.latency_min_ns = 60.0;
+    partner.latency_max_ns = 300.0;
+    fresh_lines(16);
+    host.pool_per_mille = 200;
+    host.requests_left = 100000;
+    host.enabled = 1;
+    startup();
+    wait_traffic(30);
+    for (int k = 0; k < 3; k++) begin
+      tx_reset(rng_real(5.0, 40.0));
+      wait_ns(rng_real(100.0, 200.0));
+    end
+    host.requests_left = 0;
+    drain(6000.0);
+  endtask
+
+  task automatic test_reset_rx();
+    int lane = rng_below(LANES);
+    partner.latency_min_ns = 60.0;
+    partner.latency_max_ns = 300.0;
+    fresh_lines(16);
+    host.pool_per_mille = 200;
+    host.requests_left = 100000;
+    host.enabled = 1;
+    startup();
+    wait_traffic(30);
+    rx_reset(lane, rng_real(5.0, 20.0));
+    lane_noise((lane + 3) % LANES, 40);
+    rx_reset((lane + 5) % LANES, rng_real(5.0, 20.0));
+    host.requests_left = 0;
+    drain(6000.0);
+  endtask
+
+  // RUN
+  initial begin : sequencer
+    string period_text;
+    int seed;
+    int skew_bits [LANES];
+    real period_ns;
+    period_ns = 0.7407;
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("period_ns=%s", period_text))
+      period_ns = period_text.atoreal();
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+      for (int k = 0; k < test.len(); k++)
+        seed = seed * 31 + int'(test[k]);
+    end
+    rng_seed(longint'(seed));
+    core_period_ns = period_ns;
+
+    // clocks: lanes share one frequency, each with its own phase
+    half_ps[CORE] = period_ns * 500.0;
+    half_ps[EMU] = 2000.0;
+    half_ps[TX] = 500.0;
+    phase_ps[CORE] = rng_real(0.0, 700.0);
+    phase_ps[EMU] = rng_real(0.0, 4000.0);
+    phase_ps[TX] = rng_real(0.0, 1000.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      half_ps[RX + lane] = 499.85;
+      phase_ps[RX + lane] = rng_real(0.0, 1000.0);
+      skew_bits[lane] = rng_range(0, 64);
+    end
+    if (test == "skew_ppm") begin
+      int early;
+      int late;
+      early = rng_below(LANES);
+      late = (early + 1 + rng_below(LANES - 1)) % LANES;
+      for (int lane = 0; lane < LANES; lane++)
+        skew_bits[lane] = rng_range(0, 160);
+      skew_bits[early] = 0;
+      skew_bits[late] = 160;
+    end
+    if (test == "workload")
+      for (int lane = 0; lane < LANES; lane++)
+        half_ps[RX + lane] = 500.15;
+
+    if (crc_text("123456789") != 16'h29B1)
+      fail("the bench's CRC-16 misses its check value");
+    model = new();
+    partner = new(model, skew_bits);
+    host = new(model);
+    host.core_reset_started();
+    core_fall_ns = 0.0;
+    partner.skp_extra_per_mille = 150;
+    watchdog_ns = (test == "workload") ? 25000.0 : (test == "hazards") ? 30000.0 : 20000.0;
+    bench_ready = 1;
+    note($sformatf("test %s, seed %0d, core_clk %0.4f ns", test, seed, period_ns));
+
+    case (test)
+      "workload": test_workload();
+      "skew_ppm": test_skew_ppm();
+      "hazards": test_hazards();
+      "min_credit": test_min_credit();
+      "write_burst": test_write_burst();
+      "cmp_burst": test_cmp_burst();
+      "replay": test_replay();
+      "config": test_config();
+      "reset_core": test_reset_core();
+      "reset_emu": test_reset_emu();
+      "reset_tx": test_reset_tx();
+      "reset_rx": test_reset_rx();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    stamp();
+    final_checks();
+    $display("FIGURE cycles %0d", core_cycles);
+    note($sformatf("%0d requests, %0d reads, %0d writes, %0d configuration answers, %0d request and %0d response beats",
+                   model.requests, model.reads_answered, model.writes_answered, model.configs_answered,
+                   request_beats, response_beats));
+    note($sformatf("partner: %0d requests, %0d completions, %0d late, %0d RETRY received, %0d sent, %0d bad flits",
+                   partner.requests_taken, partner.completions_sent, partner.late_completions,
+                   partner.retries_received, partner.retries_sent, partner.bad_flits));
+    if (fail_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", fail_count);
+    $finish;
+  end
+
+endmodule

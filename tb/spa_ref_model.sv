@@ -1,0 +1,307 @@
+`timescale 1ns/1ps
+
+package spa_ref_pkg;
+
+  import spa_tb_pkg::*;
+
+  class spa_ref_request;
+    logic [3:0] opcode;
+    logic [7:0] tag;
+    addr_t line;
+    line_t data;
+    line_t expect_values[$];                         // a read may return any of these
+    line_t replaced[$];                                // what a write replaced
+  endclass
+
+  class spa_ref_answer;
+    logic [7:0] tag;
+    logic [3:0] status;
+    logic [31:0] value;
+    logic [31:0] mask;
+  endclass
+
+  class spa_ref_line;
+    line_t values[$];                                // allowed contents, one unless a reset voided a write
+    line_t link_writes[$];                           // writes still to appear on the link, in host order
+    bit link_void[$];
+  endclass
+
+  class spa_ref_model;
+
+    spa_ref_line lines[addr_t];
+    spa_ref_request pending[256];
+    spa_ref_answer answers[$];
+
+    // REGISTER STATE
+    logic [31:0] scratch;
+    logic [15:0] quiet_cycles;
+    logic [4:0] cmp_credits;
+    bit host_error;
+    bit host_error_known;
+    logic [31:0] status_value;                       // STATUS as the test expects it in steady state
+    logic [31:0] status_mask;
+
+    // COUNTS
+    int reads_answered;
+    int writes_answered;
+    int configs_answered;
+    int requests;
+
+    function new();
+      for (int t = 0; t < 256; t++)
+        pending[t] = null;
+      reset_registers();
+      status_value = 32'h0000_03FF;
+      status_mask = 32'h0;
+    endfunction
+
+    function void reset_registers();
+      scratch = 0;
+      quiet_cycles = 16'd3072;
+      cmp_credits = 5'd16;
+      host_error = 0;
+      host_error_known = 1;
+    endfunction
+
+    function spa_ref_line line_state(addr_t line);
+      if (!lines.exists(line)) begin
+        spa_ref_line state = new();
+        state.values.push_back(line_pattern(line));
+        lines[line] = state;
+      end
+      return lines[line];
+    endfunction
+
+    function bit outstanding_as(spa_ref_request request, logic [3:0] opcode);
+      if (request == null)
+        return 0;
+      return request.opcode == opcode;
+    endfunction
+
+    function bit tag_busy(logic [7:0] tag);
+      return pending[tag] != null;
+    endfunction
+
+    function int outstanding();
+      int count = 0;
+      for (int t = 0; t < 256; t++)
+        if (pending[t] != null)
+          count++;
+      count += answers.size();
+      return count;
+    endfunction
+
+    // HOST REQUESTS IN ORDER
+    function void memory_request(logic [3:0] opcode, logic [7:0] tag, addr_t line, line_t data);
+      spa_ref_request request;
+      spa_ref_line state;
+      if (pending[tag] != null)
+        fail($sformatf("bench reused host tag %0d while in use", tag));
+      request = new();
+      request.opcode = opcode;
+      request.tag = tag;
+      request.line = line;
+      request.data = data;
+      state = line_state(line);
+      if (opcode == HOST_MEM_RD) begin
+        request.expect_values = state.values;
+      end else begin
+        request.replaced = state.values;
+        state.values.delete();
+        state.values.push_back(data);
+        state.link_writes.push_back(data);
+        state.link_void.push_back(0);
+      end
+      pending[tag] = request;
+      requests++;
+    endfunction
+
+    function void config_request(logic [3:0] opcode, logic [7:0] tag, logic [15:0] index, logic [31:0] value);
+      spa_ref_answer answer = new();
+      answer.tag = tag;
+      answer.status = 0;
+      answer.value = 0;
+      answer.mask = 32'hFFFF_FFFF;
+      if (opcode == HOST_CFG_WR) begin
+        case (index)
+          16'h0001: scratch = value;
+          16'h0003: quiet_cycles = value[15:0];
+          16'h0004: cmp_credits = value[4:0];
+          default: answer.status = 1;
+        endcase
+      end
+      if (answer.status == 0) begin
+        case (index)
+          16'h0000: answer.value = REG_ID_VALUE;
+          16'h0001: answer.value = scratch;
+          16'h0002: begin
+            answer.value = status_value;
+            answer.value[11] = host_error;
+            answer.mask = status_mask;
+            if (host_error_known)
+              answer.mask[11] = 1;
+          end
+          16'h0003: answer.value = {16'h0, quiet_cycles};
+          16'h0004: answer.value = {27'h0, cmp_credits};
+          default: answer.status = 1;
+        endcase
+      end
+      answers.push_back(answer);
+      requests++;
+    endfunction
+
+    function void malformed();
+      host_error = 1;
+    endfunction
+
+    // A write cut short by an emu reset never happens.
+    function void cancel_write(logic [7:0] tag);
+      spa_ref_request request = pending[tag];
+      spa_ref_line state;
+      if (!outstanding_as(request, HOST_MEM_WR))
+        return;
+      state = lines[request.line];
+      state.values = request.replaced;
+      void'(state.link_writes.pop_back());
+      void'(state.link_void.pop_back());
+      pending[tag] = null;
+    endfunction
+
+    // RESPONSES
+    function void response(logic [15:0] header, logic [255:0] first, logic [255:0] second);
+      logic [3:0] opcode = header[3:0];
+      logic [7:0] tag = header[11:4];
+      logic [3:0] status = header[15:12];
+      spa_ref_request request;
+      case (opcode)
+        RSP_RD_DATA: begin
+          line_t data;
+          bit found = 0;
+          request = pending[tag];
+          if (!outstanding_as(request, HOST_MEM_RD)) begin
+            fail($sformatf("RD_DATA for tag %0d, which has no read outstanding", tag));
+            return;
+          end
+          if (status != 0)
+            fail($sformatf("RD_DATA for tag %0d has status %0d", tag, status));
+          data = {second, first};
+          foreach (request.expect_values[k])
+            if (request.expect_values[k] == data)
+              found = 1;
+          if (!found)
+            fail($sformatf("RD_DATA tag %0d line %h: got %h.. expected %h..", tag, request.line,
+                           data[511:448], request.expect_values[0][511:448]));
+          pending[tag] = null;
+          reads_answered++;
+        end
+        RSP_WR_DONE: begin
+          request = pending[tag];
+          if (!outstanding_as(request, HOST_MEM_WR)) begin
+            fail($sformatf("WR_DONE for tag %0d, which has no write outstanding", tag));
+            return;
+          end
+          if (status != 0 || first != 0)
+            fail($sformatf("WR_DONE for tag %0d has status %0d or nonzero data", tag, status));
+          pending[tag] = null;
+          writes_answered++;
+        end
+        RSP_CFG_DATA: begin
+          spa_ref_answer answer;
+          if (answers.size() == 0) begin
+            fail($sformatf("CFG_DATA for tag %0d, with no configuration request outstanding", tag));
+            return;
+          end
+          answer = answers.pop_front();
+          if (answer.tag != tag || answer.status != status
+              || ((answer.value ^ first[31:0]) & answer.mask) != 0 || first[255:32] != 0)
+            fail($sformatf("CFG_DATA tag %0d status %0d value %h, expected tag %0d status %0d value %h mask %h",
+                           tag, status, first[31:0], answer.tag, answer.status, answer.value, answer.mask));
+          configs_answered++;
+        end
+        default:
+          fail($sformatf("response with opcode %0d", opcode));
+      endcase
+    endfunction
+
+    // RESETS
+    // A write outstanding at a reset may or may not reach the expander: after a core reset its tag
+    // is void, and after an emu reset it may still sit in the host request FIFO, which the reset
+    // empties. Its line may then hold the old or the new data.
+    function void void_writes();
+      for (int t = 0; t < 256; t++) begin
+        spa_ref_request request = pending[t];
+        if (outstanding_as(request, HOST_MEM_WR)) begin
+          spa_ref_line state = lines[request.line];
+          foreach (request.replaced[k])
+            state.values.push_back(request.replaced[k]);
+          state.values.push_back(request.data);
+          foreach (state.link_void[k])
+            state.link_void[k] = 1;
+        end
+        pending[t] = null;
+      end
+    endfunction
+
+    // Configuration answers owed at a core reset still come, after TAGS_VOID.
+    function void void_core();
+      void_writes();
+      host_error_known = 0;
+    endfunction
+
+    // After an emu reset every answer still owed is dropped and the registers take their reset values.
+    function void void_emu();
+      void_writes();
+      answers.delete();
+      reset_registers();
+    endfunction
+
+    // CHECKS ON THE LINK AND AT THE END
+    function void link_write(addr_t line, line_t data);
+      spa_ref_line state;
+      if (!lines.exists(line)) begin
+        fail($sformatf("MEM_WR on the link to line %h, which the host never wrote", line));
+        return;
+      end
+      state = lines[line];
+      while (state.link_writes.size() > 0) begin
+        if (state.link_writes[0] == data) begin
+          void'(state.link_writes.pop_front());
+          void'(state.link_void.pop_front());
+          return;
+        end
+        if (!state.link_void[0])
+          break;
+        void'(state.link_writes.pop_front());
+        void'(state.link_void.pop_front());
+      end
+      fail($sformatf("MEM_WR on the link to line %h carries data %h.. that is not the next write of that line",
+                     line, data[511:448]));
+    endfunction
+
+    function void check_line(addr_t line, line_t data);
+      spa_ref_line state;
+      bit found = 0;
+      if (!lines.exists(line)) begin
+        fail($sformatf("expander line %h was written, but the host never wrote it", line));
+        return;
+      end
+      state = lines[line];
+      foreach (state.values[k])
+        if (state.values[k] == data)
+          found = 1;
+      if (!found)
+        fail($sformatf("expander line %h holds %h.., expected %h..", line, data[511:448], state.values[0][511:448]));
+    endfunction
+
+    function void check_drained();
+      for (int t = 0; t < 256; t++)
+        if (pending[t] != null)
+          fail($sformatf("host tag %0d (opcode %0d, line %h) was never answered", t, pending[t].opcode,
+                         pending[t].line));
+      foreach (answers[k])
+        fail($sformatf("configuration request tag %0d was never answered", answers[k].tag));
+    endfunction
+
+  endclass
+
+endpackage
