@@ -1,0 +1,71 @@
+source [file dirname [info script]]/settings.tcl
+load_design $out/floorplan.odb
+
+set block [ord::get_db_block]
+
+# SRAMS BY CLASS
+foreach {class rule} $macro_classes {
+    lassign $rule master path
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string first $path [$inst getName]] >= 0} {
+            lappend found [$inst getName]
+        }
+    }
+    set queue($class) [lsort -dictionary $found]
+    puts "$class: [llength $found] instances"
+}
+
+# Walks one group from west to east and places each SRAM; a replay SRAM fills its column from
+# the top, so a lone one leaves the lower slot to the logic beneath.
+proc place_group {group x} {
+    global queue block site_width core_top north_band_bottom channel_width row_height core_bottom
+    foreach entry $group {
+        if {$entry eq "channel"} {
+            set x [snap_up [expr {$x + $channel_width}] $site_width]
+            continue
+        }
+        lassign $entry class orientation
+        set stack [expr {$class eq "replay" ? 2 : 1}]
+        set width 0
+        for {set level [expr {$stack - 1}]} {$level >= 0} {incr level -1} {
+            if {![llength $queue($class)]} break
+            set name [lindex $queue($class) 0]
+            set queue($class) [lrange $queue($class) 1 end]
+            set master [[$block findInst $name] getMaster]
+            set height [expr {[$master getHeight] / double([$block getDefUnits])}]
+            set width [expr {[$master getWidth] / double([$block getDefUnits])}]
+            if {$stack == 2} {
+                set y [expr {$north_band_bottom + $level * $height}]
+            } else {
+                set y [expr {$core_bottom + floor(($core_top - $height - $core_bottom) / $row_height) * $row_height}]
+            }
+            place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        }
+        set x [snap_up [expr {$x + $width}] $site_width]
+    }
+    return $x
+}
+
+# NORTH BAND
+# The west group starts at the west core edge; the replay stacks and the east group run flush to the
+# east core edge, which leaves the macro-free gap east of the centre of the west group.
+place_group $west_group $core_left
+place_group $replay_group $replay_start
+place_group $east_group $east_start
+puts [format "west group ends at %.2f, replay stacks start at %.2f, centre gap %.2f um" \
+    $west_end $replay_start [expr {$replay_start - $west_end}]]
+
+foreach class [array names queue] {
+    if {[llength $queue($class)]} {
+        error "$class: [llength $queue($class)] SRAMs have no place in the floorplan"
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+write_db $out/macros.odb

@@ -1,0 +1,196 @@
+# PATHS
+set platform $::env(FLOW_HOME)/platforms/asap7
+set project [file normalize [file dirname [info script]]/..]
+set out $::env(FLOW_OUT)
+set netlist $::env(SYNTH_NETLIST)
+
+# LIBRARIES
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeram7_128x64}
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+foreach master $macro_masters {
+    lappend liberty_files $platform/lib/NLDM/$master.lib
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set thread_count 8
+
+# FLOORPLAN
+# Core from the first synthesis at 60 % starting utilisation, die 6:1.
+set start_utilisation 0.60
+set max_placed_utilisation 0.72
+set aspect_ratio 6.0
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set core_rows 360                     ;# 97.20 um
+set core_sites 11000                  ;# 594.00 um
+set core_margin 1.08                  ;# die edge to core, four rows and twenty sites
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+
+# MACROS
+set north_band_depth 43.2             ;# two replay SRAMs, 2 x 21.6 um
+set north_band_bottom [expr {$core_top - $north_band_depth}]
+set channel_width 10.8                ;# shared pin channel between two facing SRAMs
+set macro_halo 1.08                   ;# rows kept clear around every SRAM
+
+# Each group is placed from its start edge; a macro entry is {class orientation}, "channel" is a
+# shared pin channel. R0 has its pins on the west side, MY on the east side.
+set west_group {
+    {write_data MY} channel {write_data R0}
+    {write_data MY} channel {write_data R0}
+    {write_data MY} channel {write_data R0}
+    {write_data MY} channel {write_data R0}
+    {request_header MY} channel {request_header R0}
+    {request_header MY}
+}
+set replay_group {
+    {replay MY} channel {replay R0}
+    {replay MY} channel {replay R0}
+    {replay MY} channel
+}
+set east_group {
+    {response_header R0}
+    {response_data MY} channel {response_data R0}
+    {response_data MY} channel {response_data R0}
+    {response_data MY} channel {response_data R0}
+    {response_data MY} channel {response_data R0}
+}
+
+# Which SRAM instances belong to each class: master and a piece of the instance path.
+set macro_classes {
+    write_data      {fakeram_256x64  u_engine}
+    request_header  {fakeram7_256x32 u_engine}
+    response_data   {fakeram_256x64  u_response}
+    response_header {fakeram7_256x32 u_response}
+    replay          {fakeram7_128x64 u_tx}
+}
+
+# PINS
+set pin_layer_vertical M5
+set pin_width 0.024
+set pin_depth 0.6
+set lane_count 8
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.3}       ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.5 10.8 1.0}
+set m8_strap {1.6 1.0 10.8 2.0}
+set m9_strap {1.6 1.0 10.8 2.0}
+set macro_m5_strap {0.12 0.072 2.16 1.0}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SCAN
+set scan_chains 16
+set scan_band_height 5.4              ;# serpentine band inside a chain
+set lockup_cell DLLx1_ASAP7_75t_R
+set synchronizer_first_stage {\.stage1(\\?\[|\$|$)}
+set scan_pairs {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# REGIONS
+# Bands from south to north: lane slots, middle band, SRAM band. Each region holds the cells whose
+# instance path matches its pattern, at no more than 65 % of its free area after synthesis. Names
+# keep the netlist's escapes, so a bracket may stand behind a backslash.
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-6) * $step}
+}
+# Width of a group of SRAMs and channels, by the SRAMs' LEF widths.
+proc group_width {group} {
+    global site_width channel_width
+    set sizes {write_data 16.72 request_header 8.36 response_data 16.72 response_header 8.36 replay 16.72}
+    set width 0
+    foreach entry $group {
+        set step [expr {$entry eq "channel" ? $channel_width : [dict get $sizes [lindex $entry 0]]}]
+        set width [snap_up [expr {$width + $step}] $site_width]
+    }
+    return $width
+}
+set west_end [expr {$core_left + [group_width $west_group]}]
+set east_start [expr {$core_right - [group_width $east_group]}]
+set replay_start [expr {$east_start - [group_width $replay_group]}]
+
+set lane_band_top [expr {$core_bottom + 54 * $row_height}]   ;# 14.58 um of lane slots
+set lane_pitch [expr {$die_width / $lane_count}]
+set centre [expr {$die_width / 2}]
+
+# Middle band, west to east: request side, tracker, deskew, transmitter, response side. The
+# deskew control answers all eight lane FIFOs in one cycle, so it sits over the middle of the lane
+# band. The tracker also takes the macro-free gap of the SRAM band. The request engine's own cells,
+# which synthesis leaves at the engine's level, are mostly the tracker's compare, so they join it,
+# as do the issue slots and link credits.
+set tracker_west 140.0
+set deskew_west 245.0
+set deskew_east 330.0
+set transmit_east 500.0
+
+set regions {}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set west [expr {max($core_left, $lane * $lane_pitch)}]
+    set east [expr {min($core_right, ($lane + 1) * $lane_pitch)}]
+    lappend regions lane$lane [format {^(u_deskew\.)?gen_lane\\?\[%d\\?\]\.} $lane] \
+        [list [list $west $core_bottom $east $lane_band_top]]
+}
+lappend regions request {^(u_engine\.u_(queue|decode|write_data)|u_host\.u_(req_fifo|request))\.} [list \
+    [list $core_left $lane_band_top $tracker_west $north_band_bottom]]
+lappend regions tracker {^u_engine\.(u_(tracker|slots|credits)\.|[^.]+$)} [list \
+    [list [expr {$west_end + $macro_halo}] $north_band_bottom [expr {$replay_start - $macro_halo}] $core_top] \
+    [list $tracker_west $lane_band_top $deskew_west $north_band_bottom]]
+lappend regions deskew {^u_deskew\.} [list \
+    [list $deskew_west $lane_band_top $deskew_east $north_band_bottom]]
+lappend regions transmit {^u_tx\.} [list \
+    [list $deskew_east $lane_band_top $transmit_east $north_band_bottom]]
+lappend regions response {^(u_response|u_host\.u_(rsp_fifo|response))\.} [list \
+    [list $transmit_east $lane_band_top $core_right $north_band_bottom]]
+
+# PLACEMENT
+set place_density 0.62
+
+# LOADING
+# Every stage starts from the last stage's database with the slow libraries and the functional constraints.
+proc load_design {database} {
+    global liberty_files dont_use thread_count project platform
+    set_thread_count $thread_count
+    foreach lib $liberty_files {
+        read_liberty $lib
+    }
+    read_db $database
+    read_sdc $project/constraints/func.sdc
+    source $platform/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops any analysis of the grid; these are
+    # the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_dont_use $dont_use
+}
