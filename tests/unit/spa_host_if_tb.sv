@@ -151,7 +151,7 @@ module spa_host_if_tb;
   logic        discard = 1'b0;
   logic        host_error = 1'b0;
   logic [31:0] scratch = 0;
-  logic [15:0] quiet_cycles = 16'd2048;
+  logic [15:0] quiet_cycles = 16'd3072;
   logic [4:0]  cmp_credits = 5'd16;
 
   function automatic void reset_reference();
@@ -159,7 +159,7 @@ module spa_host_if_tb;
     discard = 1'b0;
     host_error = 1'b0;
     scratch = 0;
-    quiet_cycles = 16'd2048;
+    quiet_cycles = 16'd3072;
     cmp_credits = 5'd16;
     config_expect.delete();
   endfunction

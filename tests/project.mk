@@ -1,0 +1,36 @@
+# PROJECT CHECKS
+# The README's test command is "make test", which CI runs through .ci/run.
+
+SIGNOFF_CONFIG := signoff/kyoton_spa.toml
+
+.PHONY: test check-function check-mutants check-unit check-unit-bad model signoff
+
+test:
+	scripts/run_checks.sh
+
+# Lock, design and bench on the RTL, as sign-off judges them.
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function -j 4
+
+check-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j 4
+
+check-unit:
+	scripts/run_unit_tests.sh
+
+# The unit test runner must report a failing testbench as a failure.
+check-unit-bad:
+	@if scripts/run_unit_tests.sh tests/cases/unit_broken_tb.sv; then \
+	    echo "the unit test runner passed tests/cases/unit_broken_tb.sv"; false; \
+	else \
+	    echo "the unit test runner rejects tests/cases/unit_broken_tb.sv, as it must"; \
+	fi
+
+# Murphi models, outside CI.
+model:
+	model/run.sh
+	model/run.sh --bad
+
+# Every check of the sign-off command, outside CI.
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/kyoton_spa
