@@ -62,6 +62,11 @@ The partner's transaction layer takes ``MEM_RD`` and ``MEM_WR`` messages and fai
 The memory holds 64-byte lines, and a line never written holds a pattern made from its address.
 A completion waits a random latency, uses one of the ``CMP`` credits that the block granted, and reads or writes the memory when it is sent.
 Across a new ``INIT`` the partner clears its link state but keeps the requests that it had taken, and completes them late with credits of the new session.
+A test can also hold requests at the expander until it releases them, or have the partner complete chosen writes in order with one or two ``CMP`` messages a flit.
+
+A lane of the partner can be made to lose lock just ahead of a ``SKP`` ordered set.
+The last three data blocks of a schedule then carry the invalid header 0, 0, and the ``EIEOS`` after them a random payload, so the fourth bad block ends right before the ``SKP`` block.
+A lane that relocks there rather than on the next ``EIEOS`` breaks the block lock rule.
 
 Host model
 ~~~~~~~~~~
@@ -94,6 +99,8 @@ A reset pin reaches its logic through a synchronizer, so each check starts a few
 * After an emu reset ``host_req`` takes no beat while the partner still holds a request, and no answer of the old session appears.
 * ``tx_data`` is zero from the sixth ``tx_clk`` edge of a tx reset, and the partner is locked again within 500 ns of its end.
 * The block sends a ``RETRY`` within 600 ns of the end of a lane reset or of a lane losing lock.
+* Lane lock and the in-sync bit of ``STATUS`` read 0 while a lane is held in reset, and after a lane loses lock until its next ``EIEOS`` arrives.
+  A ``STATUS`` read is judged only when its header moved 30 ns or more after the lane lost lock and its answer was taken before the lane could lock again.
 
 Each reset falls at a random phase of the other clocks, and an access follows at once.
 The host keeps a request shown through a core reset.
@@ -120,8 +127,8 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - 5 ns of lane skew, unequal ``SKP`` ordered sets, lanes at 999.7 ps then 1000.3 ps. Mixed traffic with some shared lines. No ``RETRY`` and no bad flit anywhere, and no read passing a matching write.
      - R11
    * - ``hazards``
-     - Six shared lines, 40% writes, newer requests to a line completed before older ones. Then a write held 400 ns and a read of its line, with 140 reads sent behind them at the full host rate, so the queue drains while the host still fills it. The burst runs five times, because an ordered set on the lanes delays arrivals wherever it falls. Prints ``FIGURE issue_per_cycle_after_stall``, the best of the five rates over the first 120 reads at the partner, and fails below 0.88. The RTL measured 0.92 to 0.96 over several seeds, and a behavioural model of the block that loses an issue cycle to each enqueue 0.81 to 0.84.
-     - R12
+     - Six shared lines, 40% writes, newer requests to a line completed before older ones. Then a write held 400 ns and a read of its line, with 140 reads sent behind them at the full host rate, so the queue drains while the host still fills it. The burst runs five times, because an ordered set on the lanes delays arrivals wherever it falls. Prints ``FIGURE issue_per_cycle_after_stall``, the best of the five rates over the first 120 reads at the partner, and fails below 0.88. The RTL measured 0.92 to 0.96 over several seeds, and a behavioural model of the block that loses an issue cycle to each enqueue 0.81 to 0.84. Then the offer sweep: in each round a held write stalls a read of its line with 24 reads queued behind, and that write and 3 to 15 more held writes complete one or two a flit while the queue drains, so lower entries retire in the cycles of issues. Reads held at the expander raise the start of each round by five entries. Every request must get its own answer, and 128 reads held at the expander must all issue at the end.
+     - R12, S1
    * - ``min_credit``
      - The partner grants one ``REQ`` and one ``RWD`` credit and returns them 5 to 30 ns after each request.
      - R1
@@ -147,16 +154,43 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - Three tx resets in mid-traffic.
      - R4, R5, R7
    * - ``reset_rx``
-     - Two lane resets and noise that makes a third lane lose lock, in mid-traffic.
+     - Every lane reset alone, each starting at its own word of the schedule, for 5 to 80 ns. Then every lane made to lose lock just ahead of a ``SKP`` ordered set, with ``STATUS`` read while it must be unlocked, and noise on one lane. At least 16 ``STATUS`` reads must fall where a lane had to be unlocked.
      - R4, R7
 
 A run is built with Verilator (``--binary --timing``) from the bench packages in dependency order (``spa_tb_pkg``, ``spa_ref_model``, ``spa_tb_lane``, ``spa_tb_partner``, ``spa_tb_host``, then the top ``kyoton_spa_tb``) and the RTL file list.
-Every run has a watchdog on simulated time: 25 us for ``workload``, 30 us for ``hazards`` and 20 us for the others.
+Every run has a watchdog on simulated time: 25 us for ``workload``, 50 us for ``hazards`` and 20 us for the others.
 
 Choices where the interface is silent
 -------------------------------------
 
-* The interface gives no latency from a reset pin to its ports, so the bench allows four ``emu_clk`` edges at the host ports and five ``tx_clk`` edges on ``tx_data``.
+* The interface lets a host port move a beat on the first three ``emu_clk`` edges after ``emu_rst_n`` falls, and the bench allows exactly that. It gives no latency on ``tx_data``, where the bench allows five ``tx_clk`` edges.
+* Nor does it give the delay from a lane's pins to its lock bit in the core, so a ``STATUS`` read is judged from 30 ns after the lane lost lock, which covers the three ``emu_clk`` cycles of the ``STATUS`` synchronizers and the lane's own pipeline.
 * The lane clocks are one frequency with eight phases, because one transmitter drives the eight lanes; ``skew_ppm`` moves that frequency from one side of ``core_clk`` to the other.
 * What becomes of the data beats of a write whose header moved just before a core reset is not stated, so core resets are placed where the host shows no write.
 * Requests still in the host request FIFO at an emu reset may be lost, so their writes are treated like voided ones.
+
+Mutants and coverage
+--------------------
+
+The sign-off mutant check (``make check-mutants``) drew 30 mutants over all modules and 20 in control logic.
+On the bench of this section the benches caught 29 of 30 and 16 of 20, against bars of 85% and 70%.
+Coverage over all twelve runs is 99.7% of lines and 99.4% of branches.
+
+Five mutants survive.
+Each was traced in the RTL, and none changes what the ports show, so no test at the ports can catch it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why the ports cannot show it
+   * - ``spa_async_fifo.sv:131``, ``~wr_open_next`` inverted in the host request FIFO's ``wr_peer_seen``
+     - the response FIFO's own flag, which follows the same handshake, is ORed with it and always covers it
+   * - ``spa_response_buffer.sv:44``, ``push_a_valid`` stuck at 1
+     - the buffer holds 16 entries only when the lookup stages are empty, so the entry that it overwrites is popped in that cycle
+   * - ``spa_lane_rx.sv:100``, reset value of ``word_valid`` inverted
+     - the stale word is flushed, because the deskew unit's ``locked`` register is still 0 in the first cycle after reset
+   * - ``spa_async_fifo.sv:95``, ``wr_stop_req`` stuck at 1 in ``wr_clear``
+     - the extra clear hits a pointer that is already zero while the port is closed
+   * - ``spa_clock_mux.sv:9``, ``test_mode`` stuck at 0
+     - ``test_mode`` is 0 in every functional run; the scan shift check exercises the mux

@@ -381,17 +381,40 @@ module kyoton_spa_tb;
     partner.strict_resume_ns = now_ns;
   endtask
 
-  task automatic rx_reset(int lane, real length_ns);
+  task automatic wait_retry(int retries, string what);
+    real start = $realtime;
+    while (partner.retries_received == retries && $realtime - start < 600.0)
+      wait_ns(5.0);
+    if (partner.retries_received == retries)
+      fail($sformatf("no RETRY from the block within 600 ns of %s", what));
+  endtask
+
+  function automatic void read_status(int count);
+    for (int k = 0; k < count; k++)
+      host.add_config(HOST_CFG_RD, 16'h0002, 32'h0);
+  endfunction
+
+  // The reset starts at a chosen word of the lane's schedule. Lane lock and the in-sync bit of
+  // STATUS must read 0 from 30 ns after the pin falls until it rises.
+  task automatic rx_reset(int lane, int word, real length_ns);
     int retries = partner.retries_received;
-    wait_ns(rng_real(0.0, 1.0));
+    real fall_ns;
+    while (partner.encoder[lane].word != word)
+      wait_ns(0.5);
     rx_rst_n[lane] = 0;
-    note($sformatf("rx reset of lane %0d for %0.1f ns", lane, length_ns));
-    wait_ns(length_ns);
+    fall_ns = now_ns;
+    note($sformatf("rx reset of lane %0d for %0.1f ns at word %0d", lane, length_ns, word));
+    model.expect_status_low(32'h100 | (32'h1 << lane), fall_ns + 30.0, fall_ns + length_ns);
+    if (length_ns > 40.0) begin
+      wait_ns(26.0);
+      read_status(3);
+      wait_ns(length_ns - 26.0);
+    end else begin
+      wait_ns(length_ns);
+    end
     rx_rst_n[lane] = 1;
     add_access();
-    wait_ns(600.0);
-    if (partner.retries_received == retries)
-      fail($sformatf("no RETRY from the block within 600 ns of the end of the reset of lane %0d", lane));
+    wait_retry(retries, $sformatf("the end of the reset of lane %0d", lane));
   endtask
 
   task automatic lane_noise(int lane, int words);
@@ -400,9 +423,26 @@ module kyoton_spa_tb;
     partner.encoder[lane].garbage_words = words;
     wait_ns(real'(words));
     add_access();
-    wait_ns(600.0);
-    if (partner.retries_received == retries)
-      fail($sformatf("no RETRY from the block within 600 ns of lane %0d losing lock", lane));
+    wait_retry(retries, $sformatf("lane %0d losing lock", lane));
+  endtask
+
+  // Three data blocks with invalid headers and an EIEOS with a bad payload make the fourth bad
+  // block the last one before a SKP ordered set. The lane must stay unlocked until the next
+  // EIEOS, so lane lock and the in-sync bit of STATUS read 0 until it arrives.
+  task automatic lock_break(int lane);
+    int retries = partner.retries_received;
+    real relock_ns;
+    partner.encoder[lane].break_ns = -1.0;
+    partner.encoder[lane].break_armed = 1;
+    while (partner.encoder[lane].break_ns < 0.0)
+      wait_ns(1.0);
+    relock_ns = partner.encoder[lane].break_ns + partner.encoder[lane].break_words * 0.999;
+    note($sformatf("lane %0d loses lock ahead of a SKP ordered set, next EIEOS at %0.1f ns", lane, relock_ns));
+    model.expect_status_low(32'h100 | (32'h1 << lane), partner.encoder[lane].break_ns + 30.0, relock_ns);
+    wait_ns(partner.encoder[lane].break_ns + 24.0 - now_ns);
+    read_status(8);
+    add_access();
+    wait_retry(retries, $sformatf("lane %0d losing lock", lane));
   endtask
 
   // A write and a read of one line, shown to the block as soon as the host can.
@@ -533,6 +573,77 @@ module kyoton_spa_tb;
     $display("FIGURE issue_per_cycle_after_stall %0.2f", best);
     if (best < 0.88)
       fail($sformatf("issue after a hazard stall runs at %0.2f requests a core cycle", best));
+
+    // Lower entries retire while a queued burst issues every cycle, so the free-entry successor
+    // is chosen beside a retire at many depths of the tracker.
+    partner.slow_line_enabled = 0;
+    partner.record_arrivals = 0;
+    partner.latency_min_ns = 100.0;
+    partner.latency_max_ns = 150.0;
+    offer_sweep();
+    fill_tracker();
+  endtask
+
+  // Each round holds reads and writes at the expander, then frees the writes one or two a flit
+  // while a queued burst issues. The first rounds start near the bottom of the tracker, and
+  // later ones hold 5 more reads below the writes each time.
+  task automatic offer_sweep();
+    int fillers = 0;
+    for (int round = 0; ; round++) begin
+      int writes = (round < 3) ? 4 * round + 3 : 15;
+      int add = (round < 3) ? 0 : (round == 3) ? rng_below(5) : 5;
+      addr_t stall_line = addr_t'(rng64());
+      addr_t write_lines[$];
+      real start;
+      if (fillers + add + writes + 24 > 128)
+        break;
+      fillers += add;
+      partner.hold_new = 1;
+      for (int k = 0; k < add; k++)
+        host.add_read(addr_t'(rng64()));
+      host.add_write(stall_line, rng_line());
+      for (int k = 0; k < writes; k++) begin
+        write_lines.push_back(addr_t'(rng64()));
+        host.add_write(write_lines[k], rng_line());
+      end
+      host.add_read(stall_line);
+      for (int k = 0; k < 24; k++)
+        host.add_read(addr_t'(rng64()));
+      while (!(host.idle() && !host.presenting && partner.outstanding() == fillers + writes + 1) && $realtime < watchdog_ns)
+        wait_ns(5.0);
+      wait_ns(10.0);
+      note($sformatf("offer sweep: %0d writes above %0d held reads", writes, fillers));
+      partner.hold_new = 0;
+      write_lines.push_front(stall_line);
+      partner.complete_writes(write_lines);
+      start = $realtime;
+      while ((model.outstanding() > fillers || partner.outstanding() > fillers) && $realtime - start < 3000.0)
+        wait_ns(5.0);
+      if (model.outstanding() > fillers || partner.outstanding() > fillers) begin
+        fail($sformatf("offer sweep round %0d not done after 3000 ns: %0d answers owed, %0d requests at the expander",
+                       round, model.outstanding() - fillers, partner.outstanding() - fillers));
+        break;
+      end
+    end
+    note("offer sweep done");
+    partner.release_held();
+    drain(3000.0);
+  endtask
+
+  // The tracker has 128 entries, so 128 requests held at the expander must all issue.
+  task automatic fill_tracker();
+    real start = $realtime;
+    partner.hold_new = 1;
+    for (int k = 0; k < 130; k++)
+      host.add_read(addr_t'(rng64()));
+    while (partner.outstanding() < 128 && $realtime - start < 2000.0)
+      wait_ns(10.0);
+    wait_ns(100.0);
+    if (partner.outstanding() != 128)
+      fail($sformatf("%0d requests at the expander with the tracker full, expected 128", partner.outstanding()));
+    partner.hold_new = 0;
+    partner.release_held();
+    drain(3000.0);
   endtask
 
   task automatic test_min_credit();
@@ -770,21 +881,48 @@ module kyoton_spa_tb;
   endtask
 
   task automatic test_reset_rx();
-    int lane = rng_below(LANES);
+    int order [LANES];
     partner.latency_min_ns = 60.0;
     partner.latency_max_ns = 300.0;
     fresh_lines(16);
     host.pool_per_mille = 200;
+    host.ready_per_mille = 900;
     host.requests_left = 100000;
     host.enabled = 1;
     startup();
     wait_traffic(30);
-    rx_reset(lane, rng_real(5.0, 20.0));
-    lane_noise((lane + 3) % LANES, 40);
-    rx_reset((lane + 5) % LANES, rng_real(5.0, 20.0));
+
+    note("each lane reset alone, at its own point of the schedule");
+    shuffle_lanes(order);
+    foreach (order[k]) begin
+      rx_reset(order[k], (k * WORDS_PER_SCHEDULE / LANES + rng_below(8)) % WORDS_PER_SCHEDULE, rng_real(5.0, 80.0));
+      wait_ns(rng_real(50.0, 150.0));
+    end
+
+    note("each lane loses lock on its own");
+    shuffle_lanes(order);
+    foreach (order[k]) begin
+      lock_break(order[k]);
+      wait_ns(rng_real(50.0, 150.0));
+    end
+    lane_noise(rng_below(LANES), 40);
     host.requests_left = 0;
     drain(6000.0);
+    note($sformatf("%0d STATUS reads checked for unlocked lanes", model.status_low_checks));
+    if (model.status_low_checks < 16)
+      fail($sformatf("only %0d STATUS reads fell where a lane had to be unlocked", model.status_low_checks));
   endtask
+
+  function automatic void shuffle_lanes(output int order [LANES]);
+    for (int lane = 0; lane < LANES; lane++)
+      order[lane] = lane;
+    for (int k = LANES - 1; k > 0; k--) begin
+      int other = rng_below(k + 1);
+      int keep = order[k];
+      order[k] = order[other];
+      order[other] = keep;
+    end
+  endfunction
 
   // RUN
   initial begin : sequencer
@@ -838,7 +976,7 @@ module kyoton_spa_tb;
     host.core_reset_started();
     core_fall_ns = 0.0;
     partner.skp_extra_per_mille = 150;
-    watchdog_ns = (test == "workload") ? 25000.0 : (test == "hazards") ? 30000.0 : 20000.0;
+    watchdog_ns = (test == "workload") ? 25000.0 : (test == "hazards") ? 50000.0 : 20000.0;
     bench_ready = 1;
     note($sformatf("test %s, seed %0d, core_clk %0.4f ns", test, seed, period_ns));
 

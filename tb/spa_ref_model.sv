@@ -18,6 +18,8 @@ package spa_ref_pkg;
     logic [3:0] status;
     logic [31:0] value;
     logic [31:0] mask;
+    bit is_status;
+    real moved_ns;
   endclass
 
   class spa_ref_line;
@@ -40,12 +42,16 @@ package spa_ref_pkg;
     bit host_error_known;
     logic [31:0] status_value;                       // STATUS as the test expects it in steady state
     logic [31:0] status_mask;
+    logic [31:0] low_bits[$];                        // STATUS bits that must read 0 from low_from_ns to low_until_ns
+    real low_from_ns[$];
+    real low_until_ns[$];
 
     // COUNTS
     int reads_answered;
     int writes_answered;
     int configs_answered;
     int requests;
+    int status_low_checks;
 
     function new();
       for (int t = 0; t < 256; t++)
@@ -53,6 +59,15 @@ package spa_ref_pkg;
       reset_registers();
       status_value = 32'h0000_03FF;
       status_mask = 32'h0;
+      status_low_checks = 0;
+    endfunction
+
+    function void expect_status_low(logic [31:0] bits, real from_ns, real until_ns);
+      if (until_ns <= from_ns)
+        return;
+      low_bits.push_back(bits);
+      low_from_ns.push_back(from_ns);
+      low_until_ns.push_back(until_ns);
     endfunction
 
     function void reset_registers();
@@ -122,6 +137,8 @@ package spa_ref_pkg;
       answer.status = 0;
       answer.value = 0;
       answer.mask = 32'hFFFF_FFFF;
+      answer.is_status = 0;
+      answer.moved_ns = now_ns;
       if (opcode == HOST_CFG_WR) begin
         case (index)
           16'h0001: scratch = value;
@@ -140,6 +157,7 @@ package spa_ref_pkg;
             answer.mask = status_mask;
             if (host_error_known)
               answer.mask[11] = 1;
+            answer.is_status = 1;
           end
           16'h0003: answer.value = {16'h0, quiet_cycles};
           16'h0004: answer.value = {27'h0, cmp_credits};
@@ -212,6 +230,14 @@ package spa_ref_pkg;
             return;
           end
           answer = answers.pop_front();
+          // STATUS is read between the header and the answer, so a window covering both decides.
+          if (answer.is_status)
+            foreach (low_bits[k])
+              if (answer.moved_ns >= low_from_ns[k] && now_ns <= low_until_ns[k]) begin
+                answer.value &= ~low_bits[k];
+                answer.mask |= low_bits[k];
+                status_low_checks++;
+              end
           if (answer.tag != tag || answer.status != status
               || ((answer.value ^ first[31:0]) & answer.mask) != 0 || first[255:32] != 0)
             fail($sformatf("CFG_DATA tag %0d status %0d value %h, expected tag %0d status %0d value %h mask %h",

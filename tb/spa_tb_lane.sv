@@ -34,6 +34,14 @@ package spa_tb_lane_pkg;
     int skp_left;
     int word;
     int garbage_words;                               // words replaced by noise, the stream goes on beneath
+    bit break_armed;                                 // lose lock at the end of the next schedule
+    bit breaking;
+    longint appended;                                // bits appended and sent since the start
+    longint sent;
+    longint break_bit;                               // first bit of the broken EIEOS, -1 when none
+    longint relock_bit;                              // first bit of the EIEOS after it
+    real break_ns;                                   // when the broken EIEOS started on the pins
+    real break_words;                                // words from it to the next EIEOS
 
     function new(int lane, spa_tb_word_source source, int lead_bits);
       this.lane = lane;
@@ -45,6 +53,12 @@ package spa_tb_lane_pkg;
       schedule = 0;
       word = 0;
       garbage_words = 0;
+      break_armed = 0;
+      breaking = 0;
+      appended = 0;
+      sent = 0;
+      break_bit = -1;
+      break_ns = -1.0;
     endfunction
 
     function void append(logic [129:0] value, int width);
@@ -54,6 +68,7 @@ package spa_tb_lane_pkg;
         wide &= (512'h1 << width) - 1;
       bits |= wide << count;
       count += width;
+      appended += width;
     endfunction
 
     function void refill();
@@ -66,8 +81,15 @@ package spa_tb_lane_pkg;
             state = STATE_EIEOS;
         end
         STATE_EIEOS: begin
-          append(BLOCK_EIEOS, 130);
           skp_left = source.skp_blocks(lane, schedule);
+          if (breaking) begin
+            breaking = 0;
+            break_bit = appended;
+            relock_bit = appended + 130 * (1 + skp_left + 17);
+            append({64'(rng64()), 64'(rng64()), 2'b10}, 130);
+          end else begin
+            append(BLOCK_EIEOS, 130);
+          end
           state = STATE_SKP;
         end
         STATE_SKP: begin
@@ -79,7 +101,11 @@ package spa_tb_lane_pkg;
           end
         end
         STATE_HEADER: begin
-          append(130'b01, 2);
+          if (break_armed && word == WORDS_PER_SCHEDULE - 12) begin
+            break_armed = 0;
+            breaking = 1;
+          end
+          append(breaking ? 130'b00 : 130'b01, 2);
           state = STATE_WORD;
         end
         STATE_WORD: begin
@@ -103,6 +129,11 @@ package spa_tb_lane_pkg;
       value = bits[31:0];
       bits >>= 32;
       count -= 32;
+      if (break_bit >= sent && break_bit < sent + 32) begin
+        break_ns = now_ns;
+        break_words = real'(relock_bit - break_bit) / 32.0;
+      end
+      sent += 32;
       if (garbage_words > 0) begin
         garbage_words--;
         value = 32'(rng64());

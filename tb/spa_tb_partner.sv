@@ -40,6 +40,7 @@ package spa_tb_partner_pkg;
     bit slow_line_enabled = 0;                       // one line answered after a long delay
     addr_t slow_line;
     real slow_latency_ns = 1500.0;
+    bit hold_new = 0;                                // requests taken now wait for release_held()
 
     // LANES
     spa_tb_lane_encoder encoder[LANES];
@@ -355,33 +356,74 @@ package spa_tb_partner_pkg;
       end
 
       index = ready_completion();
-      if (index >= 0) begin
-        spa_tb_held request = held[index];
-        held.delete(index);
-        cmp_credits--;
-        completions_sent++;
-        if (request.session != session)
-          late_completions++;
-        if (burst_left > 0)
-          burst_left--;
-        if (request.write) begin
-          memory[request.line] = request.data;
-          return msg_request(MSG_CMP, request.tag, '0);
-        end else begin
-          line_t data;
-          if (memory.exists(request.line))
-            data = memory[request.line];
-          else
-            data = line_pattern(request.line);
-          for (int j = 0; j < 4; j++) begin
-            slot_queue.push_back(data[128*j +: 128]);
-            slot_queue_last_data.push_back(j == 3);
-          end
-          return msg_request(MSG_MEM_DATA, request.tag, '0);
-        end
-      end
+      if (index >= 0)
+        return complete(index);
 
       return '0;
+    endfunction
+
+    // Takes a held request off and gives its CMP or MEM_DATA header; the data slots of a
+    // MEM_DATA go to the slot queue.
+    function slot_t complete(int index);
+      spa_tb_held request = held[index];
+      held.delete(index);
+      cmp_credits--;
+      completions_sent++;
+      if (request.session != session)
+        late_completions++;
+      if (burst_left > 0)
+        burst_left--;
+      if (request.write) begin
+        memory[request.line] = request.data;
+        return msg_request(MSG_CMP, request.tag, '0);
+      end else begin
+        line_t data;
+        if (memory.exists(request.line))
+          data = memory[request.line];
+        else
+          data = line_pattern(request.line);
+        for (int j = 0; j < 4; j++) begin
+          slot_queue.push_back(data[128*j +: 128]);
+          slot_queue_last_data.push_back(j == 3);
+        end
+        return msg_request(MSG_MEM_DATA, request.tag, '0);
+      end
+    endfunction
+
+    // DIRECTED SLOTS
+    function void queue_slot(slot_t slot);
+      slot_queue.push_back(slot);
+      slot_queue_last_data.push_back(0);
+    endfunction
+
+    // Completes the held writes to these lines in this order, with one or two CMPs a flit.
+    function void complete_writes(addr_t lines[$]);
+      int in_flit = 0;
+      int per_flit = rng_range(1, 2);
+      foreach (lines[n]) begin
+        int index = -1;
+        foreach (held[k])
+          if (index < 0 && held[k].line == lines[n] && held[k].write)
+            index = k;
+        if (index < 0 || cmp_credits == 0) begin
+          fail($sformatf("partner: no held write to line %h, or no CMP credit, for a directed completion", lines[n]));
+          return;
+        end
+        queue_slot(complete(index));
+        in_flit++;
+        if (in_flit == per_flit) begin
+          for (int pad = per_flit; pad < 4; pad++)
+            queue_slot('0);
+          in_flit = 0;
+          per_flit = rng_range(1, 2);
+        end
+      end
+    endfunction
+
+    function void release_held();
+      foreach (held[k])
+        if (held[k].ready_ns > now_ns)
+          held[k].ready_ns = now_ns;
     endfunction
 
     // LANES FROM THE BLOCK
@@ -650,6 +692,8 @@ package spa_tb_partner_pkg;
         ready_ns = now_ns + slow_latency_ns;
       if (ready_ns < now_ns + 20.0)
         ready_ns = now_ns + 20.0;
+      if (hold_new)
+        ready_ns = 1.0e30;
       if (write)
         model.link_write(line, data);
       request = new();
