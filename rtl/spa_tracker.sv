@@ -228,13 +228,13 @@ module spa_tracker #(
   assign empty = ~head_valid & ~next_held & ~(|entry_valid);
 
   // ASSERTIONS
-  offer_one_hot: assert property (@(posedge core_clk) disable iff (core_rst) (offer & (offer - 1'b1)) == '0);
+  offer_one_hot: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) (offer & (offer - 1'b1)) == '0);
 
-  payload_write_to_free_entry: assert property (@(posedge core_clk) disable iff (core_rst) (offer & entry_valid) == '0);
+  payload_write_to_free_entry: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) (offer & entry_valid) == '0);
 
   // Issue-time form of the rule that two valid entries never hold one host tag.
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_tag_check
-    host_tag_unique: assert property (@(posedge core_clk) disable iff (core_rst)
+    host_tag_unique: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
       !(issue && entry_valid[i] && !retire_hit[i] && entry_host_tag[i] == head_host_tag));
   end
 
