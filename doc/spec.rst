@@ -277,6 +277,8 @@ Lane pin to deskewed word must take at most 12 core cycles beyond the skew being
    * - total
      - 11.19
 
+The receive-path unit test measures 6.35 to 8.08 core cycles from lane pin to deskewed word beyond the skew, with no wire delay; the pointer's flight, bounded at 600 ps, adds at most 0.8.
+
 Crossings
 ---------
 
@@ -379,7 +381,13 @@ Size
 ----
 
 The tracker sets the size: about 56 payload flops, a 46-bit comparator and a share of the conflict OR per entry.
-The first synthesis at two values of ``TRACKER_ENTRIES`` gives the cost per entry, recorded in the records of runs together with the value chosen to come nearest 82,000 placed cells.
+The first synthesis, before clock gates were allowed, gave 122,796 cells at 128 entries, 105,852 at 64 and 97,415 at 32, so an entry costs about 265 synthesized cells, against the plan's 150 to 190.
+With clock gates inferred for register banks that share an enable, the hold mux of each stored bit goes, and 128 entries synthesize to 87,568 cells and place to 109,461.
+
+No accepted value of the parameter comes near the estimate of 82,000 placed cells: 32 entries placed 117,913 cells before clock gating, and the block would place about 108,000 with no tracker at all.
+The excess lies in the register FIFOs of the lanes, the deskew unit, the transmitter and the host interface, and in the repeaters of the long buses of the strip.
+We keep 128 entries, because the goal of 110 read lines per microsecond needs about 115 at the bench's expander latency, and 32 would give about 31.
+The records of runs hold the figures and the runs that gave them.
 
 Physical design
 ---------------
