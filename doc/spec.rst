@@ -85,6 +85,11 @@ Clocks and modes
 In ``func``, ``test_mode`` and ``scan_en`` are 0.
 In ``shift`` both are 1, and the clock mux at the root of each domain (``spa_clock_mux``) selects ``scan_clk``.
 Functional clocks are asynchronous to one another.
+
+A scan test also captures: ``test_mode`` stays 1, ``scan_en`` falls, and ``scan_clk`` clocks every domain at once through the functional paths.
+Neither mode above times that case, so the paths between domains, which are bounded only by maximum delays in ``func``, have no hold check there.
+A third timing case, capture (``test_mode`` 1, ``scan_en`` 0, every domain on ``scan_clk``), is timed at SS and FF with the clock trees, and hold between domains is repaired within the Gray bus limits.
+It is not built yet.
 Uncertainty is 3% of each period for setup and 8 ps for hold, and every path carries 5% derates, or 10% on the SRAMs, whose views are typical only.
 
 Resets
