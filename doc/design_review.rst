@@ -49,17 +49,17 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
      - One lane stopping overflows the other deskew FIFOs in about 10 ns, and flit framing is lost for good.
      - serious
      - Loss of sync flushes and drops flits; lanes relock, realign on the next ``SKP`` markers, framing restarts there, and a ``RETRY`` recovers the flits.
-     - bench ``reset_rx`` (lane reset and a lane losing lock) and ``reset_tx``
+     - bench ``reset_rx`` (every lane reset alone and every lane losing lock) and ``reset_tx``
    * - R8
      - 35,000 cells in 7,900 um2 at the centre (71% at synthesis), the ends 11% full, and replay stacks 43.2 um deep in a 42 um band.
      - serious
      - Regions sized from the cell table at 65% or less; north band 43.2 um; tracker alone at the centre.
-     - placement run with a density per region; floorplan check script
+     - placement runs with a density per region (the records of runs); floorplan check
    * - R9
      - The same-cycle compare and issue path was about 847 ps with derates against 695 ps, mostly in the fan-out after the decision.
      - serious
      - Payload written every cycle into the offered entry, so the decision sets one valid bit; duplicated head address; compact region; fast cells on this cone within the SLVT cap.
-     - placed timing at SS at the chosen size and at 160 entries
+     - placed timing at SS at 128 entries (met, +14 ps on ``core_clk``); the 160-entry placement is not run yet
    * - R10
      - In shift mode the scan clock reaches core registers 95 to 205 ps after lane registers, so short paths between domains need hold buffers.
      - serious
@@ -94,7 +94,7 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
      - Entries 0 to 4 valid, entry 5 offered; entry 2 retires as write A issues into 5; the rule "second lowest free after an issue" offers 5 again and overwrites A, so a later read passes A or two requests share link tag 5.
      - serious
      - The offer is kept until a request issues into it; the successor is the lowest free entry with the offer masked out.
-     - tracker unit test (this case); pipeline model with a lower retire beside an issue
+     - tracker unit test (this case); pipeline model with a lower retire beside an issue; bench ``hazards`` (offer sweep with lower retires beside issues)
    * - S2
      - After a core reset, a write accepted by the expander before the reset can complete after a new write to the same line, or retire a new request's entry.
      - serious
