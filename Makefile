@@ -3,15 +3,20 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-OUT := build/flow
+# The default size builds in build/flow; any other tracker size builds in a folder of its own.
+TRACKER_ENTRIES := 128
+OUT := build/flow$(if $(filter-out 128,$(TRACKER_ENTRIES)),_entries$(TRACKER_ENTRIES))
+PARAMETERS := TRACKER_ENTRIES=$(TRACKER_ENTRIES)
+
 FILE_LIST := rtl/files.f
 RTL_FILES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^+/d' $(FILE_LIST) 2>/dev/null)
-PARAMETERS :=
 
 export FLOW_OUT := $(OUT)
 export SYNTH_NETLIST := $(OUT)/synth.v
 
 SETTINGS := flow/settings.tcl
+CTS_SETTINGS := flow/settings_cts.tcl
+ROUTE_SETTINGS := flow/settings_route.tcl
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 
 # CONTENT STAMPS
@@ -30,13 +35,18 @@ $(OUT)/%.inputs: FORCE
 .PHONY: FORCE
 
 # SYNTHESIS
-$(OUT)/synth.inputs: $(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
+# Synthesis builds the design with pass-through clock muxes, so that it can gate register banks;
+# the restore step puts the muxes back in front of every clock pin.
+$(OUT)/synth.inputs: $(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc scripts/restore_clock_muxes.py
 $(OUT)/synth.v: $(OUT)/synth.inputs
 	@mkdir -p $(OUT)
 	$(call synthesize,$(FILE_LIST),$(OUT),$(PARAMETERS)) > $(OUT)/synth.log 2>&1 || (tail -20 $(OUT)/synth.log; false)
+	python3 scripts/restore_clock_muxes.py $(OUT)/synth_no_muxes.v $@ >> $(OUT)/synth.log
 	@grep -E "^(cells|registers|area|worst slack)" $(OUT)/synth.log
 
 # LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own, so a change restarts the
+# flow from the first stage whose inputs changed.
 $(OUT)/floorplan.inputs: $(OUT)/synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
 $(OUT)/macros.inputs: $(OUT)/floorplan.odb flow/macros.tcl $(SETTINGS)
 $(OUT)/pins.inputs: $(OUT)/macros.odb flow/pins.tcl $(SETTINGS)
@@ -44,6 +54,10 @@ $(OUT)/taps.inputs: $(OUT)/pins.odb flow/taps.tcl $(SETTINGS)
 $(OUT)/pdn.inputs: $(OUT)/taps.odb flow/pdn.tcl $(SETTINGS)
 $(OUT)/scan.inputs: $(OUT)/pdn.odb flow/scan.tcl $(SETTINGS)
 $(OUT)/place.inputs: $(OUT)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl $(SETTINGS) $(CONSTRAINTS)
+$(OUT)/cts.inputs: $(OUT)/place.odb flow/cts.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(CONSTRAINTS)
+$(OUT)/global_route.inputs: $(OUT)/cts.odb flow/global_route.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
+$(OUT)/route.inputs: $(OUT)/global_route.odb flow/route.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
+$(OUT)/final.inputs: $(OUT)/route.odb flow/final.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.inputs
 $(OUT)/macros.odb: $(OUT)/macros.inputs
@@ -52,15 +66,29 @@ $(OUT)/taps.odb: $(OUT)/taps.inputs
 $(OUT)/pdn.odb: $(OUT)/pdn.inputs
 $(OUT)/scan.odb: $(OUT)/scan.inputs
 $(OUT)/place.odb: $(OUT)/place.inputs
+$(OUT)/cts.odb: $(OUT)/cts.inputs
+$(OUT)/global_route.odb: $(OUT)/global_route.inputs
+$(OUT)/route.odb: $(OUT)/route.inputs
+$(OUT)/final.odb: $(OUT)/final.inputs
 
 $(OUT)/%.odb:
 	$(call lay_out,flow/$*.tcl) > $(OUT)/$*.log 2>&1 || (tail -20 $(OUT)/$*.log; false)
 
-$(OUT)/place.def: $(OUT)/place.odb
+$(OUT)/place.def $(OUT)/place.v: $(OUT)/place.odb
+$(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb
 
-# PICTURE
+# GDS
+$(OUT)/final.gds: $(OUT)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(OUT)/final.def $@ > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; false)
+	@tail -3 $(OUT)/gds.log
+
+# PICTURES
 runs/placement.png: $(OUT)/place.odb flow/picture.tcl
-	PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(VIEWER) flow/picture.tcl > $(OUT)/picture.log 2>&1
+	PICTURE=$(abspath $@) PICTURE_DEF=$(OUT)/place.def QT_QPA_PLATFORM=offscreen $(VIEWER) flow/picture.tcl > $(OUT)/picture.log 2>&1
+
+runs/congestion.png: $(OUT)/global_route.odb flow/picture.tcl $(ROUTE_SETTINGS)
+	PICTURE=$(abspath $@) PICTURE_DEF=$(OUT)/global_route.def PICTURE_CONGESTION=1 QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) flow/picture.tcl > $(OUT)/congestion_picture.log 2>&1
 
 # CHECKS
 check-floorplan: $(OUT)/place.odb
@@ -75,14 +103,22 @@ check-floorplan-bad:
 	    echo "check_floorplan.py gave $$status on tests/cases/bad_floorplan.def, not its rejection"; false; \
 	fi
 
+include tools/equivalence.mk
+
 early: $(OUT)/place.odb
-	$(SIGNOFF) run signoff/kyoton_spa.toml --early $(OUT)/place.def
+	$(SIGNOFF) run signoff/kyoton_spa.toml -j 8 --out build/signoff/early --early $(OUT)/place.def
 
 # TARGETS
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad early flow-ci all
+.PHONY: synth floorplan place cts global-route route gds picture congestion check-floorplan check-floorplan-bad early flow-ci flow-route all
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/pdn.odb
 place: $(OUT)/place.odb
+cts: $(OUT)/cts.odb
+global-route: $(OUT)/global_route.odb
+route: $(OUT)/route.odb
+gds: $(OUT)/final.gds
 picture: runs/placement.png
+congestion: runs/congestion.png
 flow-ci: place check-floorplan check-floorplan-bad
+flow-route: flow-ci route
 all: flow-ci picture

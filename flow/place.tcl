@@ -48,8 +48,15 @@ foreach group [$block getGroups] {
 }
 
 # REPAIR
+# Repair judges the clock out of reach when the first steps gain little and then stops early;
+# a higher price on the period lets it go on buffering the long buses between regions.
+set_opt_config -area_per_period $area_per_period -close_reachable 1
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0
+
+# Repair takes a clock that starts far off as out of reach and stops early; the long buses between
+# the regions then keep weak repeaters. A second pass starts near the clock and sizes them.
 repair_timing -setup -setup_margin 0
 
 # DETAILED PLACEMENT
@@ -64,3 +71,4 @@ source [file dirname [info script]]/report_placement.tcl
 
 write_db $out/place.odb
 write_def $out/place.def
+write_verilog $out/place.v

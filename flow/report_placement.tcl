@@ -1,3 +1,9 @@
+if {![info exists report_stage]} {
+    set report_stage place
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
 # TIMING BY CLOCK AND UNIT
 # Failing ends are put under the unit of their register, the first two levels of its path.
 proc unit_of {pin} {
@@ -9,8 +15,8 @@ proc unit_of {pin} {
     return [regsub -all {\[[0-9]+\]} [join [lrange $levels 0 1] .] {[*]}]
 }
 
-set timing_file [open $out/place_timing.txt w]
-set unit_file [open $out/place_units.txt w]
+set timing_file [open $out/${report_stage}_timing.txt w]
+set unit_file [open $out/${report_stage}_units.txt w]
 puts $unit_file "clock      unit                             worst slack  ends under 10 % of the period  worst path"
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
@@ -41,7 +47,12 @@ foreach clock [all_clocks] {
             set worst [tcl::mathfunc::min {*}$slacks]
         }
     }
-    set line [format "%-10s WNS %8.1f ps  TNS %10.1f ps  failing ends %6d" $clock_name $worst $total $ends]
+    set hold {}
+    foreach path [find_timing_paths -path_delay min -to $clock -group_path_count 1] {
+        set hold [get_property $path slack]
+    }
+    set hold [expr {$hold eq "" ? "none" : [format "%.1f" $hold]}]
+    set line [format "%-10s WNS %8.1f ps  TNS %10.1f ps  failing ends %6d  hold %8s ps" $clock_name $worst $total $ends $hold]
     puts $line
     puts $timing_file $line
     foreach entry [lsort -real -index 1 [lmap {unit value} $units { list $unit [lindex $value 0] }]] {
@@ -51,9 +62,10 @@ foreach clock [all_clocks] {
 }
 close $timing_file
 close $unit_file
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $out/place_worst_ends.txt
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $out/place_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/place_drv.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $out/${report_stage}_worst_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $out/${report_stage}_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $out/${report_stage}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${report_stage}_drv.txt
 
 # CELLS AND THRESHOLDS
 # Placed cells as sign-off counts them: no tap, fill or decap cells, and no SRAMs.
@@ -70,7 +82,7 @@ foreach inst [$block getInsts] {
         dict incr counts $flavour
     }
 }
-set cell_file [open $out/place_cells.txt w]
+set cell_file [open $out/${report_stage}_cells.txt w]
 set line [format "placed cells %d, cell area %.1f um2, RVT %.1f %%, LVT %.1f %%, SLVT %.1f %%" $placed $cell_area \
     {*}[lmap flavour {R L SL} { expr {100.0 * [dict get $counts $flavour] / $placed} }]]
 puts $line
@@ -79,7 +91,7 @@ close $cell_file
 
 # REGION DENSITY
 # Cell area over the free area of each region box, macros and their halos left out.
-set density_file [open $out/place_density.txt w]
+set density_file [open $out/${report_stage}_density.txt w]
 foreach {name pattern boxes} $regions {
     set free 0.0
     set used 0.0

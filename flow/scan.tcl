@@ -46,6 +46,25 @@ foreach inst [$block getInsts] {
 }
 puts "flops without a scan twin: $plain"
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties each clock gate's SE low; scan_en takes it over, so that the gate is open in
+# shift mode and every flop behind it shifts.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set tie [$test_enable getNet]
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0
+            && [[lindex [$tie getITerms] 0] isOutputSignal]} {
+        odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+        odb::dbNet_destroy $tie
+    }
+    incr gates
+}
+puts "clock gates on scan_en: $gates"
+
 global_connect
 report_design_area
 write_db $out/scan.odb

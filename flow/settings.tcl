@@ -17,19 +17,28 @@ foreach vt {RVT LVT SLVT} {
 foreach master $macro_masters {
     lappend liberty_files $platform/lib/NLDM/$master.lib
 }
+set fast_liberty_files {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        lappend fast_liberty_files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]] 0]
+    }
+}
+foreach master $macro_masters {
+    lappend fast_liberty_files $platform/lib/NLDM/$master.lib
+}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set thread_count 8
 
 # FLOORPLAN
-# Core from the first synthesis at 60 % starting utilisation, die 6:1.
+# Core from the synthesis with clock gates at 60 % starting utilisation, die 6:1.
 set start_utilisation 0.60
 set max_placed_utilisation 0.72
 set aspect_ratio 6.0
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
-set core_rows 360                     ;# 97.20 um
-set core_sites 11000                  ;# 594.00 um
+set core_rows 346                     ;# 93.42 um
+set core_sites 10563                  ;# 570.40 um
 set core_margin 1.08                  ;# die edge to core, four rows and twenty sites
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
@@ -149,11 +158,13 @@ set centre [expr {$die_width / 2}]
 # deskew control answers all eight lane FIFOs in one cycle, so it sits over the middle of the lane
 # band. The tracker also takes the macro-free gap of the SRAM band. The request engine's own cells,
 # which synthesis leaves at the engine's level, are mostly the tracker's compare, so they join it,
-# as do the issue slots and link credits.
+# as do the issue slots and link credits. The host interface's own cells, which read the request
+# FIFO, join the request side; left free they filled the channels of the west SRAM group, where
+# only M6 runs east-west over the SRAMs, and overflowed the global route there.
 set tracker_west 140.0
-set deskew_west 245.0
-set deskew_east 330.0
-set transmit_east 500.0
+set deskew_west 251.0
+set deskew_east 321.0
+set transmit_east 480.0
 
 set regions {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
@@ -162,7 +173,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     lappend regions lane$lane [format {^(u_deskew\.)?gen_lane\\?\[%d\\?\]\.} $lane] \
         [list [list $west $core_bottom $east $lane_band_top]]
 }
-lappend regions request {^(u_engine\.u_(queue|decode|write_data)|u_host\.u_(req_fifo|request))\.} [list \
+lappend regions request {^(u_engine\.u_(queue|decode|write_data)\.|u_host\.u_(req_fifo|request)\.|u_host\.[^.]+$)} [list \
     [list $core_left $lane_band_top $tracker_west $north_band_bottom]]
 lappend regions tracker {^u_engine\.(u_(tracker|slots|credits)\.|[^.]+$)} [list \
     [list [expr {$west_end + $macro_halo}] $north_band_bottom [expr {$replay_start - $macro_halo}] $core_top] \
@@ -176,6 +187,7 @@ lappend regions response {^(u_response|u_host\.u_(rsp_fifo|response))\.} [list \
 
 # PLACEMENT
 set place_density 0.62
+set area_per_period 10                ;# percent of area that one percent of the period is worth in repair
 
 # LOADING
 # Every stage starts from the last stage's database with the slow libraries and the functional constraints.
@@ -190,6 +202,26 @@ proc load_design {database} {
     source $platform/setRC.tcl
     # The platform gives M8 and M9 no resistance, which stops any analysis of the grid; these are
     # the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_dont_use $dont_use
+}
+
+# From the clock tree on, setup is timed at the slow corner and hold at both.
+proc load_design_corners {database tree_built} {
+    global liberty_files fast_liberty_files dont_use thread_count project platform
+    set_thread_count $thread_count
+    define_corners slow fast
+    foreach lib $liberty_files {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_liberty_files {
+        read_liberty -corner fast $lib
+    }
+    read_db $database
+    set ::clock_tree_built $tree_built
+    read_sdc $project/constraints/func.sdc
+    source $platform/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_dont_use $dont_use

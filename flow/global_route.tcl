@@ -1,0 +1,32 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings_cts.tcl
+source [file dirname [info script]]/settings_route.tcl
+load_design_corners $out/cts.odb 1
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# GLOBAL ROUTE
+# The route is allowed to end with overflow so that the congestion map and report are written;
+# the detailed route refuses to start from a route with any.
+foreach {layers adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -guide_file $out/global_route.guide -congestion_report_file $out/global_route_congestion.rpt \
+    -allow_congestion -congestion_iterations $global_route_iterations -verbose
+
+set overflow [llength [regexp -all -inline {violation type:} [read [open $out/global_route_congestion.rpt]]]]
+set file [open $out/global_route_overflow.txt w]
+puts $file "overflowing gcells $overflow"
+close $file
+puts "overflowing gcells: $overflow"
+
+# TIMING ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+set report_stage global_route
+source [file dirname [info script]]/report_placement.tcl
+source $project/scripts/report_clocks.tcl
+
+write_db $out/global_route.odb
+write_def $out/global_route.def

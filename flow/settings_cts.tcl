@@ -1,0 +1,19 @@
+# CLOCK TREES
+# Clock wires are estimated as M5 (19 ohm/um) rather than the platform's 51 ohm/um average.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set sram_clock_buffer BUFx4_ASAP7_75t_SL
+set sram_buffer_delay 25.0            ;# ps, the SRAM's own clock buffer
+set clock_wire_delay 0.3              ;# ps per um to a buffer off the tree, estimated on M5
+set sram_arrival_window 10.0          ;# ps either side of the flops' mean
+set max_insertion 380.0
+set max_skew 60.0
+set tree_skew_target 35.0             ;# leaves room for routing within the 60 ps limit
+set tree_max_slew 55.0                ;# at SS; the libraries' own aim of 37.5 ps held the leaves to five or six sinks
+set trunk_layers M6-M7
+set trunk_rule_layers M6:M7
+set trunk_levels 2                    ;# nets from the root down this many buffer levels form the trunk
+set trunk_min_span 40.0               ;# um; shorter nets near the root stay on the tree's own layers
+set gate_cluster_span 20.0            ;# um, half perimeter of the flops that one clock gate drives
+set hold_margin 5.0

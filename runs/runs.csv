@@ -1,0 +1,18 @@
+run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+2026-12-22-tracker-size (128 entries),placement,+25.4,0.0,,,,23303
+2026-12-22-clock-gates (old die),placement,-108.3,-6213.5,,,,20346
+2026-12-22-clock-gates (old die; repair price),placement,-90.0,-9631.0,,,,20358
+2026-12-22-clock-gates (new die),placement,+14.4,0.0,,,,20482
+2026-12-22-clock-gates (scan_in false path),placement,-6.3,-6.3,,,,20427
+2026-12-22-clock-trees run 1,clock tree,-118.9,-1705.9,-181.3,,,23117
+2026-12-22-clock-trees run 2,clock tree,-110.0,-1449.0,,,,21385
+2026-12-22-clock-trees run 5,clock tree,+1.5,0.0,,,,21395
+2026-12-22-clock-trees run 6,clock tree,+13.7,0.0,+8.1,,,21176
+2026-12-22-clock-trees run 10 (kept borders; SRAM feed by arrival),clock tree,+2.0,0.0,+8.5,,,20335
+2026-12-22-global-route run 1,global route,,,,746383 tracks,,21176
+2026-12-22-global-route run 2 (kept borders),global route,-347.2,-30013.0,-8.8,4223 gcells,,
+2026-12-22-global-route run 3 (M4 to M7 at 15 %),global route,-219.3,-14012.1,-52.7,765 gcells,,20335
+2026-12-22-global-route run 4 (host cells on the request side) placement,placement,-38.5,-149.0,,,,19738
+2026-12-22-global-route run 4 clock tree,clock tree,-5.2,-6.7,+9.2,,,20388
+2026-12-22-global-route run 4 global route,global route,-148.8,-5179.3,+3.6,372 gcells,,20388
+2026-12-22-global-route run 5 (50 rounds),global route,-145.8,-5189.1,+3.6,149 gcells,,20388
