@@ -122,3 +122,7 @@ congestion: runs/congestion.png
 flow-ci: place check-floorplan check-floorplan-bad
 flow-route: flow-ci route
 all: flow-ci picture
+
+# PROJECT CHECKS
+include tools/checks.mk
+include tests/project.mk

@@ -3,7 +3,7 @@
 
 SIGNOFF_CONFIG := signoff/kyoton_spa.toml
 
-.PHONY: test check-function check-mutants check-unit check-unit-bad model signoff
+.PHONY: test check-function check-coverage check-mutants check-unit check-unit-bad model signoff
 
 test:
 	scripts/run_checks.sh
@@ -11,6 +11,9 @@ test:
 # Lock, design and bench on the RTL, as sign-off judges them.
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function -j 4
+
+check-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j 4
 
 check-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j 4
