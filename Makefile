@@ -121,7 +121,8 @@ picture: runs/placement.png
 congestion: runs/congestion.png
 flow-ci: place check-floorplan check-floorplan-bad
 flow-route: flow-ci route
-all: flow-ci picture
+# Every result that the flow reaches today: detailed routing waits for a global route without overflow.
+all: flow-ci picture global-route congestion
 
 # PROJECT CHECKS
 include tools/checks.mk

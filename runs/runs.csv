@@ -16,3 +16,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 2026-12-22-global-route run 4 clock tree,clock tree,-5.2,-6.7,+9.2,,,20388
 2026-12-22-global-route run 4 global route,global route,-148.8,-5179.3,+3.6,372 gcells,,20388
 2026-12-22-global-route run 5 (50 rounds),global route,-145.8,-5189.1,+3.6,149 gcells,,20388
+2026-12-22-tracker-160 (160 entries),placement,-38.9,-121.3,,,,20866
