@@ -86,6 +86,10 @@ $(OUT)/final.gds: $(OUT)/final.def scripts/merge_gds.py
 runs/placement.png: $(OUT)/place.odb flow/picture.tcl
 	PICTURE=$(abspath $@) PICTURE_DEF=$(OUT)/place.def QT_QPA_PLATFORM=offscreen $(VIEWER) flow/picture.tcl > $(OUT)/picture.log 2>&1
 
+# Cells coloured by unit, after the clock trees.
+runs/layout.png: $(OUT)/cts.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(OUT)/cts.def $@
+
 runs/congestion.png: $(OUT)/global_route.odb flow/picture.tcl $(ROUTE_SETTINGS)
 	PICTURE=$(abspath $@) PICTURE_DEF=$(OUT)/global_route.def PICTURE_CONGESTION=1 QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER) flow/picture.tcl > $(OUT)/congestion_picture.log 2>&1
@@ -122,7 +126,7 @@ congestion: runs/congestion.png
 flow-ci: place check-floorplan check-floorplan-bad
 flow-route: flow-ci route
 # Every result that the flow reaches today: detailed routing waits for a global route without overflow.
-all: flow-ci picture global-route congestion
+all: flow-ci picture global-route congestion runs/layout.png
 
 # PROJECT CHECKS
 include tools/checks.mk

@@ -5,7 +5,7 @@ It takes CXL.mem requests from an emulated host on a 256-bit stream at 250 MHz a
 An ordering tracker keeps a read from passing an older write to its line, and tag-indexed buffers return the answers at the host's pace.
 The block is one flat level, `kyoton_spa`, in ASAP7 at 1.35 GHz at the SS corner, with 29 SRAMs, on a 6:1 strip between the PHY and the transactor fabric.
 
-![Placed layout](runs/placement.png)
+![Layout after the clock trees: SRAMs grey along the north edge; tracker yellow, request side blue, host interface purple, deskew orange, transmitter red, response side green, lane slots teal along the south edge](runs/layout.png)
 
 **Status: not signed off.** The design is placed at full size with scan chains and clock trees.
 Global routing still overflows, so there is no detailed route, GDS or whole sign-off run yet, and the RTL is not frozen.
