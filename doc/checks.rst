@@ -112,10 +112,10 @@ The figures below are from the placement at 128 entries with clock gates, before
      - every watched output known at every sample from the release on, also through each reset alone
      - 1 s
    * - SLVT share
-     - RVT 81.4 %, LVT 4.6 %, SLVT 13.9 % of 109,461 cells
+     - RVT 75.3 %, LVT 12.2 %, SLVT 12.5 % of 97,739 cells (CI run of commit f61046e)
      - 1 s
    * - Gray buses
-     - worst delay 149 ps and worst spread 46 ps (63 ps with OCV), both on the host response FIFO's ``rd_gray``
+     - worst delay 122.5 ps (lane 2's ``rd_gray``) and worst spread 14.3 ps (lane 0's ``wr_gray``), placement estimates (CI run of commit f61046e)
      - 56 s
 
 What the checks leave out

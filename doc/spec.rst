@@ -387,7 +387,7 @@ Size
 
 The tracker sets the size: about 56 payload flops, a 46-bit comparator and a share of the conflict OR per entry.
 The first synthesis, before clock gates were allowed, gave 122,796 cells at 128 entries, 105,852 at 64 and 97,415 at 32, so an entry costs about 265 synthesized cells, against the plan's 150 to 190.
-With clock gates inferred for register banks that share an enable, the hold mux of each stored bit goes, and 128 entries synthesize to 87,568 cells and place to 109,461.
+With clock gates inferred for register banks that share an enable, the hold mux of each stored bit goes, and 128 entries synthesize to 87,733 cells and place to 97,739; an entry then costs about 171 synthesized cells (76,776 cells at 64 entries).
 
 No accepted value of the parameter comes near the estimate of 82,000 placed cells: 32 entries placed 117,913 cells before clock gating, and the block would place about 108,000 with no tracker at all.
 The excess lies in the register FIFOs of the lanes, the deskew unit, the transmitter and the host interface, and in the repeaters of the long buses of the strip.

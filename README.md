@@ -13,7 +13,7 @@ The block has one level, so there is no hierarchy for flat timing to cross.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL and scripts of the commit that carries this README unless a run record says otherwise.
+Figures come from the runs named; the sign-off, bench and check figures from the CI run on commit f61046e (records: CI run), the layout figures from the run records under `runs/`, on the RTL of that commit.
 "bench" is `signoff run --only lock,design,bench`; "coverage" and "mutants" are the sign-off checks of those names; the layout figures are at the SS corner with scan flops, 5% derates and uncertainty.
 
 | target | specification | measured | run |
@@ -31,8 +31,8 @@ Figures come from the runs named, on the RTL and scripts of the commit that carr
 | hold | no negative slack, also at FF | +9.2 ps after the clock tree, estimated wires | records: global route |
 | clock insertion and skew | 380 ps and 60 ps | `core_clk` 344 to 406 ps, 62 ps; `tx_clk` 409 to 431 ps; others met | records: clock trees |
 | global route overflow | none | 149 gcells | records: global route |
-| SLVT share | at most 25% of cells | 13.9% | `make check-slvt`, placed design |
-| Gray pointer buses | spread 100 ps, launch to first synchronizer 600 ps | 46 ps, 149 ps, placement estimates | `make check-gray`, placed design |
+| SLVT share | at most 25% of cells | 12.5% | `make check-slvt`, records: CI run |
+| Gray pointer buses | spread 100 ps, launch to first synchronizer 600 ps | 14.3 ps, 122.5 ps, placement estimates | `make check-gray`, records: CI run |
 | scan chains | 16, balanced | 16 of 2,054 to 2,055 flops, all shift | `make check-scan` |
 | equivalence with the RTL | proved | placed netlist proved, clock muxes held in functional mode | `make check-equivalence` |
 | static IR drop | 3% per rail | not run | |
@@ -55,7 +55,7 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs, with a tally at the end (the test command) |
+| `make test` | the checks that CI runs, with a tally at the end (the test command; about 24 minutes on 15 cores) |
 | `make` | synthesis, floorplan, SRAMs, pins, taps, grid, scan swap, placement, clock trees, global route and the pictures |
 | `make model` | the two Murphi models and their broken variants (outside CI; needs the `rumur` package) |
 | `make signoff` | every check of the sign-off command (outside CI) |
