@@ -90,7 +90,9 @@ def main():
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.show_layout(layout, False)
-    for colour, layer_index in layers.items():
+    # The die goes first, so that every cell is drawn over its black fill.
+    ordered = sorted(layers.items(), key=lambda item: item[0] != 0xFFFFFF)
+    for colour, layer_index in ordered:
         info = layout.get_info(layer_index)
         properties = lay.LayerPropertiesNode()
         properties.source = f"{info.layer}/{info.datatype}@1"
