@@ -372,7 +372,7 @@ The payload of every data block is scrambled, and ordered sets are not.
 Each lane has a 23-bit register ``s``, set to 0x1DBFBC + i for lane i at the end of every ``SKP`` ordered set, so the first data block after it starts from that value.
 For each payload bit of a data block, in order:
 
-.. code-block:: none
+.. code-block:: text
 
    out = in ^ s[22]
    s   = {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]}
