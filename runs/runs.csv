@@ -17,3 +17,9 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 2026-12-22-global-route run 4 global route,global route,-148.8,-5179.3,+3.6,372 gcells,,20388
 2026-12-22-global-route run 5 (50 rounds),global route,-145.8,-5189.1,+3.6,149 gcells,,20388
 2026-12-22-tracker-160 (160 entries),placement,-38.9,-121.3,,,,20866
+2026-12-22-global-route-2 run 1 (transmit 15 um wider to the west) placement,placement,-139.5,-2250.1,,,,
+2026-12-22-global-route-2 run 1 (transmit 15 um wider to the west) global route,global route,-177.4,-15470.2,-3.9,212 gcells,,
+2026-12-22-global-route-2 run 2 (north margin 2.70 um) placement,placement,-78.4,-1080.4,,,,
+2026-12-22-global-route-2 run 2 (north margin 2.70 um) global route,global route,-153.3,-5427.6,+4.4,146 gcells,,
+2026-12-22-global-route-2 run 3 (lone replay SRAM east of the middle channel) placement,placement,-100.2,-1245.9,,,,19874
+2026-12-22-global-route-2 run 3 (lone replay SRAM east of the middle channel) global route,global route,-110.3,-11036.9,-2.9,99 gcells,,
