@@ -4,7 +4,7 @@
 # left out of both sides. It refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real folder behind build/, with its inputs one folder below. Only
 # exit 0 passes; 2 (no answer) fails like 1.
-EQUIVALENCE_NETLIST := $(OUT)/place.v
+EQUIVALENCE_NETLIST := $(OUT)/final.v
 EQUIVALENCE_DIR = $(shell realpath -m $(OUT))/equivalence
 EQUIVALENCE_BAD_DIR = $(shell realpath -m $(OUT))/equivalence_bad
 EQUIVALENCE_BAD_EDIT := tests/cases/equivalence_bad.sed
