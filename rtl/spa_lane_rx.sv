@@ -111,9 +111,22 @@ module spa_lane_rx #(
   end
 
   // LOCK STATUS
+  // The lock flag is decoded from the aligner's state, so it is registered before it crosses:
+  // the decode could glitch into the synchronizer's first stage.
+  logic rx_locked_q;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      rx_locked_q <= 1'b0;
+    end
+    else begin
+      rx_locked_q <= rx_locked;
+    end
+  end
+
   spa_sync u_sync_locked (
     .clk (core_clk),
-    .d   (rx_locked),
+    .d   (rx_locked_q),
     .q   (locked)
   );
 
