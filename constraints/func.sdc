@@ -62,10 +62,12 @@ set_output_delay {*}$outside -min 0.0 $host_outputs
 
 # TEST PORTS
 # The scan ports are idle in functional mode; they carry a small nominal budget so that no port is
-# left without one.
+# left without one. It counts from the clock's edge at the port, not from the registers' mean
+# arrival: the scan inputs reach SI pins under the crossings' 600 ps bound, which ignores the
+# capture tree but not a reference pin's latency, and that latency alone took 420 ps of it.
+set_input_delay -clock core_clk -max 100.0 [get_ports scan_in*]
+set_input_delay -clock core_clk -min 0.0 [get_ports scan_in*]
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 100.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 100.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # The last flop of each chain drives its scan output in functional mode too, but the tester reads it only in shift.
