@@ -43,3 +43,41 @@ output_ns = [0.0, 1.0]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join scan chain segments of different clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane[*].u_lane_rx.u_elastic_buffer.rd_gray", "gen_lane[*].u_lane_rx.u_elastic_buffer.wr_gray",
+        "u_tx.u_fifo.rd_gray", "u_tx.u_fifo.wr_gray",
+        "u_host.u_req_fifo.rd_gray", "u_host.u_req_fifo.wr_gray",
+        "u_host.u_rsp_fifo.rd_gray", "u_host.u_rsp_fifo.wr_gray"]
+reason = "Gray pointers of the asynchronous FIFOs, each bit into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane[*].u_lane_rx.u_elastic_buffer.rd_stop_*", "gen_lane[*].u_lane_rx.u_elastic_buffer.wr_stop_*",
+        "u_tx.u_fifo.rd_stop_*", "u_tx.u_fifo.wr_stop_*",
+        "u_host.u_req_fifo.rd_stop_*", "u_host.u_req_fifo.wr_stop_*",
+        "u_host.u_rsp_fifo.rd_stop_*", "u_host.u_rsp_fifo.wr_stop_*"]
+reason = "reset handshake of each FIFO side, a request and its answer that stay high until the peer has stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.drop_responses", "u_host.u_registers.cmp_credits_used", "u_host.u_registers.quiet_cycles",
+        "u_host.status_core", "gen_lane[*].u_lane_rx.rx_locked_q"]
+reason = "configuration registers, status bits and a lane's lock state, which change seldom and are read only through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "emu_rst_n", "tx_rst_n", "rx_rst_n*"]
+reason = "asynchronous reset pins, each into the three-flop reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_lane[*].u_lane_rx.u_elastic_buffer.mem", "u_tx.u_fifo.mem", "u_host.u_req_fifo.mem", "u_host.u_rsp_fifo.mem"]
+reason = "FIFO words, read only after the synchronized Gray pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["gen_lane[*].u_lane_tx.*", "u_tx.u_schedule.*", "u_rst_sync_tx.rst_q"]
+to = ["scan_out"]
+reason = "the last flop of a scan chain drives its scan output in functional mode too; the tester reads scan_out only in shift mode, so the functional path to the port carries no data"
