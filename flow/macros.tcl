@@ -19,12 +19,18 @@ foreach {class rule} $macro_classes {
 # Walks one group from west to east and places each SRAM; a replay SRAM fills its column from
 # the top, so a lone one leaves the lower slot to the logic beneath.
 proc place_group {group x} {
-    global queue block site_width core_top north_band_bottom channel_width row_height core_bottom
+    global queue block site_width core_top north_band_bottom channel_width row_height core_bottom macro_spacing stack_gap
+    set previous channel
     foreach entry $group {
         if {$entry eq "channel"} {
             set x [snap_up [expr {$x + $channel_width}] $site_width]
+            set previous channel
             continue
         }
+        if {$previous ne "channel"} {
+            set x [snap_up [expr {$x + $macro_spacing}] $site_width]
+        }
+        set previous $entry
         lassign $entry class orientation
         set stack [expr {$class eq "replay" ? 2 : 1}]
         set width 0
@@ -36,11 +42,13 @@ proc place_group {group x} {
             set height [expr {[$master getHeight] / double([$block getDefUnits])}]
             set width [expr {[$master getWidth] / double([$block getDefUnits])}]
             if {$stack == 2} {
-                set y [expr {$north_band_bottom + $level * $height}]
+                set y [expr {$north_band_bottom + $level * ($height + $stack_gap)}]
             } else {
                 set y [expr {$core_bottom + floor(($core_top - $height - $core_bottom) / $row_height) * $row_height}]
             }
-            place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+            # place_macro moves the SRAM by a few nanometres so that its M4 pins lie on M4 tracks;
+            # placed exactly, none of the 3,664 SRAM pins had an access point for the router.
+            place_macro -macro_name $name -location [list $x $y] -orientation $orientation
         }
         set x [snap_up [expr {$x + $width}] $site_width]
     }
@@ -48,13 +56,14 @@ proc place_group {group x} {
 }
 
 # NORTH BAND
-# The west group starts at the west core edge; the replay stacks and the east group run flush to the
-# east core edge, which leaves the macro-free gap east of the centre of the west group.
+# The west group starts at the west core edge; the replay stacks run flush to the east core edge
+# and the response group stands west of them, which leaves the macro-free gap between the west
+# group and the response group.
 place_group $west_group $core_left
+place_group $response_group $response_start
 place_group $replay_group $replay_start
-place_group $east_group $east_start
-puts [format "west group ends at %.2f, replay stacks start at %.2f, centre gap %.2f um" \
-    $west_end $replay_start [expr {$replay_start - $west_end}]]
+puts [format "west group ends at %.2f, response group starts at %.2f, replay stacks at %.2f, gap %.2f um" \
+    $west_end $response_start $replay_start [expr {$response_start - $west_end}]]
 
 foreach class [array names queue] {
     if {[llength $queue($class)]} {

@@ -64,9 +64,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # NORTH HOST STREAM
 set third [expr {$die_width / 3}]
-spread_pins [list host_req_valid host_req_ready host_req_sop {*}[bus host_req_data 0 255]] 2.0 [expr {$third - 2.0}] north
+# The request pins stand over the request side, which holds the host request FIFO; spread over the
+# whole west third they sent 256 nets east to west through the SRAM channels.
+spread_pins [list host_req_valid host_req_ready host_req_sop {*}[bus host_req_data 0 255]] 2.0 [expr {$tracker_west - 2.0}] north
+# The response pins take the west part of the east third, over the response group's SRAMs.
 spread_pins [list host_rsp_valid host_rsp_ready host_rsp_sop {*}[bus host_rsp_hdr 0 15] {*}[bus host_rsp_data 0 255]] \
-    [expr {2 * $third + 2.0}] [expr {$die_width - 2.0}] north
+    [expr {2 * $third + 2.0}] [expr {$replay_start - 2.0}] north
 
 # SOUTH CENTRE
 put_pin tx_clk [expr {$centre - 0.5}] south

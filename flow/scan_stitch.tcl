@@ -68,13 +68,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 
-    # A chain never ends on the first stage of a synchronizer.
-    set tail [lindex $order end]
-    if {[regexp $synchronizer_first_stage [[lindex $tail 1] getName]]} {
-        for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    # No domain's run of a chain ends on the first stage of a synchronizer, so that stage feeds
+    # the next flop of its own clock, never a lockup latch or a scan output.
+    for {set end 0} {$end < [llength $order]} {incr end} {
+        set tail [lindex $order $end]
+        set next [lindex $order [expr {$end + 1}]]
+        if {$next ne "" && [lindex $next 0] eq [lindex $tail 0]} continue
+        if {![regexp $synchronizer_first_stage [[lindex $tail 1] getName]]} continue
+        for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
             set candidate [lindex $order $index]
-            if {[lindex $candidate 0] eq [lindex $tail 0] && ![regexp $synchronizer_first_stage [[lindex $candidate 1] getName]]} {
-                set order [lreplace [lreplace $order $index $index $tail] end end $candidate]
+            if {[lindex $candidate 0] ne [lindex $tail 0]} break
+            if {![regexp $synchronizer_first_stage [[lindex $candidate 1] getName]]} {
+                set order [lreplace [lreplace $order $index $index $tail] $end $end $candidate]
                 break
             }
         }

@@ -50,10 +50,12 @@ set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 
 # MACROS
-set north_band_depth 43.2             ;# two replay SRAMs, 2 x 21.6 um
+set stack_gap 0.27                    ;# one row between the two SRAMs of a replay stack
+set north_band_depth [expr {2 * 21.6 + $stack_gap}]   ;# two replay SRAMs and the gap between them
 set north_band_bottom [expr {$core_top - $north_band_depth}]
 set channel_width 10.8                ;# shared pin channel between two facing SRAMs
 set macro_halo 1.08                   ;# rows kept clear around every SRAM
+set macro_spacing 0.216               ;# between two SRAMs back to back; their edge shapes broke spacing rules at 0.02 um
 
 # Each group is placed from its start edge; a macro entry is {class orientation}, "channel" is a
 # shared pin channel. R0 has its pins on the west side, MY on the east side.
@@ -65,17 +67,17 @@ set west_group {
     {request_header MY} channel {request_header R0}
     {request_header MY}
 }
-set replay_group {
-    {replay MY} channel {replay R0}
-    {replay MY} channel {replay R0}
-    {replay MY} channel
-}
-set east_group {
+set response_group {
     {response_header R0}
     {response_data MY} channel {response_data R0}
     {response_data MY} channel {response_data R0}
     {response_data MY} channel {response_data R0}
     {response_data MY} channel {response_data R0}
+}
+set replay_group {
+    {replay MY} channel {replay R0}
+    {replay MY} channel {replay R0}
+    {replay MY} channel
 }
 
 # Which SRAM instances belong to each class: master and a piece of the instance path.
@@ -137,34 +139,43 @@ proc snap_up {value step} {
 }
 # Width of a group of SRAMs and channels, by the SRAMs' LEF widths.
 proc group_width {group} {
-    global site_width channel_width
+    global site_width channel_width macro_spacing
     set sizes {write_data 16.72 request_header 8.36 response_data 16.72 response_header 8.36 replay 16.72}
     set width 0
+    set previous channel
     foreach entry $group {
+        if {$entry ne "channel" && $previous ne "channel"} {
+            set width [snap_up [expr {$width + $macro_spacing}] $site_width]
+        }
         set step [expr {$entry eq "channel" ? $channel_width : [dict get $sizes [lindex $entry 0]]}]
         set width [snap_up [expr {$width + $step}] $site_width]
+        set previous $entry
     }
     return $width
 }
 set west_end [expr {$core_left + [group_width $west_group]}]
-set east_start [expr {$core_right - [group_width $east_group]}]
-set replay_start [expr {$east_start - [group_width $replay_group]}]
+set replay_start [expr {$core_right - [group_width $replay_group]}]
+# The response group's last SRAM stands back to back with the first replay stack.
+set response_start [expr {$replay_start - $macro_spacing - [group_width $response_group]}]
 
 set lane_band_top [expr {$core_bottom + 54 * $row_height}]   ;# 14.58 um of lane slots
 set lane_pitch [expr {$die_width / $lane_count}]
 set centre [expr {$die_width / 2}]
 
-# Middle band, west to east: request side, tracker, deskew, transmitter, response side. The
-# deskew control answers all eight lane FIFOs in one cycle, so it sits over the middle of the lane
-# band. The tracker also takes the macro-free gap of the SRAM band. The request engine's own cells,
-# which synthesis leaves at the engine's level, are mostly the tracker's compare, so they join it,
-# as do the issue slots and link credits. The host interface's own cells, which read the request
-# FIFO, join the request side; left free they filled the channels of the west SRAM group, where
-# only M6 runs east-west over the SRAMs, and overflowed the global route there.
-set tracker_west 140.0
-set deskew_west 251.0
-set deskew_east 321.0
-set transmit_east 480.0
+# Middle band, west to east: request side, tracker, deskew, response side, transmitter. The
+# received flit goes straight from the deskew unit into the response side, the tracker lookup stays
+# short, and the transmitter lies under the replay stacks at the east end. The deskew control
+# answers all eight lane FIFOs in one cycle, so it stays near the middle of the lane band. The
+# tracker also takes the macro-free gap of the SRAM band. The request engine's own cells, which
+# synthesis leaves at the engine's level, are mostly the tracker's compare, so they join it, as do
+# the issue slots and link credits. The host interface's own cells, which read the request FIFO,
+# join the request side, with the configuration registers and their synchronizers; left free they
+# filled the channels of the west SRAM group, where only M6 runs east-west over the SRAMs, and
+# overflowed the global route there.
+set tracker_west 75.0
+set deskew_west 235.0
+set deskew_east 295.0
+set transmit_west 400.0
 
 set regions {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
@@ -173,20 +184,23 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     lappend regions lane$lane [format {^(u_deskew\.)?gen_lane\\?\[%d\\?\]\.} $lane] \
         [list [list $west $core_bottom $east $lane_band_top]]
 }
-lappend regions request {^(u_engine\.u_(queue|decode|write_data)\.|u_host\.u_(req_fifo|request)\.|u_host\.[^.]+$)} [list \
+lappend regions request {^(u_engine\.u_(queue|decode|write_data)\.|u_host\.u_(req_fifo|request|registers|sync_[a-z]+)\.|u_host\.[^.]+$)} [list \
     [list $core_left $lane_band_top $tracker_west $north_band_bottom]]
 lappend regions tracker {^u_engine\.(u_(tracker|slots|credits)\.|[^.]+$)} [list \
-    [list [expr {$west_end + $macro_halo}] $north_band_bottom [expr {$replay_start - $macro_halo}] $core_top] \
+    [list [expr {$west_end + $macro_halo}] $north_band_bottom [expr {$response_start - $macro_halo}] $core_top] \
     [list $tracker_west $lane_band_top $deskew_west $north_band_bottom]]
 lappend regions deskew {^u_deskew\.} [list \
     [list $deskew_west $lane_band_top $deskew_east $north_band_bottom]]
-lappend regions transmit {^u_tx\.} [list \
-    [list $deskew_east $lane_band_top $transmit_east $north_band_bottom]]
 lappend regions response {^(u_response|u_host\.u_(rsp_fifo|response))\.} [list \
-    [list $transmit_east $lane_band_top $core_right $north_band_bottom]]
+    [list $deskew_east $lane_band_top $transmit_west $north_band_bottom]]
+lappend regions transmit {^u_tx\.} [list \
+    [list $transmit_west $lane_band_top $core_right $north_band_bottom]]
 
 # PLACEMENT
 set place_density 0.62
+set port_buffer BUFx12f_ASAP7_75t_SL
+set port_buffered_inputs {core_clk emu_clk tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 rx_clk4 rx_clk5 rx_clk6 rx_clk7
+                          scan_clk scan_en test_mode}
 set area_per_period 10                ;# percent of area that one percent of the period is worth in repair
 
 # LOADING
