@@ -21,8 +21,8 @@ puts "SRAM clock pins off the tree: [llength $sram_clocks]"
 
 # CLOCK GATES TO THEIR FLOPS
 # The placer does not weigh clock nets, so the few flops behind one gate can lie far apart. A gate
-# gets a copy for each cluster of its flops, taken west to east up to the set span, and every
-# gate and copy stands at the centre of its cluster, so that it drives its flops directly.
+# gets a copy for each cluster of its flops, taken west to east up to the set span and count, and
+# every gate and copy stands at the centre of its cluster, so that it drives its flops directly.
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -48,7 +48,7 @@ foreach gate $gates {
             set xs [lmap member [concat $cluster [list $sink]] { lindex $member 0 }]
             set ys [lmap member [concat $cluster [list $sink]] { lindex $member 1 }]
             set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-            if {$span > $span_limit} {
+            if {$span > $span_limit || [llength $cluster] >= $gate_cluster_size} {
                 lappend clusters $cluster
                 set cluster {}
             }
@@ -100,7 +100,8 @@ foreach inst [$block getInsts] {
     }
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew_target \
-    -max_slew $tree_max_slew -clk_nets $roots
+    -max_slew $tree_max_slew -clk_nets $roots -sink_clustering_size $sink_cluster_size \
+    -sink_clustering_max_diameter $sink_cluster_diameter -distance_between_buffers $buffer_distance
 
 # SRAM CLOCK PINS ON
 proc clock_source {net} {

@@ -1,9 +1,9 @@
 # CLOCK TREES
 # Clock wires are estimated as M5 (19 ohm/um) rather than the platform's 51 ohm/um average.
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_root_buffer BUFx12_ASAP7_75t_SL
-set sram_clock_buffer BUFx4_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_buffer_delay 25.0            ;# ps, the SRAM's own clock buffer
 set clock_wire_delay 0.3              ;# ps per um to a buffer off the tree, estimated on M5
 set sram_arrival_window 10.0          ;# ps either side of the flops' mean
@@ -16,4 +16,16 @@ set trunk_rule_layers M6:M7
 set trunk_levels 2                    ;# nets from the root down this many buffer levels form the trunk
 set trunk_min_span 40.0               ;# um; shorter nets near the root stay on the tree's own layers
 set gate_cluster_span 20.0            ;# um, half perimeter of the flops that one clock gate drives
+set gate_cluster_size 16              ;# flops on one gate; larger groups behind an ICGx1 gave 63 ps of clock slew at TT
 set hold_margin 5.0
+set sink_cluster_size 40              ;# registers under one leaf buffer, for fewer leaf buffers
+set sink_cluster_diameter 24.0        ;# um, so that a leaf net stays inside its region
+set buffer_distance 120.0             ;# um between two cells of the tree, so that the strong buffers drive longer wires
+
+# SCAN CLOCK BRANCHES
+set scan_branch_transport BUFx8_ASAP7_75t_SL
+set scan_branch_pad BUFx2_ASAP7_75t_R
+set scan_branch_span 60.0             ;# um of way for each strong stage
+set scan_branch_step 16.0             ;# ps, about one delay stage
+set scan_branch_rounds 8
+set scan_branch_sample 400            ;# registers of each domain in the mean

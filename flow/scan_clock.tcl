@@ -1,0 +1,195 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings_cts.tcl
+
+# SHIFT MODE
+# The scan clock reaches every domain through that domain's root mux, so the branches are matched
+# with the trees in place, in shift mode, where scan_clk is the clock.
+set_thread_count $thread_count
+define_corners slow fast
+foreach lib $liberty_files {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_liberty_files {
+    read_liberty -corner fast $lib
+}
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_sdc $project/constraints/shift.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Root mux of a register's clock pin, through the tree's buffers and the clock gates.
+set mux_of_net [dict create]
+proc root_mux {net} {
+    global mux_of_net
+    set passed {}
+    set found ""
+    while {$net ne "NULL"} {
+        if {[dict exists $mux_of_net [$net getName]]} {
+            set found [dict get $mux_of_net [$net getName]]
+            break
+        }
+        lappend passed [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match *u_clk_mux_*.mux [$inst getName]]} {
+            set found [$inst getName]
+            break
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    foreach name $passed {
+        dict set mux_of_net $name $found
+    }
+    return $found
+}
+
+# Mean arrival at each domain's registers, and the tree's own share behind its mux. The mean is
+# taken over an even sample of each domain's registers, which stays the same from round to round.
+set sample [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(SDF|DFF|DLL)} [$master getName]]} continue
+    set mux [root_mux [[$inst findITerm CLK] getNet]]
+    if {$mux ne ""} {
+        dict lappend sample $mux [$inst getName]/CLK
+    }
+}
+dict for {mux pins} $sample {
+    set step [expr {max(1, [llength $pins] / $scan_branch_sample)}]
+    set kept {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend kept [lindex $pins $index]
+    }
+    dict set sample $mux [list [llength $pins] $kept]
+}
+
+proc domain_latencies {} {
+    global sample
+    estimate_parasitics -placement
+    set result [dict create]
+    dict for {mux entry} $sample {
+        lassign $entry count pins
+        set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set input [get_property [get_pins $mux/A2] arrival_max_rise]
+        dict set result $mux [list $mean $input $count]
+    }
+    return $result
+}
+
+proc report_domains {title latencies} {
+    puts $title
+    dict for {mux entry} $latencies {
+        lassign $entry mean input count
+        puts [format "  %-28s %6d registers  scan input %6.1f ps  registers %6.1f ps  tree %6.1f ps" \
+            $mux $count $input $mean [expr {$mean - $input}]]
+    }
+}
+
+set latencies [domain_latencies]
+report_domains "before matching" $latencies
+
+# BRANCHES
+# The core domain has the deepest tree and keeps the shared net; every other mux gets a branch
+# of its own, a chain of buffers along the way from the scan clock's port buffer, with enough
+# stages that its registers see the edge with the core's.
+set core_mux u_clk_mux_core.mux
+set source_net [[[$block findInst $core_mux] findITerm A2] getNet]
+lassign [[[$source_net getFirstOutput] getInst] getLocation] source_x source_y
+set core_mean [lindex [dict get $latencies $core_mux] 0]
+set transport_master [[ord::get_db] findMaster $scan_branch_transport]
+set pad_master [[ord::get_db] findMaster $scan_branch_pad]
+
+# A branch is a chain of strong buffers evenly along the way from the scan clock's port buffer to
+# the mux, then delay stages beside the mux.
+proc build_branch {mux transport pads} {
+    global block source_net source_x source_y transport_master pad_master
+    set inst [$block findInst $mux]
+    lassign [$inst getLocation] mux_x mux_y
+    set net $source_net
+    set prefix "scan_branch_[regsub -all {[^A-Za-z0-9]} $mux _]"
+    for {set stage 0} {$stage < $transport + $pads} {incr stage} {
+        set master [expr {$stage < $transport ? $transport_master : $pad_master}]
+        set buffer [odb::dbInst_create $block $master ${prefix}_$stage]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${prefix}_${stage}_y]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        set share [expr {min(1.0, ($stage + 1.0) / $transport)}]
+        $buffer setLocation [expr {round($source_x + $share * ($mux_x - $source_x))}] \
+            [expr {round($source_y + $share * ($mux_y - $source_y))}]
+        $buffer setPlacementStatus PLACED
+    }
+    foreach pin {A2 C1} {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc remove_branch {mux} {
+    global block source_net
+    set inst [$block findInst $mux]
+    set prefix "scan_branch_[regsub -all {[^A-Za-z0-9]} $mux _]_"
+    foreach pin {A2 C1} {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $source_net
+    }
+    foreach buffer [$block getInsts] {
+        if {[string first $prefix [$buffer getName]] == 0} {
+            set output [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
+# Each branch gets one strong stage for every scan_branch_span of way, and as many delay stages as
+# its registers' lead on the core's is worth, round by round.
+set branches {}
+dict for {mux entry} $latencies {
+    if {$mux eq $core_mux} continue
+    lassign [[$block findInst $mux] getLocation] mux_x mux_y
+    set way [expr {(abs($mux_x - $source_x) + abs($mux_y - $source_y)) / double($dbu)}]
+    set transport [expr {max(1, int(ceil($way / $scan_branch_span)))}]
+    build_branch $mux $transport 0
+    dict set branches $mux [list $transport 0]
+}
+for {set round 0} {$round < $scan_branch_rounds} {incr round} {
+    set latencies [domain_latencies]
+    set core_mean [lindex [dict get $latencies $core_mux] 0]
+    set changed 0
+    dict for {mux stages} $branches {
+        lassign $stages transport pads
+        set lead [expr {$core_mean - [lindex [dict get $latencies $mux] 0]}]
+        set more [expr {int(round($lead / $scan_branch_step))}]
+        set pads_new [expr {max(0, $pads + $more)}]
+        if {$pads_new != $pads} {
+            remove_branch $mux
+            build_branch $mux $transport $pads_new
+            dict set branches $mux [list $transport $pads_new]
+            incr changed
+        }
+    }
+    if {!$changed} break
+}
+set latencies [domain_latencies]
+report_domains "after matching, strong and delay stages [dict values $branches]" $latencies
+global_connect
+detailed_placement
+check_placement -verbose
+
+write_db $out/scan_clock.odb
