@@ -55,7 +55,8 @@ $(OUT)/pdn.inputs: $(OUT)/taps.odb flow/pdn.tcl $(SETTINGS)
 $(OUT)/scan.inputs: $(OUT)/pdn.odb flow/scan.tcl $(SETTINGS)
 $(OUT)/place.inputs: $(OUT)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl $(SETTINGS) $(CONSTRAINTS)
 $(OUT)/cts.inputs: $(OUT)/place.odb flow/cts.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(CONSTRAINTS)
-$(OUT)/global_route.inputs: $(OUT)/cts.odb flow/global_route.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
+$(OUT)/scan_clock.inputs: $(OUT)/cts.odb flow/scan_clock.tcl $(SETTINGS) $(CTS_SETTINGS) constraints/shift.sdc /opt/signoff/sdc.tcl
+$(OUT)/global_route.inputs: $(OUT)/scan_clock.odb flow/global_route.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
 $(OUT)/route.inputs: $(OUT)/global_route.odb flow/route.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
 $(OUT)/final.inputs: $(OUT)/route.odb flow/final.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
 
@@ -67,6 +68,7 @@ $(OUT)/pdn.odb: $(OUT)/pdn.inputs
 $(OUT)/scan.odb: $(OUT)/scan.inputs
 $(OUT)/place.odb: $(OUT)/place.inputs
 $(OUT)/cts.odb: $(OUT)/cts.inputs
+$(OUT)/scan_clock.odb: $(OUT)/scan_clock.inputs
 $(OUT)/global_route.odb: $(OUT)/global_route.inputs
 $(OUT)/route.odb: $(OUT)/route.inputs
 $(OUT)/final.odb: $(OUT)/final.inputs
@@ -78,7 +80,7 @@ $(OUT)/place.def $(OUT)/place.v: $(OUT)/place.odb
 $(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb
 
 # GDS
-$(OUT)/final.gds: $(OUT)/final.def scripts/merge_gds.py
+$(OUT)/final.gds: $(OUT)/final.odb $(OUT)/final.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(OUT)/final.def $@ > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; false)
 	@tail -3 $(OUT)/gds.log
 
@@ -108,25 +110,44 @@ check-floorplan-bad:
 	fi
 
 include tools/equivalence.mk
+include flow/views.mk
+include scripts/clocks.mk
+
+# The routed flow's own results against signoff/pending: router DRC markers, antennas, and setup
+# and hold of every clock on extracted wires.
+check-route: $(OUT)/final.odb
+	python3 scripts/check_route.py --checks $(OUT)/final_checks.txt --timing $(OUT)/final_timing.txt
+
+check-route-bad:
+	@mkdir -p build
+	@python3 scripts/check_route.py --checks tests/cases/route_bad_checks.txt --timing tests/cases/route_bad_timing.txt \
+	    --pending /dev/null > build/check_route_bad.log 2>&1; status=$$?; \
+	tail -4 build/check_route_bad.log; \
+	if [ $$status -eq 1 ] && grep -qx "ROUTE FAIL: 3 unlisted misses, 0 stale rows" build/check_route_bad.log; then \
+	    echo "check_route.py rejects the results under tests/cases, as it must"; \
+	else \
+	    echo "check_route.py gave $$status on the results under tests/cases, not its rejection"; false; \
+	fi
 
 early: $(OUT)/place.odb
 	$(SIGNOFF) run signoff/kyoton_spa.toml -j 8 --out build/signoff/early --early $(OUT)/place.def
 
 # TARGETS
-.PHONY: synth floorplan place cts global-route route gds picture congestion check-floorplan check-floorplan-bad early flow-ci flow-route all
+.PHONY: synth floorplan place cts global-route route final gds picture congestion check-floorplan check-floorplan-bad \
+	check-route check-route-bad early flow-ci views all
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/pdn.odb
 place: $(OUT)/place.odb
 cts: $(OUT)/cts.odb
 global-route: $(OUT)/global_route.odb
 route: $(OUT)/route.odb
+final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 picture: runs/placement.png
 congestion: runs/congestion.png
-flow-ci: place check-floorplan check-floorplan-bad
-flow-route: flow-ci route
-# Every result that the flow reaches today: detailed routing waits for a global route without overflow.
-all: flow-ci picture global-route congestion runs/layout.png
+# CI's flow: the full-size design through detailed routing, fill and the GDS.
+flow-ci: gds check-floorplan check-floorplan-bad
+all: flow-ci picture congestion runs/layout.png views
 
 # PROJECT CHECKS
 include tools/checks.mk

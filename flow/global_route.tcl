@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings_cts.tcl
 source [file dirname [info script]]/settings_route.tcl
-load_design_corners $out/cts.odb 1
+load_design_corners $out/scan_clock.odb 1
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -9,7 +9,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # GLOBAL ROUTE
 # The route is allowed to end with overflow so that the congestion map and report are written;
-# the detailed route refuses to start from a route with any.
+# the final stage reports what is left, and the route check holds it to the pending list.
 foreach {layers adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -21,6 +21,26 @@ set file [open $out/global_route_overflow.txt w]
 puts $file "overflowing gcells $overflow"
 close $file
 puts "overflowing gcells: $overflow"
+
+# REPAIR ON GLOBAL ROUTES
+# Wires taken from the route are longer than the placement's estimate, so long nets get their
+# repeaters and sizes again, setup first, then hold at both corners. The moved and new cells are
+# legalised and the design is routed again in full, since an incremental route of the changed
+# nets left five times the overflow.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_route -guide_file $out/global_route.guide -congestion_report_file $out/global_route_congestion.rpt \
+    -allow_congestion -congestion_iterations $global_route_iterations -verbose
+set overflow [llength [regexp -all -inline {violation type:} [read [open $out/global_route_congestion.rpt]]]]
+set file [open $out/global_route_overflow.txt w]
+puts $file "overflowing gcells $overflow"
+close $file
+puts "overflowing gcells after repair: $overflow"
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing

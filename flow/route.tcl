@@ -2,21 +2,19 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings_cts.tcl
 source [file dirname [info script]]/settings_route.tcl
 load_design_corners $out/global_route.odb 1
+set_thread_count $route_thread_count
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# A route that left overflow is not worth a detailed route.
-set overflow [lindex [read [open $out/global_route_overflow.txt]] end]
-if {$overflow > 0} {
-    error "global route left $overflow overflowing gcells; see global_route_congestion.rpt"
-}
-
-# DETAILED ROUTE
+# GLOBAL ROUTE
+# The same route as the last one of the global route stage, which the database does not keep.
 foreach {layers adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -guide_file $out/route.guide
+global_route -guide_file $out/route.guide -congestion_iterations $global_route_iterations
+
+# DETAILED ROUTE
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $out/route_drc.rpt -verbose 1
