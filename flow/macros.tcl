@@ -20,6 +20,7 @@ foreach {class rule} $macro_classes {
 # the top, so a lone one leaves the lower slot to the logic beneath.
 proc place_group {group x} {
     global queue block site_width core_top north_band_bottom channel_width row_height core_bottom macro_spacing stack_gap
+    global m4_pitch
     set previous channel
     foreach entry $group {
         if {$entry eq "channel"} {
@@ -49,6 +50,17 @@ proc place_group {group x} {
             # place_macro moves the SRAM by a few nanometres so that its M4 pins lie on M4 tracks;
             # placed exactly, none of the 3,664 SRAM pins had an access point for the router.
             place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+
+            # An SRAM that the move took out of the band goes back in by one M4 track.
+            set inst [$block findInst $name]
+            set placed_y [expr {[lindex [$inst getLocation] 1] / double([$block getDefUnits])}]
+            if {$placed_y < $north_band_bottom} {
+                $inst setPlacementStatus PLACED
+                place_macro -macro_name $name -location [list $x [expr {$y + $m4_pitch}]] -orientation $orientation
+            } elseif {$placed_y + $height > $core_top + 1e-6} {
+                $inst setPlacementStatus PLACED
+                place_macro -macro_name $name -location [list $x [expr {$y - $m4_pitch}]] -orientation $orientation
+            }
         }
         set x [snap_up [expr {$x + $width}] $site_width]
     }

@@ -51,6 +51,7 @@ set core_top [expr {$core_bottom + $core_height}]
 
 # MACROS
 set stack_gap 0.27                    ;# one row between the two SRAMs of a replay stack
+set m4_pitch 0.048                    ;# SRAM pins lie on M4 tracks
 set north_band_depth [expr {2 * 21.6 + $stack_gap}]   ;# two replay SRAMs and the gap between them
 set north_band_bottom [expr {$core_top - $north_band_depth}]
 set channel_width 10.8                ;# shared pin channel between two facing SRAMs

@@ -17,7 +17,7 @@ set trunk_levels 2                    ;# nets from the root down this many buffe
 set trunk_min_span 40.0               ;# um; shorter nets near the root stay on the tree's own layers
 set gate_cluster_span 20.0            ;# um, half perimeter of the flops that one clock gate drives
 set gate_cluster_size 16              ;# flops on one gate; larger groups behind an ICGx1 gave 63 ps of clock slew at TT
-set hold_margin 5.0
+set hold_margin 10.0                  ;# ps; at 5 ps core_clk hold came out at -0.9 ps after routing
 set sink_cluster_size 40              ;# registers under one leaf buffer, for fewer leaf buffers
 set sink_cluster_diameter 24.0        ;# um, so that a leaf net stays inside its region
 set buffer_distance 120.0             ;# um between two cells of the tree, so that the strong buffers drive longer wires
