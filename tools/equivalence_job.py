@@ -35,18 +35,24 @@ def strip_scan_outputs(text):
     return header + body
 
 
-def traces_to(net, port, repeaters):
-    """Whether a net is the port itself, or a copy of it through the buffers and inverter pairs
-    that repair added."""
+def trace(net, repeaters):
+    """The net that a copy comes from through the buffers and inverters that the flow added, and
+    whether the copy is inverted."""
     inverted = False
     for _ in range(64):
-        if net == port:
-            return not inverted
         if net not in repeaters:
-            return False
+            return net, inverted
         net, inverting = repeaters[net]
         inverted ^= inverting
-    return False
+    return None, inverted
+
+
+def traces_to(net, port, repeaters):
+    return trace(net, repeaters) == (port, False)
+
+
+MUX_PORTS = {"u_clk_mux_core.mux": "core_clk", "u_clk_mux_emu.mux": "emu_clk", "u_clk_mux_tx.mux": "tx_clk"}
+MUX_PORTS.update({f"gen_lane[{lane}].u_clk_mux_rx.mux": f"rx_clk{lane}" for lane in range(8)})
 
 
 def set_muxes_functional(text):
@@ -58,15 +64,15 @@ def set_muxes_functional(text):
     muxes = MUX_INSTANCE.findall(text)
     if len(muxes) != 11:
         sys.exit(f"equivalence_job: {len(muxes)} clock mux cells in the netlist, not 11")
-    select_n = re.search(r"\.A\(test_mode\)\s*,\s*\.Y\(([^()\s]+)\)|\.Y\(([^()\s]+)\)\s*,\s*\.A\(test_mode\)", text)
     for cell, name, body in muxes:
         pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
         port = pins.get("B2")
-        expected = {"B1": "test_mode", "C2": port, "C1": pins.get("A2")}
-        if any(pins.get(pin) != net for pin, net in expected.items()) or not port or "Y" not in pins \
+        clock_port = MUX_PORTS.get(re.sub(r"[\\\s]", "", name))
+        if pins.get("C2") != port or pins.get("C1") != pins.get("A2") or not port or "Y" not in pins \
+                or not traces_to(port, clock_port, repeaters) or not traces_to(pins.get("B1"), "test_mode", repeaters) \
                 or not traces_to(pins.get("A2"), "scan_clk", repeaters):
-            sys.exit(f"equivalence_job: {name} is not the clock mux of {port}: {pins}")
-        if select_n is None or pins.get("A1") not in select_n.groups():
+            sys.exit(f"equivalence_job: {name} is not the clock mux of {clock_port}: {pins}")
+        if trace(pins.get("A1"), repeaters) != ("test_mode", True):
             sys.exit(f"equivalence_job: {name} does not select on the inverse of test_mode")
         output = pins["Y"]
         text = MUX_INSTANCE.sub(lambda match: "" if match.group(2) == name else match.group(0), text, count=0)
