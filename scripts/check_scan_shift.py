@@ -144,7 +144,8 @@ def trace_chains(ports, aliases, instances, outputs):
                 record.update(status="broken", detail=f"loop at {net}")
                 break
             seen.add(net)
-            if net in ports or re.fullmatch(r"\d+'[bhd]\w+", net):
+            # The scan output port itself starts the walk; any other port on the way cuts the chain.
+            if (net in ports and net != f"scan_out[{chain}]") or re.fullmatch(r"\d+'[bhd]\w+", net):
                 record.update(status="broken", detail=f"reaches {net}")
                 break
             if net not in drivers:
