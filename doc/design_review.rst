@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could show.
 A second review of the plan, by reading alone, added cases S1 to S4.
+The change of unit order in the floorplan (the response group beside the deskew unit, the replay stacks at the east end) was reviewed the same way by a reader who had no part in it, on a trial layout; its cases are F1 to F8.
 Bench runs are named by their ``+test=`` argument, as listed in the verification plan.
 
 .. list-table::
@@ -64,7 +65,7 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
      - In shift mode the scan clock reaches core registers 95 to 205 ps after lane registers, so short paths between domains need hold buffers.
      - serious
      - Each scan branch carries a matched delay so that branch and domain tree equal the core branch within 60 ps, within 380 ps in all.
-     - not built yet: shift-mode timing and the insertion and skew script, after the clock trees
+     - scan clock stage of the flow (branches of strong and delay stages); shift-mode sign-off timing; clock check in shift mode
    * - R11
      - Unequal ``SKP`` lengths add 16 bytes of marker spread to 5 ns of skew, about 10 FIFO entries against seven and some margin.
      - minor
@@ -110,3 +111,43 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
      - serious
      - Not built yet: a capture timing run (``test_mode`` 1, ``scan_en`` 0) at SS and FF, with cross-domain hold repaired within the Gray bus limits, comes with the scan chains and clock trees.
      - open, listed in the pending items
+   * - F1
+     - The ``core_clk`` tree misses both limits at the global route of the trial: 393.6 to 470.7 ps and 77 ps of skew, with the SRAM clock pins 21 to 54 ps after the registers' mean.
+     - serious
+     - Strong tree buffers, SRAM clock buffers BUFx8 and gate copies of at most 16 flops were tried; insertion stays over 380 ps. Open, listed in the pending items.
+     - clock check (``make check-clocks``); record of the clock trees of the new order
+   * - F2
+     - The replay write from the packer misses by 11.6 ps: the slot bus pulls the packer west, 118 um from the pins of the far replay SRAM.
+     - serious
+     - No change of region: after the repair on global routes and routing, ``core_clk`` meets setup.
+     - route check (``make check-route``), sign-off timing
+   * - F3
+     - The tracker's same-cycle compare (R9) misses by 5.2 ps at its clock gate enables in a tracker region 194 um wide.
+     - serious
+     - A narrower region (from 120 um) ran at 79.5 % and overflowed more; not taken. Met after routing.
+     - route check, sign-off timing
+   * - F4
+     - The response lookup round trip misses by 1.1 ps across the deskew region.
+     - serious
+     - None; met after routing.
+     - route check, sign-off timing
+   * - F5
+     - The routing comparison with the old order is not like for like: track reserves, repair on global routes and tree settings changed with the order.
+     - serious
+     - Stated in the record of the new order; the old order was not routed again with the new settings.
+     - record of the new unit order
+   * - F6
+     - The trial's scripts were edited after its run, so its files did not reproduce it.
+     - minor
+     - Figures in the documents come from the flow run of the commit named with them.
+     - records under ``runs/``
+   * - F7
+     - The ``rx_clk`` slacks of the trial were ``scan_in`` to SI paths, whose budget counted from the core registers' mean arrival (426.7 ps) under the 600 ps bound.
+     - minor
+     - The scan inputs' functional budget counts from the clock edge at the port.
+     - route check
+   * - F8
+     - The transmit reset synchronizer stands 260 um from its pin; the floorplan document lagged the layout.
+     - minor
+     - The synchronizer meets its 600 ps bound by 238 ps and stays; the document was rewritten with the change.
+     - sign-off timing (``constrained``)

@@ -44,6 +44,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join scan chain segments of different clock domains"
 
+
+[[crossing]]
+scheme = "other"
+from = ["gen_lane[*].u_lane_tx.*", "u_tx.u_schedule.*", "u_rst_sync_tx.stage2", "u_host.u_req_fifo.mem"]
+to = ["scan_out"]
+reason = "the last flop of a scan chain drives its scan output in functional mode too; the tester reads scan_out only in shift mode, so the functional path to the port carries no data"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["gen_lane[*].u_lane_rx.u_elastic_buffer.rd_gray", "gen_lane[*].u_lane_rx.u_elastic_buffer.wr_gray",
@@ -75,9 +82,3 @@ reason = "asynchronous reset pins, each into the three-flop reset synchronizer o
 scheme = "qualified"
 from = ["gen_lane[*].u_lane_rx.u_elastic_buffer.mem", "u_tx.u_fifo.mem", "u_host.u_req_fifo.mem", "u_host.u_rsp_fifo.mem"]
 reason = "FIFO words, read only after the synchronized Gray pointer shows them written"
-
-[[crossing]]
-scheme = "other"
-from = ["gen_lane[*].u_lane_tx.*", "u_tx.u_schedule.*", "u_rst_sync_tx.rst_q"]
-to = ["scan_out"]
-reason = "the last flop of a scan chain drives its scan output in functional mode too; the tester reads scan_out only in shift mode, so the functional path to the port carries no data"
