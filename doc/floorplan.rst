@@ -2,7 +2,7 @@ The block is a 6:1 strip on the die edge, with the PHY to the south and the tran
 It has three bands.
 The SRAMs stand in one row along the north edge, under the host pins.
 The eight lane slots run along the south edge, over their PHY pins.
-The middle band holds the core logic: the request side under the west SRAMs, the tracker and the deskew unit at the centre, the transmitter under the replay stacks and the response side under the east SRAMs.
+The middle band holds the core logic, west to east: the request side and the tracker under the west SRAMs, the deskew unit near the middle of the lane band, the response side under the response SRAMs and the transmitter under the replay stacks at the east end.
 
 Outline
 ~~~~~~~
@@ -43,6 +43,7 @@ We sized the core from the synthesis with clock gates at the default ``TRACKER_E
 A tracker entry costs 171 synthesized cells and 32.0 um2 (64 entries give 76,776 cells and 13,958 um2).
 At 32 entries the same rule gives a die of about 539 x 92 um.
 The outline is fixed with the parameter at RTL freeze.
+The synthesis in the flow run of the commit that introduced this order gives 87,389 cells in 16,437 um2, so the core starts at 60.7 %.
 
 Bands
 ~~~~~
@@ -59,15 +60,15 @@ Bands
      - 14.58 um, 54 rows
      - lane receiver, elastic buffer, deskew FIFO and transmit stage of each lane
    * - middle band
-     - 15.66 to 51.30
-     - 35.64 um, 132 rows
-     - request side, tracker, deskew, transmitter, response side
+     - 15.66 to 51.03
+     - 35.37 um, 131 rows
+     - request side, tracker, deskew, response side, transmitter
    * - SRAM band
-     - 51.30 to 94.50
-     - 43.2 um
+     - 51.03 to 94.50
+     - 43.47 um
      - 29 SRAMs and their pin channels, the tracker's upper part in the gap
 
-The SRAM band is as deep as two replay SRAMs (2 x 21.6 um).
+The SRAM band is as deep as a replay stack, two replay SRAMs (2 x 21.6 um) with one row (0.27 um) between them.
 The 42 um SRAMs stand at its top, on the highest row line that fits them.
 
 Regions
@@ -75,71 +76,75 @@ Regions
 
 Each unit is held to a region during global placement.
 A region takes the cells whose instance path matches its pattern, and its area is sized so that the synthesized cells fill at most 65 % of its free rows.
-Scan flops are a quarter larger than plain flops, and repair adds buffers, so the regions run fuller after placement (see the records of runs).
+Scan flops are a quarter larger than plain flops, and repair adds buffers, so the regions run fuller after placement.
 
-.. list-table:: Regions, x and y in um
+.. list-table:: Regions, x and y in um, areas in um2
    :header-rows: 1
 
    * - region
      - cells
      - box
      - free area
-     - synthesized area
-     - density
+     - density, synthesized
+     - density, placed
    * - lane slot i
      - ``gen_lane[i]``, ``u_deskew.gen_lane[i]``
      - 71.57 i to 71.57 (i + 1), 1.08 to 15.66
-     - 1,028 to 1,044 um2
-     - 609 to 612 um2
+     - 1,028 to 1,044
      - 58 to 60 %
+     - 69 to 71 %
    * - request
-     - ``u_engine`` queue, decode and write data; ``u_host`` request FIFO, request path and its own cells
-     - 1.08 to 140.0, 15.66 to 51.30
-     - 4,951 um2
-     - 1,200 um2
-     - 24 %
+     - ``u_engine`` queue, decode and write data; ``u_host`` request FIFO, request path, configuration registers, synchronizers and its own cells
+     - 1.08 to 75.0, 15.66 to 51.03
+     - 2,615
+     - 49 %
+     - 59 %
    * - tracker
      - ``u_engine.u_tracker``, issue slots, credits and the engine's own compare cells
-     - 140.0 to 251.0, 15.66 to 51.30, and the SRAM gap 215.19 to 268.81, 51.30 to 94.50
-     - 6,273 um2
-     - 4,158 um2
-     - 66 %
+     - 75.0 to 235.0, 15.66 to 51.03, and the SRAM gap 216.27 to 267.30, 51.03 to 94.50
+     - 7,878
+     - 53 %
+     - 65 %
    * - deskew
      - ``u_deskew`` but its lane FIFOs
-     - 251.0 to 321.0, 15.66 to 51.30
-     - 2,495 um2
-     - 1,120 um2
-     - 45 %
-   * - transmit
-     - ``u_tx``
-     - 321.0 to 480.0, 15.66 to 51.30
-     - 5,667 um2
-     - 3,206 um2
-     - 57 %
+     - 235.0 to 295.0, 15.66 to 51.03
+     - 2,122
+     - 53 %
+     - 62 %
    * - response
      - ``u_response``; ``u_host`` response FIFO and return path
-     - 480.0 to 571.48, 15.66 to 51.30
-     - 3,260 um2
-     - 1,749 um2
-     - 54 %
+     - 295.0 to 400.0, 15.66 to 51.03
+     - 3,714
+     - 47 %
+     - 57 %
+   * - transmit
+     - ``u_tx``
+     - 400.0 to 571.48, 15.66 to 51.03
+     - 6,065
+     - 53 %
+     - 64 %
 
-The synthesized areas are the cells' LEF outlines, grouped by instance path.
-The tracker runs one point over the 65 % aim; its boundary with the deskew region moves 4 um east at the next floorplan change.
+The synthesized density counts the cells' LEF outlines by instance path, and the placed density every cell inside the box after placement and repair, in the flow run of the commit that introduced this order.
+
+In the old order the middle band ran request side, tracker, deskew, transmitter, response side, with the replay stacks east of the centre.
+The replay SRAM words (541 nets) and the received flit from the deskew unit to the response side (486 nets) then crossed the transmit region at x = 346.5 um, and the global route overflowed there.
+In this order the flit goes straight from the deskew unit into the response side, the lookup from the response side into the tracker and back is short, and the transmitter lies under the replay stacks.
 
 Synthesis keeps the borders of the tracker and of each deskew FIFO.
 Optimised across them, the tracker's lookup mux went into the response path and each FIFO's read mux into the deskew unit, so every tracker entry and every word of the eight FIFOs crossed the strip (see the record of the first global route).
-The deskew unit reads the state of all eight lane FIFOs and answers each of them in the same core cycle, so it stands at the middle of the lane band, over lanes 3 and 4.
-We first had it west of the tracker, where lane 7's round trip was 800 um and missed by 47 ps after repair; at the middle it is 500 um at most and meets.
 Before that, the deskew FIFOs sat with the deskew unit, and lane 7's word crossed 400 um in one cycle (354 ps short), so each deskew FIFO now sits in its lane slot.
 The issue slots moved from the request side to the tracker for the same reason (slots to packer, 373 ps short).
-The transmitter starts over the deskew unit's east edge, so its lane scheduler is as near the middle of the lane band as the deskew control.
 
-The clock muxes, reset synchronizers, configuration registers and the top level's glue belong to no region.
-They find rows next to their pins.
-The host interface's own cells, which read the request FIFO, join the request side: left free, they filled the channels of the west SRAM group, where only M6 runs east-west over the SRAMs.
+The deskew unit reads the state of all eight lane FIFOs and answers each of them in the same core cycle, so it stays near the middle of the lane band, at 235 to 295 um, over the east part of lane 3's slot and the west edge of lane 4's (the die centre is at 286.28 um).
+We first had it west of the tracker, where lane 7's round trip was 800 um and missed by 47 ps after repair.
+The farthest FIFO, lane 7's, is now about 240 um from the deskew region (from the middle of its slot), and after routing the worst end has +66.1 ps in the lane FIFOs and +39.6 ps in the deskew control.
 
-The placer closes a region to every cell outside its group, so the flow takes the regions down after global placement.
-Repair buffers, and later the clock tree, can then sit next to the cells they serve.
+The host interface's own cells, which read the request FIFO, join the request side.
+Left free, they filled the channels of the west SRAM group, where only M6 runs east-west over the SRAMs.
+The configuration registers and their synchronizers join it too, because left free they drifted into the same channels (299 of their 302 cells).
+The root muxes of ``core_clk``, ``tx_clk`` and ``emu_clk``, the reset synchronizers of those domains and the top level's glue (637 cells) belong to no region.
+Each lane's clock mux and reset synchronizer stay in its slot.
+The placer closes a region to every cell outside its group, so the flow takes the regions down after global placement, and repair buffers and later the clock tree can then sit next to the cells they serve.
 
 SRAMs
 ~~~~~
@@ -153,31 +158,41 @@ The pins of every SRAM are on M4 along one side, so each SRAM stands R0 (pins we
      - x in um
      - order
    * - west: write data and request headers
-     - 1.08 to 214.11
+     - 1.08 to 215.19
      - four pairs of write data SRAMs, one pair of header SRAMs, one header SRAM facing the gap
    * - gap: tracker
-     - 214.11 to 269.89
+     - 215.19 to 268.38
      - no SRAM
+   * - response: response header and data
+     - 268.38 to 454.73
+     - the header SRAM facing the gap, then four pairs of response data SRAMs
    * - replay
-     - 269.89 to 385.99
-     - two pairs of stacks, two SRAMs high, then a single SRAM at the top, facing the channel to the east group
-   * - east: response header and data
-     - 385.99 to 571.48
-     - the header SRAM facing that channel, then four pairs of response data SRAMs
+     - 454.95 to 571.48
+     - two pairs of stacks, two SRAMs high, then a single SRAM at the top, facing a channel at the east core edge
 
+The west group starts at the west core edge, the replay stacks end at the east one, the response group stands west of them, and the gap (53.19 um) is what is left.
 Each channel is 10.8 um wide.
 A 256x64 SRAM has 75 inputs, and each needs about five hold buffers at the fast corner.
 Two facing SRAMs then want 750 buffers, about 66 um2, against 363 um2 of rows in the channel after the 1.08 um halos.
 The channel also carries the 278 signal pins of its pair up to M5 and M7.
-Rows stop 1.08 um from each SRAM.
 The single replay SRAM stands at the top of its column, so the slot below it joins the middle band's rows.
+
+Two SRAMs that stand back to back, with no channel between them, are at least 0.216 um (four sites) apart.
+At 0.02 um their edge shapes broke the metal spacing rules after routing (27 markers).
+The seam between the response group and the replay stacks keeps the same spacing (454.73 to 454.95 um).
+The two SRAMs of a replay stack stand one row apart.
+Touching, they broke the spacing rules where a net's M4 wire met the top corner of the lower SRAM on its pin side.
+
+The macro placement may move each SRAM by a few nanometres from its computed corner, so that its M4 pins lie on M4 tracks.
+Placed exactly at the corner, none of the 3,664 SRAM pins had an access point for the router.
+An SRAM that this move takes out of the SRAM band is placed again one M4 track (0.048 um) back inside.
+The upper replay SRAMs came out 0.012 um over the core top (94.512 um) and now end at 94.464 um, so the row between the two SRAMs of a stack narrows to 0.192 um (72.672 to 72.864 um).
 
 Pins
 ~~~~
 
 Pins are on M5, 0.6 um deep, each on the free track nearest the place worked out for it.
 No pin takes a track that runs into an M5 strap of the grid.
-A scan slice is one sixteenth of the die width.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -188,24 +203,25 @@ A scan slice is one sixteenth of the die width.
    * - north, centre
      - die centre +- 7 um
      - ``emu_clk``, ``emu_rst_n``, ``core_rst_n``, ``core_clk``, ``scan_clk``, ``test_mode``, ``scan_en``
-   * - north, west third
-     - 2 um to a third of the die
+   * - north, over the request side
+     - 2 um to 73 um (2 um before the tracker region)
      - ``host_req_valid``, ``host_req_ready``, ``host_req_sop``, ``host_req_data[0]`` to ``[255]``
-   * - north, east third
-     - two thirds of the die to 2 um before the east edge
+   * - north, over the response group
+     - 383.71 um (two thirds of the die and 2 um) to 452.95 um (2 um before the replay stacks)
      - ``host_rsp_valid``, ``host_rsp_ready``, ``host_rsp_sop``, ``host_rsp_hdr``, ``host_rsp_data``
    * - north, above slice k
-     - middle of slice k +- 0.5 um
+     - middle of scan slice k (a sixteenth of the die) +- 0.5 um
      - ``scan_in[k]``, ``scan_out[k]``
    * - south, slot i
-     - west half, and the middle
-     - ``rx_data<i>``; ``rx_clk<i>`` and ``rx_rst_n<i>`` at the middle
-   * - south, slot i
-     - east half
-     - ``tx_data<i>``
+     - whole slot
+     - ``rx_data<i>`` over the west half, ``rx_clk<i>`` and ``rx_rst_n<i>`` just west of the middle, ``tx_data<i>`` over the east half
    * - south, centre
      - die centre +- 0.5 um
      - ``tx_clk``, ``tx_rst_n``
+
+The request pins stand over the request side, which holds the host request FIFO, inside the west third.
+Spread over the whole west third, they sent 256 nets east to west through the SRAM channels.
+The response pins stay inside the east third and end before the replay stacks, over the response group.
 
 Power grid
 ~~~~~~~~~~
@@ -223,12 +239,8 @@ Power grid
      - rails on every row
    * - M5
      - vertical
-     - 0.12 um, 5.4 um
-     - straps over the cells
-   * - M5 over SRAMs
-     - vertical
-     - 0.12 um, 2.16 um
-     - straps across the SRAMs' M4 supply pins
+     - 0.12 um, 5.4 um over the cells and 2.16 um over the SRAMs
+     - straps, over the SRAMs across their M4 supply pins
    * - M6
      - horizontal
      - 0.288 um, 5.4 um
@@ -237,12 +249,8 @@ Power grid
      - vertical
      - 0.544 um, 10.8 um
      - only to reach M8; about 9 % of the M7 tracks
-   * - M8
-     - horizontal
-     - 1.6 um, 10.8 um
-     - block supply pins
-   * - M9
-     - vertical
+   * - M8, M9
+     - horizontal, vertical
      - 1.6 um, 10.8 um
      - block supply pins
 
@@ -253,59 +261,74 @@ Static drop has not been analysed yet.
 Clock trees
 ~~~~~~~~~~~
 
-Every clock enters through its clock mux (``spa_clock_mux``), which selects ``scan_clk`` in shift mode.
-The muxes are SLVT cells next to their pins, and each tree starts at its mux.
+Every clock enters through its clock mux (``spa_clock_mux``, an SLVT cell), which selects ``scan_clk`` in shift mode, and each tree starts at its mux.
+After global placement each of the eleven root muxes is moved next to the pin of its functional clock, three rows inside the core at the north edge and two at the south edge, and detailed placement legalises it.
+Left to the placer, the ``emu_clk`` mux followed its registers west, the port's long net reached it with 110 ps of slew, and ``emu_clk`` arrived at 497 to 528 ps at the clock tree stage.
 
-.. list-table:: Clock trees
+.. list-table:: Clock trees, insertion in ps
    :header-rows: 1
 
    * - clock
      - root and reach
-     - insertion, first tree
+     - clock tree stage
+     - after routing
    * - ``core_clk``
      - north centre; the trunk nets near the root that span over 40 um run on M6 and M7 at twice the width and spacing
-     - 344 to 406 ps
+     - 401 to 457
+     - 405 to 472
    * - ``rx_clk<i>``
      - its pin in slot i; the tree stays inside the slot
-     - 159 to 233 ps
+     - 157 to 192
+     - 155 to 187
    * - ``tx_clk``
      - south centre, along the lane band to the eight transmit stages
-     - 409 to 431 ps
+     - 236 to 270
+     - 225 to 264
    * - ``emu_clk``
      - north centre, to both ends of the north edge
-     - 312 to 338 ps
-   * - ``scan_clk``
-     - north centre, to the eleven clock muxes
-     - not built yet
+     - 348 to 388
+     - 352 to 403
 
-The figures are the latest arrival of the rising edge at each register and SRAM clock pin at the slow corner, with the late derate and estimated wires, as ``scripts/report_clocks.tcl`` gives them.
-The trees are built with BUFx4, BUFx8 and BUFx12 in SLVT, clock wires estimated as M5, and leaves aimed at 55 ps of slew at the slow corner.
+The figures are the latest arrival of the rising edge at each register and SRAM clock pin at the slow corner, with the late derate, on estimated wires at the clock tree stage and on extracted wires after routing, in the flow run of the commit that introduced this order.
+The SRAMs have typical views only, so the figures at their clock pins are estimates.
+The trees are built with BUFx4 to BUFx24 in SLVT, with a BUFx24 at each root, clock wires estimated as M5 and leaves aimed at 55 ps of slew at the slow corner.
+The builder may put up to 120 um between two cells of a tree, so that the strong buffers (BUFx16f and BUFx24) drive long wires rather than chains of small ones.
 
-Three choices keep the trees short and balanced:
+Four choices keep the trees short and balanced:
 
 - The builder starts at the mux outputs. From the ports it would also buffer the short nets from each port to its mux.
-- A clock gate drives its flops directly, with no tree behind it, so the builder balances the gate's delay against the free flops. Before the tree is built, a gate gets a copy for every cluster of its flops that spans more than 20 um, and each gate and copy moves to the centre of its cluster. The last trees put 251 copies beside the 4,955 gates.
-- The SRAM clock pins are taken off the tree while it is built. Each SRAM then gets a buffer beside its clock pin, fed from the nearest tree buffer whose arrival lands within 10 ps of the mean arrival at the flops.
+- A clock gate drives its flops directly, with no tree behind it, so the builder balances the gate's delay against the free flops. Before the tree is built, a gate gets a copy for every cluster of at most 16 of its flops within 20 um (half perimeter), and each gate and copy moves to the centre of its cluster. Larger groups behind an ICGx1 gave 63 ps of clock slew at the typical corner. The flow run of the commit that introduced this order puts 253 copies beside the 4,915 gates.
+- A leaf buffer takes up to 40 registers within 24 um, so there are fewer leaf buffers and a leaf net stays inside its region.
+- The SRAM clock pins are taken off the tree while it is built. Each SRAM then gets a BUFx8 beside its clock pin, fed from the nearest tree buffer whose arrival lands within 10 ps of the mean arrival at the flops.
 
-``core_clk`` is 26 ps over the insertion limit at a replay SRAM and has 62 ps of skew, and ``tx_clk`` is 51 ps over the insertion limit.
-The other trees meet both limits, with 28 ps of skew at most.
+After routing ``core_clk`` misses both limits, 92 ps over the insertion limit at a tracker register and with 67 ps of skew.
+``emu_clk`` reaches the host response header register at 403 ps, 23 ps over the insertion limit, with 51 ps of skew.
+The other trees meet both limits, with 39 ps of skew at most (``tx_clk``).
+
+In shift mode ``scan_clk`` reaches every domain through its root mux, and the branches from its port buffer to the muxes are matched in a stage of their own, after the trees.
+The core domain, whose tree is the deepest, keeps the shared net.
+Every other mux gets a branch of its own, with one BUFx8 for each 60 um of way, spread evenly along it, and then BUFx2 delay stages (about 16 ps each) beside the mux.
+Delay stages are added round by round, up to eight rounds, until the mean arrival at the domain's registers matches the core's.
+
+On estimated wires the lane domains' registers saw the scan clock at 476 to 1,105 ps before matching, against the core's 449 ps, and at 459 to 476 ps after it, against the core's 471 ps.
+The lane branches took two to six strong stages and two to eight delay stages, and ``tx_clk`` and ``emu_clk`` came from 732 and 544 ps to 461 and 466 ps.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis and repair choose freely among RVT, LVT and SLVT at the slow corner, with leakage priced in.
 Flops come out RVT, and SLVT goes mostly to repeaters on long wires and to the tracker's compare.
-After placement 9 to 14 % of the cells are SLVT, and after the tree and repair 9 %, against a cap of 25 %.
+After placement 14.8 % of the cells are SLVT, after the tree and repair 8.8 % and after routing 10.3 %, against a cap of 25 %.
 
 Scan
 ~~~~
 
 Every flop is swapped for its scan twin of the same drive and threshold after the floorplan (DFFHQNx1 to x3 become SDFHx1 to x3), and synthesis maps no DFFHQx4, which has none.
-After global placement the flops are stitched by location into 16 chains:
+After global placement the 32,884 flops are stitched by location into 16 chains:
 
 - The flops are sorted west to east and cut into 16 slices of equal count, so the chains differ by one flop at most.
 - Inside a slice the flops run domain by domain, each domain in 5.4 um bands that alternate in direction.
-- A DLLx1 lockup latch on the clock of the flop before it joins two domains. The placement with clock gates needed 41.
+- A DLLx1 lockup latch on the clock of the flop before it joins two domains. The placement of this order needs 34.
 - No chain ends on the first stage of a synchronizer.
 - ``scan_in[k]`` feeds chain k, and its last flop's QN drives ``scan_out[k]``, which the RTL ties low until then.
 - Every clock gate's test enable (SE) is tied to ``scan_en``, so in shift mode every gate is open and each flop behind one shifts with its chain. Synthesis leaves SE tied low, and the scan stage joins it to ``scan_en``.
@@ -317,63 +340,70 @@ Placement
 ~~~~~~~~~
 
 Global placement is timing driven, at a target density of 0.62, with the regions above.
-Repair of slew and load and two passes of setup repair follow before detailed placement, all at the slow corner with ideal clocks, the functional constraints, scan flops and the chains stitched.
-The first pass of setup repair takes a clock that starts far off as out of reach and stops early, leaving weak repeaters on the long buses; the second starts near the clock and sizes them.
-The figures below rest on the SRAMs' typical views, so they are estimates.
+The placer raises the target to 0.63 to 0.69 where the free area is too small for 0.62.
+Scan stitching, the moves of the clock muxes and the removal of the regions follow.
+Every port then meets a buffer beside its pin.
+The port buffering puts one on every data port, and the clock inputs and the constant test inputs (``scan_clk``, ``scan_en``, ``test_mode``), which it leaves out, get a BUFx12f each.
+Repair leaves constant nets alone, so the case analysis on ``scan_en`` and ``test_mode`` is lifted for the repair at placement, which gives both their buffer trees.
+Later stages read the constraints again, hold the two inputs constant and keep the trees.
+Repair of slew and load and two passes of setup repair come before detailed placement, all at the slow corner with ideal clocks and the functional constraints.
+The first pass of setup repair takes a clock that starts far off as out of reach and stops early, and the second starts near the clock and sizes the weak repeaters left on the long buses.
+The results by stage are in the table at the end of Routing.
 
-.. list-table:: Placement, 128 entries, with clock gates
-   :header-rows: 1
-
-   * - figure
-     - first placement, no gates
-     - now
-   * - placed cells (no taps)
-     - 148,222
-     - 97,739
-   * - cell area
-     - 23,303 um2
-     - 19,738 um2
-   * - utilisation, cells, taps and SRAMs over the core
-     - 68.2 %
-     - 67.2 %
-   * - RVT, LVT, SLVT
-     - 82.9 %, 9.6 %, 7.6 %
-     - 75.3 %, 12.2 %, 12.5 %
-   * - worst setup slack, ``core_clk``
-     - +25 ps
-     - -38.5 ps
-   * - worst setup slack, ``rx_clk0`` to ``rx_clk7``
-     - +98 to +181 ps
-     - +165 to +225 ps
-   * - worst setup slack, ``tx_clk``, ``emu_clk``
-     - +65 ps, +215 ps
-     - +116 ps, +243 ps
-
-.. list-table:: Region density after placement
-   :header-rows: 1
-
-   * - region
-     - density
-   * - lane slots 0 to 7
-     - 68 to 70 %
-   * - request
-     - 30 %
-   * - tracker
-     - 80 %
-   * - deskew
-     - 52 %
-   * - transmit
-     - 69 %
-   * - response
-     - 63 %
-
-The nearest paths to the clock run from the response lookup's tag register to the response buffer (-38.5 ps); the clock tree and the repair after it close them (-5.2 ps).
-The tracker runs fullest, at 80 %, because repair puts the buffers of its compare there.
+In the old order the nearest paths to the clock ran from the response lookup's tag register through the tracker to the response buffer (-38.5 ps).
+The same paths are still the nearest ``core_clk`` paths, now at +36.6 ps, followed by the tracker's compare (+39.9 ps).
+The nearest ``tx_clk`` ends lie inside the lanes' transmit stages, between bits of the scrambler register (+9.1 ps in lane 3), and gain with the tree and the repair after it (+21.1 ps).
 
 Routing
 ~~~~~~~
 
 Signals route on M2 to M7, with M1 for pin access only, and clocks on M4 to M7.
-The global router keeps back 30 % of the tracks on M2 and M3 and 15 % on M4 to M7, since over the SRAMs M6 is the only east-west layer.
-The detailed route starts only from a global route without overflow.
-The last global route still overflows at 149 gcells, over the replay stacks and in the middle band between 250 and 500 um (see the records of runs), so the block has no detailed route yet.
+The global router keeps back 20 % of the tracks on M2 and M3, which reach the cells' pins, and 10 % on M4 to M7, since over the SRAMs M6 is the only east-west layer.
+It runs up to 50 rounds against overflow and may end with some, so that its congestion report is written.
+Wires taken from the global route are longer than the placement's estimate, so the design is repaired again on global route parasitics (slew and load, setup, then hold at both corners).
+It is then legalised and routed again in full, because an incremental route of the changed nets left five times the overflow.
+The detailed route repeats that global route, which the database does not keep, and repairs antennas with diodes for up to three rounds.
+It does not wait for a global route without overflow, and the route check holds the overflow, DRC and antenna counts to the list of pending misses.
+Hold is repaired with a 10 ps margin, after the tree and again on global route parasitics, because with 5 ps ``core_clk`` hold came out at -0.9 ps after routing.
+
+.. list-table:: Results by stage, 128 entries, with clock gates, setup at the slow corner, hold at both corners
+   :header-rows: 1
+
+   * - figure
+     - old order
+     - this order
+   * - cell area after placement
+     - 19,738 um2
+     - 19,832 um2
+   * - utilisation after placement, cells, taps and SRAMs over the core
+     - 67.2 %
+     - 67.6 %
+   * - worst setup slack at placement, ``core_clk``
+     - -38.5 ps
+     - +36.6 ps
+   * - worst setup slack at placement, ``rx_clk0`` to ``rx_clk7``
+     - +165 to +225 ps
+     - +95.6 to +142.1 ps
+   * - worst setup slack at placement, ``tx_clk``, ``emu_clk``
+     - +116 ps, +243 ps
+     - +9.1 ps, +234.5 ps
+   * - overflowing gcells, first and second global route
+     - 149, not run
+     - 3, 1
+   * - worst setup slack on the last global route, ``core_clk``
+     - -145.8 ps
+     - +26.4 ps
+   * - worst setup and hold slack after routing, extracted
+     - not routed
+     - +32.0 ps, +5.4 ps (both ``core_clk``)
+   * - router DRC and antenna violations
+     - not routed
+     - 0, 0
+
+The old order's figures are those of the first global routes, and this order's those of the flow run of the commit that introduced it.
+The SRAMs have typical views only, and every timing figure in the table covers paths to and from them, so all are estimates.
+After routing every clock meets setup and hold.
+
+The one overflowing gcell of the second global route is one track over the reserved capacity on M6 (14 against 13), with raw tracks still free.
+It lies in the deskew region near its east edge (x = 282 um, y = 44.7 um), among nets of the deskew unit and its CRC.
+The detailed route ends without DRC violations, and no net needs an antenna diode.

@@ -23,3 +23,5 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 2026-12-22-global-route-2 run 2 (north margin 2.70 um) global route,global route,-153.3,-5427.6,+4.4,146 gcells,,
 2026-12-22-global-route-2 run 3 (lone replay SRAM east of the middle channel) placement,placement,-100.2,-1245.9,,,,19874
 2026-12-22-global-route-2 run 3 (lone replay SRAM east of the middle channel) global route,global route,-110.3,-11036.9,-2.9,99 gcells,,
+2026-12-22-floorplan-order (new order; commit dbc16b2),routed,+28.1,0.0,+10.4,1 gcell,0,20629
+2026-12-22-signoff-whole (last run; commit dbc16b2),sign-off,+37.6,0.0,-45.9 (shift),1 gcell,0,20629
