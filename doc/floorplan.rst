@@ -177,16 +177,14 @@ Two facing SRAMs then want 750 buffers, about 66 um2, against 363 um2 of rows in
 The channel also carries the 278 signal pins of its pair up to M5 and M7.
 The single replay SRAM stands at the top of its column, so the slot below it joins the middle band's rows.
 
-Two SRAMs that stand back to back, with no channel between them, are at least 0.216 um (four sites) apart.
+Two SRAMs that stand back to back, with no channel between them, are at least 0.216 um (four sites) apart, and so are the response group and the replay stacks at their seam (454.73 to 454.95 um).
 At 0.02 um their edge shapes broke the metal spacing rules after routing (27 markers).
-The seam between the response group and the replay stacks keeps the same spacing (454.73 to 454.95 um).
-The two SRAMs of a replay stack stand one row apart.
-Touching, they broke the spacing rules where a net's M4 wire met the top corner of the lower SRAM on its pin side.
+The two SRAMs of a replay stack stand one row apart, because where they touched, a net's M4 wire met the top corner of the lower SRAM on its pin side and broke the spacing rules.
 
 The macro placement may move each SRAM by a few nanometres from its computed corner, so that its M4 pins lie on M4 tracks.
 Placed exactly at the corner, none of the 3,664 SRAM pins had an access point for the router.
 An SRAM that this move takes out of the SRAM band is placed again one M4 track (0.048 um) back inside.
-The upper replay SRAMs came out 0.012 um over the core top (94.512 um) and now end at 94.464 um, so the row between the two SRAMs of a stack narrows to 0.192 um (72.672 to 72.864 um).
+The upper replay SRAMs came out 0.012 um over the core top and now end at 94.464 um, so the row inside each stack narrows to 0.192 um (72.672 to 72.864 um).
 
 Pins
 ~~~~
@@ -290,7 +288,7 @@ Left to the placer, the ``emu_clk`` mux followed its registers west, the port's 
      - 352 to 403
 
 The figures are the latest arrival of the rising edge at each register and SRAM clock pin at the slow corner, with the late derate, on estimated wires at the clock tree stage and on extracted wires after routing, in the flow run of the commit that introduced this order.
-The SRAMs have typical views only, so the figures at their clock pins are estimates.
+The SRAMs have typical views only, so the ``core_clk`` figures, which include their clock pins, are estimates.
 The trees are built with BUFx4 to BUFx24 in SLVT, with a BUFx24 at each root, clock wires estimated as M5 and leaves aimed at 55 ps of slew at the slow corner.
 The builder may put up to 120 um between two cells of a tree, so that the strong buffers (BUFx16f and BUFx24) drive long wires rather than chains of small ones.
 
@@ -301,15 +299,11 @@ Four choices keep the trees short and balanced:
 - A leaf buffer takes up to 40 registers within 24 um, so there are fewer leaf buffers and a leaf net stays inside its region.
 - The SRAM clock pins are taken off the tree while it is built. Each SRAM then gets a BUFx8 beside its clock pin, fed from the nearest tree buffer whose arrival lands within 10 ps of the mean arrival at the flops.
 
-After routing ``core_clk`` misses both limits, 92 ps over the insertion limit at a tracker register and with 67 ps of skew.
-``emu_clk`` reaches the host response header register at 403 ps, 23 ps over the insertion limit, with 51 ps of skew.
+After routing ``core_clk`` misses both limits, 92 ps over the insertion limit at a tracker register and with 67 ps of skew, and ``emu_clk`` is 23 ps over the insertion limit at the host response header register.
 The other trees meet both limits, with 39 ps of skew at most (``tx_clk``).
 
-In shift mode ``scan_clk`` reaches every domain through its root mux, and the branches from its port buffer to the muxes are matched in a stage of their own, after the trees.
-The core domain, whose tree is the deepest, keeps the shared net.
-Every other mux gets a branch of its own, with one BUFx8 for each 60 um of way, spread evenly along it, and then BUFx2 delay stages (about 16 ps each) beside the mux.
-Delay stages are added round by round, up to eight rounds, until the mean arrival at the domain's registers matches the core's.
-
+In shift mode ``scan_clk`` reaches every domain through its root mux, and a stage of its own after the trees matches each domain's branch from the port buffer with the core's, which has the deepest tree and keeps the shared net.
+Every other mux gets a branch of its own, with one BUFx8 for each 60 um of way, spread evenly along it, and BUFx2 delay stages (about 16 ps each) beside the mux, added round by round until the mean arrival at the domain's registers matches the core's.
 On estimated wires the lane domains' registers saw the scan clock at 476 to 1,105 ps before matching, against the core's 449 ps, and at 459 to 476 ps after it, against the core's 471 ps.
 The lane branches took two to six strong stages and two to eight delay stages, and ``tx_clk`` and ``emu_clk`` came from 732 and 544 ps to 461 and 466 ps.
 
@@ -342,13 +336,10 @@ Placement
 Global placement is timing driven, at a target density of 0.62, with the regions above.
 The placer raises the target to 0.63 to 0.69 where the free area is too small for 0.62.
 Scan stitching, the moves of the clock muxes and the removal of the regions follow.
-Every port then meets a buffer beside its pin.
-The port buffering puts one on every data port, and the clock inputs and the constant test inputs (``scan_clk``, ``scan_en``, ``test_mode``), which it leaves out, get a BUFx12f each.
-Repair leaves constant nets alone, so the case analysis on ``scan_en`` and ``test_mode`` is lifted for the repair at placement, which gives both their buffer trees.
-Later stages read the constraints again, hold the two inputs constant and keep the trees.
+Every port then meets a buffer beside its pin, and the clock inputs and the constant test inputs (``scan_clk``, ``scan_en``, ``test_mode``), which the port buffering leaves out, get a BUFx12f each.
+Repair leaves constant nets alone, so the case analysis on ``scan_en`` and ``test_mode`` is lifted for the repair at placement, which gives both their buffer trees, and later stages hold them constant again and keep the trees.
 Repair of slew and load and two passes of setup repair come before detailed placement, all at the slow corner with ideal clocks and the functional constraints.
 The first pass of setup repair takes a clock that starts far off as out of reach and stops early, and the second starts near the clock and sizes the weak repeaters left on the long buses.
-The results by stage are in the table at the end of Routing.
 
 In the old order the nearest paths to the clock ran from the response lookup's tag register through the tracker to the response buffer (-38.5 ps).
 The same paths are still the nearest ``core_clk`` paths, now at +36.6 ps, followed by the tracker's compare (+39.9 ps).
@@ -401,9 +392,9 @@ Hold is repaired with a 10 ps margin, after the tree and again on global route p
      - 0, 0
 
 The old order's figures are those of the first global routes, and this order's those of the flow run of the commit that introduced it.
-The SRAMs have typical views only, and every timing figure in the table covers paths to and from them, so all are estimates.
+Every SRAM is clocked by ``core_clk`` and has typical views only, so the ``core_clk`` figures are estimates.
 After routing every clock meets setup and hold.
 
 The one overflowing gcell of the second global route is one track over the reserved capacity on M6 (14 against 13), with raw tracks still free.
-It lies in the deskew region near its east edge (x = 282 um, y = 44.7 um), among nets of the deskew unit and its CRC.
-The detailed route ends without DRC violations, and no net needs an antenna diode.
+It lies in the deskew region near its east edge (x = 282 um, y = 44.7 um), among nets of the deskew unit.
+The detailed route ends without DRC violations, and the antenna check finds none.
