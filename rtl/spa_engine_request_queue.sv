@@ -19,6 +19,7 @@ module spa_engine_request_queue (
 );
 
   localparam int FIELDS = 55;
+  localparam int SHARE = 19;
 
   // SRAM QUEUE
   logic [8:0]  count;
@@ -29,8 +30,10 @@ module spa_engine_request_queue (
   logic        sram_write;
   logic [95:0] sram_wdata;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [95:0] sram_rdata;    // bits 95:55 spare, written as zero
+  logic [95:0] sram_rdata;    // bits 31:19 of each SRAM spare, written as zero
+  logic [3*SHARE-1:0] entry_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [3*SHARE-1:0] entry_wdata;
 
   // OUTPUT REGISTER
   logic [1:0]              out_valid;
@@ -74,9 +77,13 @@ module spa_engine_request_queue (
     end
   end
 
-  assign sram_wdata = {41'd0, enq_host_tag, enq_line, enq_is_write};
+  // Each SRAM holds a third of the entry in its low bits.
+  assign entry_wdata = {2'd0, enq_host_tag, enq_line, enq_is_write};
 
   for (genvar k = 0; k < 3; k++) begin : gen_sram
+    assign sram_wdata[32 * k +: 32] = {{(32 - SHARE){1'b0}}, entry_wdata[SHARE * k +: SHARE]};
+    assign entry_rdata[SHARE * k +: SHARE] = sram_rdata[32 * k +: SHARE];
+
     spa_sram_256x32 u_sram (
       .clk    (core_clk),
       .enable (sram_read | sram_write),
@@ -89,7 +96,7 @@ module spa_engine_request_queue (
 
   // OUTPUT REGISTER
   assign incoming_valid = read_pending | (enq_valid & bypass);
-  assign incoming = read_pending ? sram_rdata[FIELDS-1:0] : {enq_host_tag, enq_line, enq_is_write};
+  assign incoming = read_pending ? entry_rdata[FIELDS-1:0] : {enq_host_tag, enq_line, enq_is_write};
 
   always_comb begin
     out_valid_next = out_valid;
