@@ -13,14 +13,26 @@ set_wire_rc -clock -layer $clock_wire_layer
 foreach {layers adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -guide_file $out/global_route.guide -congestion_report_file $out/global_route_congestion.rpt \
-    -allow_congestion -congestion_iterations $global_route_iterations -verbose
+# The router writes its congestion report only when some gcell is over capacity, so the old
+# report is removed first and a missing one means none.
+proc route_and_count {} {
+    global out global_route_iterations
+    file delete -force $out/global_route_congestion.rpt
+    global_route -guide_file $out/global_route.guide -congestion_report_file $out/global_route_congestion.rpt \
+        -allow_congestion -congestion_iterations $global_route_iterations -verbose
+    set overflow 0
+    if {[file exists $out/global_route_congestion.rpt]} {
+        set report [open $out/global_route_congestion.rpt]
+        set overflow [llength [regexp -all -inline {violation type:} [read $report]]]
+        close $report
+    }
+    set file [open $out/global_route_overflow.txt w]
+    puts $file "overflowing gcells $overflow"
+    close $file
+    return $overflow
+}
 
-set overflow [llength [regexp -all -inline {violation type:} [read [open $out/global_route_congestion.rpt]]]]
-set file [open $out/global_route_overflow.txt w]
-puts $file "overflowing gcells $overflow"
-close $file
-puts "overflowing gcells: $overflow"
+puts "overflowing gcells: [route_and_count]"
 
 # REPAIR ON GLOBAL ROUTES
 # Wires taken from the route are longer than the placement's estimate, so long nets get their
@@ -34,13 +46,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
-global_route -guide_file $out/global_route.guide -congestion_report_file $out/global_route_congestion.rpt \
-    -allow_congestion -congestion_iterations $global_route_iterations -verbose
-set overflow [llength [regexp -all -inline {violation type:} [read [open $out/global_route_congestion.rpt]]]]
-set file [open $out/global_route_overflow.txt w]
-puts $file "overflowing gcells $overflow"
-close $file
-puts "overflowing gcells after repair: $overflow"
+puts "overflowing gcells after repair: [route_and_count]"
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
