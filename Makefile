@@ -17,7 +17,7 @@ export SYNTH_NETLIST := $(OUT)/synth.v
 SETTINGS := flow/settings.tcl
 CTS_SETTINGS := flow/settings_cts.tcl
 ROUTE_SETTINGS := flow/settings_route.tcl
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc /opt/signoff/sdc.tcl
 
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs changes: each stamp holds the
@@ -55,7 +55,7 @@ $(OUT)/pdn.inputs: $(OUT)/taps.odb flow/pdn.tcl $(SETTINGS)
 $(OUT)/scan.inputs: $(OUT)/pdn.odb flow/scan.tcl $(SETTINGS)
 $(OUT)/place.inputs: $(OUT)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl $(SETTINGS) $(CONSTRAINTS)
 $(OUT)/cts.inputs: $(OUT)/place.odb flow/cts.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(CONSTRAINTS)
-$(OUT)/scan_clock.inputs: $(OUT)/cts.odb flow/scan_clock.tcl $(SETTINGS) $(CTS_SETTINGS) constraints/shift.sdc /opt/signoff/sdc.tcl
+$(OUT)/scan_clock.inputs: $(OUT)/cts.odb flow/scan_clock.tcl $(SETTINGS) $(CTS_SETTINGS) constraints/shift.sdc constraints/capture.sdc /opt/signoff/sdc.tcl
 $(OUT)/global_route.inputs: $(OUT)/scan_clock.odb flow/global_route.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
 $(OUT)/route.inputs: $(OUT)/global_route.odb flow/route.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
 $(OUT)/final.inputs: $(OUT)/route.odb flow/final.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)

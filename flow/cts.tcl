@@ -77,6 +77,11 @@ foreach gate $gates {
             }
             incr copies
         }
+        foreach {most strength} $gate_strengths {
+            if {[llength $cluster] <= $most} break
+        }
+        set master [[ord::get_db] findMaster [regsub {x[0-9]+_} [[$driver getMaster] getName] "${strength}_"]]
+        $driver swapMaster $master
         set xs [lmap member $cluster { lindex $member 0 }]
         set ys [lmap member $cluster { lindex $member 1 }]
         $driver setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
@@ -102,6 +107,30 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew_target \
     -max_slew $tree_max_slew -clk_nets $roots -sink_clustering_size $sink_cluster_size \
     -sink_clustering_max_diameter $sink_cluster_diameter -distance_between_buffers $buffer_distance
+
+# ROOT BUFFERS AT THE MUXES
+# The builder puts each root buffer at the middle of its tree, and the clock mux then drives the
+# wire to it. The buffer is moved beside its mux, so that it drives that wire instead.
+foreach root $roots {
+    set mux [[[$block findNet $root] getFirstOutput] getInst]
+    lassign [$mux getLocation] mux_x mux_y
+    foreach load [[$block findNet $root] getITerms] {
+        if {[$load isInputSignal]} {
+            [$load getInst] setLocation $mux_x $mux_y
+        }
+    }
+}
+detailed_placement
+
+# GATE STRENGTH AFTER THE TREE
+# The gates left at x1 drive four flops or fewer and were the latest sinks of the core tree. An x2
+# has the same clock pin load, so the tree keeps its balance while the gate gets faster.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICGx1_* $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx1_} $master ICGx2_]]
+    }
+}
 
 # SRAM CLOCK PINS ON
 proc clock_source {net} {

@@ -103,22 +103,47 @@ report_domains "before matching" $latencies
 
 # BRANCHES
 # The core domain has the deepest tree and keeps the shared net; every other mux gets a branch
-# of its own, a chain of buffers along the way from the scan clock's port buffer, with enough
+# of its own, a chain of buffers along the way from the scan clock's port, with enough
 # stages that its registers see the edge with the core's.
 set core_mux u_clk_mux_core.mux
 set source_net [[[$block findInst $core_mux] findITerm A2] getNet]
-lassign [[[$source_net getFirstOutput] getInst] getLocation] source_x source_y
+
+# The scan clock's port buffer is taken out, so that the port drives the core mux directly and
+# the scan clock reaches it no later than core_clk. With the buffer in, the core's scan path was
+# 22 ps longer than its functional one and 18 ps over the insertion limit.
+set port_buffer [[$source_net getFirstOutput] getInst]
+set port_net [[$port_buffer findITerm A] getNet]
+lassign [$port_buffer getLocation] source_x source_y
+set loads [lmap load [$source_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+odb::dbInst_destroy $port_buffer
+foreach load $loads {
+    $load disconnect
+    $load connect $port_net
+}
+odb::dbNet_destroy $source_net
+set source_net $port_net
 set core_mean [lindex [dict get $latencies $core_mux] 0]
 set transport_master [[ord::get_db] findMaster $scan_branch_transport]
 set pad_master [[ord::get_db] findMaster $scan_branch_pad]
 
-# A branch is a chain of strong buffers evenly along the way from the scan clock's port buffer to
-# the mux, then delay stages beside the mux.
+# The port drives the core mux and one strong buffer beside it, from which every other branch
+# starts, so that the core's scan path carries no more load than its functional one.
+set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_branch_root] scan_branch_root]
+[$branch_root findITerm A] connect $source_net
+set branch_net [odb::dbNet_create $block scan_branch_root_y]
+$branch_net setSigType CLOCK
+[$branch_root findITerm Y] connect $branch_net
+$branch_root setLocation $source_x $source_y
+$branch_root setPlacementStatus PLACED
+
+# A branch is a chain of strong buffers evenly along the way from the scan clock's port to
+# the mux, then delay stages beside the mux. The first stands beside the branch root, so that the
+# root drives a short net and each strong stage one equal share of the way.
 proc build_branch {mux transport pads} {
-    global block source_net source_x source_y transport_master pad_master
+    global block branch_net source_x source_y transport_master pad_master
     set inst [$block findInst $mux]
     lassign [$inst getLocation] mux_x mux_y
-    set net $source_net
+    set net $branch_net
     set prefix "scan_branch_[regsub -all {[^A-Za-z0-9]} $mux _]"
     for {set stage 0} {$stage < $transport + $pads} {incr stage} {
         set master [expr {$stage < $transport ? $transport_master : $pad_master}]
@@ -127,7 +152,7 @@ proc build_branch {mux transport pads} {
         set net [odb::dbNet_create $block ${prefix}_${stage}_y]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
-        set share [expr {min(1.0, ($stage + 1.0) / $transport)}]
+        set share [expr {min(1.0, double($stage) / $transport)}]
         $buffer setLocation [expr {round($source_x + $share * ($mux_x - $source_x))}] \
             [expr {round($source_y + $share * ($mux_y - $source_y))}]
         $buffer setPlacementStatus PLACED
@@ -189,6 +214,23 @@ for {set round 0} {$round < $scan_branch_rounds} {incr round} {
 set latencies [domain_latencies]
 report_domains "after matching, strong and delay stages [dict values $branches]" $latencies
 global_connect
+detailed_placement
+
+# SHIFT HOLD
+# With the branches matched, hold is repaired in shift mode at both corners: the scan inputs, each
+# chain's hops between registers, and short paths between domains, which are asynchronous in
+# functional mode and so were not repaired with the trees. The margin covers the routed wires.
+set_dont_use $dont_use
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $shift_hold_margin
+
+# CAPTURE HOLD
+# Capture differs from shift at the ports, whose inputs the tester drives against scan_clk, and
+# at the clock gates, which follow their enables. The inputs that shift holds constant are freed.
+unset_case_analysis [get_ports {rx_data* host_req_valid host_req_sop host_req_data* host_rsp_ready}]
+read_sdc $project/constraints/capture.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -17,15 +17,18 @@ set trunk_levels 2                    ;# nets from the root down this many buffe
 set trunk_min_span 40.0               ;# um; shorter nets near the root stay on the tree's own layers
 set gate_cluster_span 20.0            ;# um, half perimeter of the flops that one clock gate drives
 set gate_cluster_size 16              ;# flops on one gate; larger groups behind an ICGx1 gave 63 ps of clock slew at TT
+set gate_strengths {4 x1 10 x2 16 x3}  ;# largest group for each gate strength; 16 flops on an ICGx1 gave 66.8 ps at TT
 set hold_margin 10.0                  ;# ps; at 5 ps core_clk hold came out at -0.9 ps after routing
 set sink_cluster_size 40              ;# registers under one leaf buffer, for fewer leaf buffers
 set sink_cluster_diameter 24.0        ;# um, so that a leaf net stays inside its region
 set buffer_distance 120.0             ;# um between two cells of the tree, so that the strong buffers drive longer wires
 
 # SCAN CLOCK BRANCHES
-set scan_branch_transport BUFx8_ASAP7_75t_SL
+set scan_branch_root BUFx24_ASAP7_75t_SL
+set scan_branch_transport BUFx16f_ASAP7_75t_SL
 set scan_branch_pad BUFx2_ASAP7_75t_R
 set scan_branch_span 60.0             ;# um of way for each strong stage
 set scan_branch_step 16.0             ;# ps, about one delay stage
 set scan_branch_rounds 8
 set scan_branch_sample 400            ;# registers of each domain in the mean
+set shift_hold_margin 5.0             ;# ps; at 20 ps every scan hop wanted a buffer (20,647 of them)

@@ -34,6 +34,12 @@ model:
 	model/run.sh
 	model/run.sh --bad
 
-# Every check of the sign-off command, outside CI.
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/kyoton_spa
+# Every check of the sign-off command and the project's own checks on the routed layout, from a
+# clean checkout, outside CI. RECORD=--record renews runs/signoff.csv.
+RECORD :=
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/kyoton_spa -j 10 $(RECORD); \
+	status=$$?; \
+	$(MAKE) --no-print-directory -k check-route check-clocks check-scan check-xprop check-slvt check-gray check-equivalence \
+	    || status=1; \
+	exit $$status
