@@ -53,7 +53,7 @@ $(OUT)/pins.inputs: $(OUT)/macros.odb flow/pins.tcl $(SETTINGS)
 $(OUT)/taps.inputs: $(OUT)/pins.odb flow/taps.tcl $(SETTINGS)
 $(OUT)/pdn.inputs: $(OUT)/taps.odb flow/pdn.tcl $(SETTINGS)
 $(OUT)/scan.inputs: $(OUT)/pdn.odb flow/scan.tcl $(SETTINGS)
-$(OUT)/place.inputs: $(OUT)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_placement.tcl $(SETTINGS) $(CONSTRAINTS)
+$(OUT)/place.inputs: $(OUT)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/report_placement.tcl $(SETTINGS) $(CONSTRAINTS)
 $(OUT)/cts.inputs: $(OUT)/place.odb flow/cts.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(CONSTRAINTS)
 $(OUT)/scan_clock.inputs: $(OUT)/cts.odb flow/scan_clock.tcl $(SETTINGS) $(CTS_SETTINGS) constraints/shift.sdc constraints/capture.sdc /opt/signoff/sdc.tcl
 $(OUT)/global_route.inputs: $(OUT)/scan_clock.odb flow/global_route.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)

@@ -40,8 +40,16 @@ puts "overflowing gcells: [route_and_count]"
 # legalised and the design is routed again in full, since an incremental route of the changed
 # nets left five times the overflow.
 estimate_parasitics -global_routing
+# Repair of slew and load leaves constant nets alone, so the test inputs are freed for it. The
+# gate copies and the routed wires took the scan enable tree to 321.5 ps of slew at SS, against 320.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
+
+# Setup repair can leave a long wire behind a new repeater (one inverter input saw 360 ps of slew
+# at SS after routing, against 320), so slew and load are repaired once more.
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

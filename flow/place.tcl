@@ -98,6 +98,7 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement -random_seed 1
 check_placement -verbose
+source [file dirname [info script]]/scan_ends.tcl
 
 # REPORTS
 estimate_parasitics -placement

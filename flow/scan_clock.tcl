@@ -126,10 +126,19 @@ set core_mean [lindex [dict get $latencies $core_mux] 0]
 set transport_master [[ord::get_db] findMaster $scan_branch_transport]
 set pad_master [[ord::get_db] findMaster $scan_branch_pad]
 
-# The port drives the core mux and one strong buffer beside it, from which every other branch
-# starts, so that the core's scan path carries no more load than its functional one.
+# The port drives the core mux and a small buffer beside it, which drives the strong buffer from
+# which every other branch starts, so that the core's scan path carries almost no more load than
+# its functional one. With the strong buffer on the port, the port's edge reached the core mux
+# with 42 ps of slew and the mux took 51 ps.
+set branch_tap [odb::dbInst_create $block [[ord::get_db] findMaster $scan_branch_tap] scan_branch_tap]
+[$branch_tap findITerm A] connect $source_net
+set tap_net [odb::dbNet_create $block scan_branch_tap_y]
+$tap_net setSigType CLOCK
+[$branch_tap findITerm Y] connect $tap_net
+$branch_tap setLocation $source_x $source_y
+$branch_tap setPlacementStatus PLACED
 set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_branch_root] scan_branch_root]
-[$branch_root findITerm A] connect $source_net
+[$branch_root findITerm A] connect $tap_net
 set branch_net [odb::dbNet_create $block scan_branch_root_y]
 $branch_net setSigType CLOCK
 [$branch_root findITerm Y] connect $branch_net
@@ -140,10 +149,10 @@ $branch_root setPlacementStatus PLACED
 # the mux, then delay stages beside the mux. The first stands beside the branch root, so that the
 # root drives a short net and each strong stage one equal share of the way.
 proc build_branch {mux transport pads} {
-    global block branch_net source_x source_y transport_master pad_master
+    global block branch_net tap_net source_x source_y transport_master pad_master
     set inst [$block findInst $mux]
     lassign [$inst getLocation] mux_x mux_y
-    set net $branch_net
+    set net [expr {$transport ? $branch_net : $tap_net}]
     set prefix "scan_branch_[regsub -all {[^A-Za-z0-9]} $mux _]"
     for {set stage 0} {$stage < $transport + $pads} {incr stage} {
         set master [expr {$stage < $transport ? $transport_master : $pad_master}]
@@ -152,7 +161,7 @@ proc build_branch {mux transport pads} {
         set net [odb::dbNet_create $block ${prefix}_${stage}_y]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
-        set share [expr {min(1.0, double($stage) / $transport)}]
+        set share [expr {$transport ? min(1.0, double($stage) / $transport) : 1.0}]
         $buffer setLocation [expr {round($source_x + $share * ($mux_x - $source_x))}] \
             [expr {round($source_y + $share * ($mux_y - $source_y))}]
         $buffer setPlacementStatus PLACED
@@ -183,13 +192,14 @@ proc remove_branch {mux} {
 }
 
 # Each branch gets one strong stage for every scan_branch_span of way, and as many delay stages as
-# its registers' lead on the core's is worth, round by round.
+# its registers' lead on the core's is worth, round by round. A mux nearer than one span (emu_clk)
+# hangs on the small buffer's net, since its tree alone is nearly as deep as the core's.
 set branches {}
 dict for {mux entry} $latencies {
     if {$mux eq $core_mux} continue
     lassign [[$block findInst $mux] getLocation] mux_x mux_y
     set way [expr {(abs($mux_x - $source_x) + abs($mux_y - $source_y)) / double($dbu)}]
-    set transport [expr {max(1, int(ceil($way / $scan_branch_span)))}]
+    set transport [expr {$way < $scan_branch_span ? 0 : int(ceil($way / $scan_branch_span))}]
     build_branch $mux $transport 0
     dict set branches $mux [list $transport 0]
 }
@@ -220,7 +230,16 @@ detailed_placement
 # With the branches matched, hold is repaired in shift mode at both corners: the scan inputs, each
 # chain's hops between registers, and short paths between domains, which are asynchronous in
 # functional mode and so were not repaired with the trees. The margin covers the routed wires.
+# The port budgets count from the registers' mean arrival, which the branches have just moved, so
+# the constraints are read again. With the budgets of the unmatched trees, scan_in paths missed
+# hold by 4 ps at FF after routing.
 set_dont_use $dont_use
+read_sdc $project/constraints/shift.sdc
+
+# The scan inputs' budgets count from one register at the domains' mean arrival, and at FF a lane's
+# registers stood 30 ps after it, so a scan_in path missed hold by 0.9 ps after routing. They are
+# repaired to 20 ps more than the constraints ask.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -20.0 [get_ports scan_in*]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $shift_hold_margin
 

@@ -24,11 +24,12 @@ set sink_cluster_diameter 24.0        ;# um, so that a leaf net stays inside its
 set buffer_distance 120.0             ;# um between two cells of the tree, so that the strong buffers drive longer wires
 
 # SCAN CLOCK BRANCHES
+set scan_branch_tap BUFx4_ASAP7_75t_SL
 set scan_branch_root BUFx24_ASAP7_75t_SL
 set scan_branch_transport BUFx16f_ASAP7_75t_SL
 set scan_branch_pad BUFx2_ASAP7_75t_R
 set scan_branch_span 60.0             ;# um of way for each strong stage
 set scan_branch_step 16.0             ;# ps, about one delay stage
-set scan_branch_rounds 8
+set scan_branch_rounds 12
 set scan_branch_sample 400            ;# registers of each domain in the mean
-set shift_hold_margin 5.0             ;# ps; at 20 ps every scan hop wanted a buffer (20,647 of them)
+set shift_hold_margin 8.0             ;# ps; 5 ps left a scan hop 0.7 ps short at FF after routing, and 20 ps put a buffer on nearly every hop

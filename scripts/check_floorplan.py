@@ -215,6 +215,7 @@ def main(def_path, settings_path):
                     nets = nets_of[(inst, "QN")] + nets_of[(inst, "Q")]
                 else:
                     lockups += 1
+                    check.expect(not re.search(r"\.stage1(\\?\[|\$|$)", last), "chains", f"chain {chain} leaves its domain at the synchronizer stage {last}")
                     nets = nets_of[(inst, "Q")]
             lengths.append(length)
         flops_on_chain = len(on_chain & flops)

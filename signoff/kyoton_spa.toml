@@ -51,9 +51,9 @@ reason = "lockup latches join scan chain segments of different clock domains"
 
 [[crossing]]
 scheme = "other"
-from = ["gen_lane[*].u_lane_tx.*", "u_tx.u_schedule.*", "u_rst_sync_tx.stage2", "u_host.u_req_fifo.mem"]
+from = ["*"]
 to = ["scan_out"]
-reason = "the last flop of a scan chain drives its scan output in functional mode too; the tester reads scan_out only in shift mode, so the functional path to the port carries no data"
+reason = "the last flop of a scan chain, wherever stitching by location puts it, drives its scan output in functional mode too; the tester reads scan_out only in shift mode, so the functional path to the port carries no data"
 
 [[crossing]]
 scheme = "synchroniser"
