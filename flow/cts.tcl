@@ -108,23 +108,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
     -max_slew $tree_max_slew -clk_nets $roots -sink_clustering_size $sink_cluster_size \
     -sink_clustering_max_diameter $sink_cluster_diameter -distance_between_buffers $buffer_distance
 
-# PORT BUFFERS OFF THE CLOCKS
-# Once the tree is built, each functional clock port drives its mux beside the pin directly, and
-# its port buffer goes, which took 17 ps of every insertion. The tree is built with the buffers in,
-# since the builder made a slower tree without them (record: clock insertion and test-mode hold).
-foreach inst [$block getInsts] {
-    if {![regexp {^port_buffer_(core_clk|emu_clk|tx_clk|rx_clk[0-7])[0-9]*$} [$inst getName]]} continue
-    set port_net [[$inst findITerm A] getNet]
-    set buffered [[$inst findITerm Y] getNet]
-    set loads [lmap load [$buffered getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
-    odb::dbInst_destroy $inst
-    foreach load $loads {
-        $load disconnect
-        $load connect $port_net
-    }
-    odb::dbNet_destroy $buffered
-}
-
 # ROOT BUFFERS AT THE MUXES
 # The builder puts each root buffer at the middle of its tree, and the clock mux then drives the
 # wire to it. The buffer is moved beside its mux, so that it drives that wire instead.

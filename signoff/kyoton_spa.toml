@@ -37,6 +37,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# Capture runs on the test clock of shift, at the same period and uncertainty.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.150]
+
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
