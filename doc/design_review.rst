@@ -109,13 +109,13 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
    * - S4
      - Scan capture clocks every domain from ``scan_clk`` with ``scan_en`` at 0, a case that neither ``func`` nor ``shift`` times, so hold between domains is never checked.
      - serious
-     - Not built yet: a capture timing run (``test_mode`` 1, ``scan_en`` 0) at SS and FF, with cross-domain hold repaired within the Gray bus limits, comes with the scan chains and clock trees.
-     - open, listed in the pending items
+     - A third sign-off mode, ``capture`` (``test_mode`` 1, ``scan_en`` 0, data ports against ``scan_clk``), timed at SS, TT and FF; the flow repairs hold in ``shift`` and then in ``capture`` after the scan clock branches are matched.
+     - sign-off slack in ``capture``; ``make check-gray`` for the buffers on the crossings (record: clock insertion and test-mode hold)
    * - F1
      - The ``core_clk`` tree misses both limits at the global route of the trial: 393.6 to 470.7 ps and 77 ps of skew, with the SRAM clock pins 21 to 54 ps after the registers' mean.
      - serious
-     - Strong tree buffers, SRAM clock buffers BUFx8 and gate copies of at most 16 flops were tried; insertion stays over 380 ps. Open, listed in the pending items.
-     - clock check (``make check-clocks``); record of the clock trees of the new order
+     - Strong tree buffers, SRAM clock buffers BUFx8 and gate copies of at most 16 flops left insertion over 380 ps. The root buffer beside its mux, gates sized by their flops, and a scan clock without a port buffer then met both limits in both modes.
+     - clock check (``make check-clocks``); records of the clock trees of the new order and of clock insertion and test-mode hold
    * - F2
      - The replay write from the packer misses by 11.6 ps: the slot bus pulls the packer west, 118 um from the pins of the far replay SRAM.
      - serious

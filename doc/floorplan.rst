@@ -272,40 +272,46 @@ Left to the placer, the ``emu_clk`` mux followed its registers west, the port's 
      - after routing
    * - ``core_clk``
      - north centre; the trunk nets near the root that span over 40 um run on M6 and M7 at twice the width and spacing
-     - 401 to 457
-     - 405 to 472
+     - 324 to 375
+     - 336 to 383
    * - ``rx_clk<i>``
      - its pin in slot i; the tree stays inside the slot
-     - 157 to 192
-     - 155 to 187
+     - 147 to 169
+     - 151 to 168
    * - ``tx_clk``
      - south centre, along the lane band to the eight transmit stages
-     - 236 to 270
-     - 225 to 264
+     - 245 to 259
+     - 239 to 254
    * - ``emu_clk``
      - north centre, to both ends of the north edge
-     - 348 to 388
-     - 352 to 403
+     - 281 to 317
+     - 293 to 332
 
-The figures are the latest arrival of the rising edge at each register and SRAM clock pin at the slow corner, with the late derate, on estimated wires at the clock tree stage and on extracted wires after routing, in the flow run of the commit that introduced this order.
+The figures are the latest arrival of the rising edge at each register and SRAM clock pin at the slow corner, with the late derate, on estimated wires at the clock tree stage and on extracted wires after routing (``make check-clocks``), in the flow run of commit 8af5954.
 The SRAMs have typical views only, so the ``core_clk`` figures, which include their clock pins, are estimates.
 The trees are built with BUFx4 to BUFx24 in SLVT, with a BUFx24 at each root, clock wires estimated as M5 and leaves aimed at 55 ps of slew at the slow corner.
 The builder may put up to 120 um between two cells of a tree, so that the strong buffers (BUFx16f and BUFx24) drive long wires rather than chains of small ones.
 
-Four choices keep the trees short and balanced:
+These choices keep the trees short and balanced:
 
 - The builder starts at the mux outputs. From the ports it would also buffer the short nets from each port to its mux.
-- A clock gate drives its flops directly, with no tree behind it, so the builder balances the gate's delay against the free flops. Before the tree is built, a gate gets a copy for every cluster of at most 16 of its flops within 20 um (half perimeter), and each gate and copy moves to the centre of its cluster. Larger groups behind an ICGx1 gave 63 ps of clock slew at the typical corner. The flow run of the commit that introduced this order puts 253 copies beside the 4,915 gates.
+- Each root buffer is moved beside its mux once the tree is built. The builder puts it at the middle of its sinks, and the mux then drove that wire itself (65 ps on ``core_clk``, 39 ps after the move).
+- A clock gate drives its flops directly, with no tree behind it, so the builder balances the gate's delay against the free flops. Before the tree is built, a gate gets a copy for every cluster of at most 16 of its flops within 20 um (half perimeter), and each gate and copy moves to the centre of its cluster. Synthesis gives no gate more than six flops, and the flow run of commit 908f409 puts 273 copies beside the 4,915 gates.
+- Gates are sized by their flops before the tree (x1 up to four, x2 up to ten, x3 above), and the x1 gates become x2 after it. Both have the same clock pin load, so the tree keeps its balance, and the x1 gates had been the latest sinks of ``core_clk``.
 - A leaf buffer takes up to 40 registers within 24 um, so there are fewer leaf buffers and a leaf net stays inside its region.
 - The SRAM clock pins are taken off the tree while it is built. Each SRAM then gets a BUFx8 beside its clock pin, fed from the nearest tree buffer whose arrival lands within 10 ps of the mean arrival at the flops.
 
-After routing ``core_clk`` misses both limits, 92 ps over the insertion limit at a tracker register and with 67 ps of skew, and ``emu_clk`` is 23 ps over the insertion limit at the host response header register.
-The other trees meet both limits, with 39 ps of skew at most (``tx_clk``).
+Every functional tree meets 60 ps of skew after routing, and every one but ``core_clk`` meets 380 ps of insertion. ``core_clk`` reaches 383 ps, listed, with the BUFx12f at its port that sign-off asks for; without that buffer it reached 365 ps.
+The record of clock insertion and test-mode hold keeps the runs that led here.
 
-In shift mode ``scan_clk`` reaches every domain through its root mux, and a stage of its own after the trees matches each domain's branch from the port buffer with the core's, which has the deepest tree and keeps the shared net.
-Every other mux gets a branch of its own, with one BUFx8 for each 60 um of way, spread evenly along it, and BUFx2 delay stages (about 16 ps each) beside the mux, added round by round until the mean arrival at the domain's registers matches the core's.
-On estimated wires the lane domains' registers saw the scan clock at 476 to 1,105 ps before matching, against the core's 449 ps, and at 459 to 476 ps after it, against the core's 471 ps.
-The lane branches took two to six strong stages and two to eight delay stages, and ``tx_clk`` and ``emu_clk`` came from 732 and 544 ps to 461 and 466 ps.
+In shift mode ``scan_clk`` reaches every domain through its root mux, and a stage of its own after the trees matches each domain's branch with the core's, which has the deepest tree.
+The scan clock port has no buffer: it drives the core mux directly, and a BUFx4 tap beside that mux, which drives the BUFx24 from which every other branch starts.
+Each branch has one BUFx16f for each 60 um of way, the first beside the branch root and the rest spread evenly along the way, and BUFx2 delay stages (about 16 ps each) beside the mux, added round by round until the mean arrival at the domain's registers matches the core's. The ``emu_clk`` mux, less than 60 um from the port, hangs on the tap's net.
+After routing ``scan_clk`` reaches every register at 322 to 393 ps, with 71 ps of skew, which misses both limits and is listed.
+The lane 0 branch, six stages over about 290 um, arrives 15 ps after the core, and the core's own scan path is about 15 ps longer than its functional one, since the scan port stands 9 um further from the core mux.
+
+Hold is then repaired in shift mode and in capture mode, with a margin of 8 ps (20 ps more on the scan inputs), since in both one clock reaches every domain and the paths between domains are no longer asynchronous.
+The flow run of commit 8af5954 puts in 4,545 and 2,807 buffers, on scan hops, on the scan inputs and on paths between domains, and the Gray bus check holds those on the pointer buses to its limits.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -322,8 +328,8 @@ After global placement the 32,884 flops are stitched by location into 16 chains:
 
 - The flops are sorted west to east and cut into 16 slices of equal count, so the chains differ by one flop at most.
 - Inside a slice the flops run domain by domain, each domain in 5.4 um bands that alternate in direction.
-- A DLLx1 lockup latch on the clock of the flop before it joins two domains. The placement of this order needs 34.
-- No chain ends on the first stage of a synchronizer.
+- A DLLx1 lockup latch on the clock of the flop before it joins two domains. The placement of commit 908f409 needs 36.
+- No chain, and no domain's run inside a chain, ends on the first stage of a synchronizer. Where such a stage is the only flop of its domain in a slice, it trades places in the chains with the nearest flop of its domain after repair (``u_rst_sync_emu.stage1`` with its second stage in commit 908f409), which changes only scan wiring.
 - ``scan_in[k]`` feeds chain k, and its last flop's QN drives ``scan_out[k]``, which the RTL ties low until then.
 - Every clock gate's test enable (SE) is tied to ``scan_en``, so in shift mode every gate is open and each flop behind one shifts with its chain. Synthesis leaves SE tied low, and the scan stage joins it to ``scan_en``.
 
@@ -336,7 +342,7 @@ Placement
 Global placement is timing driven, at a target density of 0.62, with the regions above.
 The placer raises the target to 0.63 to 0.69 where the free area is too small for 0.62.
 Scan stitching, the moves of the clock muxes and the removal of the regions follow.
-Every port then meets a buffer beside its pin, and the clock inputs and the constant test inputs (``scan_clk``, ``scan_en``, ``test_mode``), which the port buffering leaves out, get a BUFx12f each.
+Every port then meets a buffer beside its pin, and the clock inputs and the constant test inputs (``scan_clk``, ``scan_en``, ``test_mode``), which the port buffering leaves out, get a BUFx12f each. The scan clock stage takes the one on ``scan_clk`` out again, so that port meets the core mux and a BUFx4 tap directly.
 Repair leaves constant nets alone, so the case analysis on ``scan_en`` and ``test_mode`` is lifted for the repair at placement, which gives both their buffer trees, and later stages hold them constant again and keep the trees.
 Repair of slew and load and two passes of setup repair come before detailed placement, all at the slow corner with ideal clocks and the functional constraints.
 The first pass of setup repair takes a clock that starts far off as out of reach and stops early, and the second starts near the clock and sizes the weak repeaters left on the long buses.

@@ -87,9 +87,9 @@ In ``shift`` both are 1, and the clock mux at the root of each domain (``spa_clo
 Functional clocks are asynchronous to one another.
 
 A scan test also captures: ``test_mode`` stays 1, ``scan_en`` falls, and ``scan_clk`` clocks every domain at once through the functional paths.
-Neither mode above times that case, so the paths between domains, which are bounded only by maximum delays in ``func``, have no hold check there.
-A third timing case, capture (``test_mode`` 1, ``scan_en`` 0, every domain on ``scan_clk``), is timed at SS and FF with the clock trees, and hold between domains is repaired within the Gray bus limits.
-It is not built yet.
+Neither mode above times that case, so the paths between domains, which are bounded only by maximum delays in ``func``, would have no hold check there.
+A third mode, ``capture`` (``test_mode`` 1, ``scan_en`` 0, every domain on ``scan_clk``, data ports timed against it), is therefore timed at every corner with the clock trees.
+The flow repairs hold in ``shift`` and then in ``capture``, after the scan clock branches are matched, and the Gray bus check holds the buffers that this puts on the crossings to its limits.
 Uncertainty is 3% of each period for setup and 8 ps for hold, and every path carries 5% derates, or 10% on the SRAMs, whose views are typical only.
 
 Resets
@@ -143,7 +143,7 @@ The host interface drops malformed beats and handles configuration itself, so th
 A write's data goes to the write data SRAMs at its host tag, the first beat into SRAMs 0 to 3 and the second into SRAMs 4 to 7.
 A write enters the request queue only after its second beat is written (design review R2).
 
-The request queue has 256 entries, one per host tag, in three 256x32 SRAMs (96 bits: type, 46-bit line address, host tag, spare).
+The request queue has 256 entries, one per host tag, in three 256x32 SRAMs. An entry holds 55 bits (type, 46-bit line address, host tag), split 19, 19 and 17 over the low bits of the three SRAMs, and the other bits are written as zero.
 The SRAM is single-port, so a dequeue wins over an enqueue, and an enqueue that loses waits in the host request FIFO.
 An empty queue is bypassed by a register, so a request reaches the head without an SRAM round trip (R12).
 
@@ -393,6 +393,28 @@ No accepted value of the parameter comes near the estimate of 82,000 placed cell
 The excess lies in the register FIFOs of the lanes, the deskew unit, the transmitter and the host interface, and in the repeaters of the long buses of the strip.
 We keep 128 entries, because the goal of 110 read lines per microsecond needs about 115 at the bench's expander latency, and 32 would give about 31.
 The records of runs hold the figures and the runs that gave them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e89aec5, whose request queue uses all three header SRAMs, at ``TRACKER_ENTRIES`` of 128.
+From here an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 572.56 x 95.58 um (54,725 um2), 5.99:1
+   * - core
+     - 570.40 x 93.42 um (53,287 um2), 1.08 um inside the die on every side
+   * - lane pitch
+     - 71.57 um
+
+The core is the synthesized cell area with clock gates (16,005 um2) and the SRAM area (15,891 um2) over the starting utilisation of 60%, that is 53,160 um2, taken up to whole rows and sites at 6:1.
+The synthesis of the frozen RTL gives 87,409 cells and 31,895 um2 with the SRAMs (commit e89aec5), so the core starts at 59.9%.
+The outline section of the floorplan gives each step.
 
 Physical design
 ---------------

@@ -25,3 +25,6 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 2026-12-22-global-route-2 run 3 (lone replay SRAM east of the middle channel) global route,global route,-110.3,-11036.9,-2.9,99 gcells,,
 2026-12-22-floorplan-order (new order; commit dbc16b2),routed,+28.1,0.0,+10.4,1 gcell,0,20629
 2026-12-22-signoff-whole (last run; commit dbc16b2),sign-off,+37.6,0.0,-45.9 (shift),1 gcell,0,20629
+2026-12-22-clock-insertion run e (commit 7fe32eb),routed,+27.2,0.0,+10.2,1 gcell,0,
+2026-12-22-clock-insertion run j (commit 908f409),routed,+30.5,0.0,+4.1,3 gcells,0,
+2026-12-22-clock-insertion run k (commit 8af5954),routed,+25.9,0.0,+2.3,5 gcells,0,21138
