@@ -28,3 +28,4 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 2026-12-22-clock-insertion run e (commit 7fe32eb),routed,+27.2,0.0,+10.2,1 gcell,0,
 2026-12-22-clock-insertion run j (commit 908f409),routed,+30.5,0.0,+4.1,3 gcells,0,
 2026-12-22-clock-insertion run k (commit 8af5954),routed,+25.9,0.0,+2.3,5 gcells,0,21138
+2026-12-22-signoff-8af5954 (commit 8af5954),sign-off,+32.8,0.0,+1.7 (FF),5 gcells,0,21138

@@ -7,40 +7,37 @@ The block is one flat level, `kyoton_spa`, in ASAP7 at 1.35 GHz at the SS corner
 
 ![Routed layout, cells coloured by unit: SRAMs grey along the north edge; request side blue, host interface purple, tracker yellow, deskew orange, response side green, transmitter red, lane slots teal along the south edge](runs/layout.png)
 
-**Status: not signed off.** The full-size block is routed to a GDS with no router marker, and a whole sign-off run of it passed 24 checks (routing, DRC, LVS, IR drop, power, gate simulation, equivalence, coverage and mutants among them).
-Its misses stand in `signoff/pending` with their figures: clock insertion over 380 ps, clock slew at TT, shift-mode hold and the unused third request-header SRAM.
-The crossings, which that run failed on the idle scan outputs, pass with the listing of commit 3311aeb (`signoff run --only crossings` on the same layout).
-The RTL is not frozen yet.
+**Status: not signed off.** The full-size block is routed to a GDS with no router marker, and the whole sign-off run of commit 8af5954 gave SIGNOFF PASS, with 28 checks passed and the rest not applicable (record: whole sign-off run of commit 8af5954).
+Two of the project's own checks still miss and stand in `signoff/pending` with their figures: clock insertion (`core_clk` 3.2 ps over 380 ps, `scan_clk` in shift) and five gcells of global route overflow.
+The RTL is frozen at commit e89aec5 (see RTL freeze in the specification).
 The block has one level, so there is no hierarchy for flat timing to cross.
 
 ## Targets and results
 
-Layout and sign-off figures come from commit dbc16b2: its flow run (`make gds`) and the whole sign-off run of that layout (record: whole sign-off run).
-The bench, coverage and mutant figures are from the same sign-off run; "bench" is `signoff run --only lock,design,bench`.
+Layout figures come from the flow run of commit 8af5954 (`make gds` and the project's checks); sign-off figures from the whole sign-off run of the same layout.
 Timing is at the slow corner with scan flops, 5% derates and uncertainty, on extracted wires; paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | read throughput, workload | at least 110 lines/us | 123.6 lines/us | sign-off bench, `+test=workload` |
-| bench runs, gate simulation | all pass | 12 of 12 on RTL, 24 of 24 on the netlists | sign-off |
+| bench runs, gate simulation | all pass | 26 of 26 bench items on RTL, 24 of 24 gate simulation items on the netlists | sign-off bench, gatesim |
 | line and branch coverage | 90% each | 99.7% lines, 99.4% branches | sign-off coverage |
-| mutants caught | bars of the sign-off command | 96.7% of all, 80% in control | sign-off mutants |
+| mutants caught | bars of the sign-off command | 96.7% of all (29 of 30), 80% in control (16 of 20); the survivors are listed below | sign-off mutants |
 | lane pin to deskewed word | at most 12 core cycles beyond the skew | 8.08 core cycles | `tests/unit/rx_latency_tb.sv` |
-| cells | about 82,000 (estimate) | 86,975 logic cells, 106,225 placed | sign-off size and placement |
-| starting utilisation | 60% | 60.6% at synthesis, 68.9% placed with scan, trees and repair | `doc/floorplan.rst`, sign-off placement |
-| outline | 6:1 strip | 572.56 x 95.58 um die, 570.40 x 93.42 um core | sign-off placement |
-| setup, every clock, func | no negative slack | +37.6 ps at SS (`core_clk`), +183 ps at TT, +230 ps at FF | sign-off slack |
-| hold, func | no negative slack, also at FF | +41.3 ps SS, +27.5 ps TT, +4.6 ps FF | sign-off slack |
-| hold, shift | no negative slack | -45.9 ps SS, -38.5 ps TT, -43.3 ps FF | sign-off slack (listed) |
-| clock insertion and skew | 380 ps and 60 ps | `core_clk` 404.7 to 472.0 ps, 67.3 ps; `emu_clk` 351.7 to 402.5 ps; `rx_clk*` 157 to 187 ps; `tx_clk` 225 to 264 ps; `scan_clk` in shift 425.5 to 496.1 ps, 70.5 ps | `make check-clocks` (listed) |
-| clock slew | sign-off limit | 66.8 ps at TT on 12 pins, against 60 ps | sign-off clocks (listed) |
-| global route overflow | none | 1 gcell, one track over the reserve | `make check-route` (listed) |
+| cells | about 82,000 (estimate) | 87,392 synthesized (87,197 logic), 112,012 placed | sign-off size and placement |
+| starting utilisation | 60% | 59.9% at synthesis (cells and SRAMs over the core), 69.9% placed with scan, trees and repair | specification, RTL freeze; sign-off placement |
+| outline | 6:1 strip | 572.56 x 95.58 um die, 570.40 x 93.42 um core | specification, RTL freeze |
+| setup, every clock and mode | no negative slack | func: +32.8 ps SS, +172.9 ps TT, +217.9 ps FF; shift and capture: +2,117 ps at SS | sign-off slack |
+| hold, every mode | no negative slack, also at FF | func: +47.5 ps SS, +25.3 ps TT, +1.7 ps FF; shift and capture: +28.8 ps SS, +16.1 ps TT, +1.7 ps FF | sign-off slack |
+| clock insertion and skew | 380 ps and 60 ps | `core_clk` 335.5 to 383.2 ps, 47.7 ps (listed); `emu_clk` 292.8 to 331.7 ps; `tx_clk` 238.5 to 254.2 ps; `rx_clk*` 151.0 to 168.4 ps; `scan_clk` in shift 322.0 to 392.9 ps, 70.9 ps (listed) | `make check-clocks` |
+| clock slew, slew and load | sign-off limits | pass; clock slew at most 36.4 ps | sign-off clocks, electrical |
+| global route overflow | none | 5 gcells, one track over the reserve each (listed) | `make check-route` |
 | router markers, antennas | none | 0, 0 | flow and sign-off routing |
 | DRC, LVS | clean | pass, pass (SRAMs are black boxes) | sign-off drc, lvs |
-| static IR drop | 3% per rail | 1.36% (9.5 mV), fed at the M9 supply pins | sign-off ir |
-| power, workload | (estimate) | 299.8 mW, 253.4 mW of it SRAM | sign-off power |
-| SLVT share | at most 25% of cells | 10.3% | `make check-slvt` |
-| Gray pointer buses | spread 100 ps, launch to first synchronizer 600 ps | worst 21.9 ps spread, 125.1 ps delay, 22 buses, routed parasitics | `make check-gray` |
+| static IR drop | 3% per rail | 1.36% on VDD (9.5 mV), 1.22% on VSS, fed at the M9 supply pins | sign-off ir |
+| power, workload | (estimate) | 300.7 mW, 253.4 mW of it SRAM | sign-off power |
+| SLVT share | at most 25% of cells | 9.2% | `make check-slvt` |
+| Gray pointer buses | spread 100 ps, launch to first synchronizer 600 ps | worst 30.0 ps spread, 231.8 ps delay, 22 buses, routed parasitics | `make check-gray` |
 | scan chains | 16, balanced | 16 of 2,055 to 2,056 flops, all shift | `make check-scan` |
 | equivalence with the RTL | proved | routed netlist proved, clock muxes held in functional mode | sign-off equiv, `make check-equivalence` |
 
@@ -48,23 +45,21 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 
 ## Open items
 
-- `core_clk` insertion (up to 472 ps) and skew (67 ps) miss 380 ps and 60 ps, as do `emu_clk` insertion (402.5 ps) and `scan_clk` in shift; three tree settings were tried (record: new unit order). A trunk of our own from the north centre is the next step.
-- Shift-mode hold misses by up to 46 ps on scan inputs and short lane paths: the scan clock branches match the domains to 70 ps, and no hold repair runs in shift mode yet.
-- Twelve register clock pins behind clock gates in the gearbox see 66.8 ps of clock slew at TT.
-- One gcell of global route overflow is left; the detailed route clears it.
-- The third request-header SRAM is written with zeros and never read (55 bits of fields against the plan's 96), so synthesis of the RTL drops it; sign-off's RTL check lists it.
-- Scan capture (`test_mode` 1, `scan_en` 0) is not timed (second review S4); the equivalence check holds the clock muxes in functional mode.
-- `runs/signoff.csv` is not written yet, so sign-off's record check fails; RTL freeze is not declared.
+- `core_clk` insertion reaches 383.2 ps against 380 ps with the buffer that sign-off asks for at its port; without it the same tree reached 365.0 ps. The tree builder's spread from one placement to the next (up to 30 ps at the same settings) is as large as the margin (record: clock insertion and test-mode hold).
+- `scan_clk` in shift reaches 392.9 ps with 70.9 ps of skew: the lane 0 branch arrives late, and the core's scan path is about 15 ps longer than its functional one.
+- The `scan_clk` port meets the core mux and a BUFx4 tap directly, so it has no buffer of its own in front of the mux; sign-off's port buffer check passes it, since the port meets a buffer.
+- Five gcells of global route overflow are left; the detailed route clears them.
+- Five mutants survive the bench, within sign-off's bars but without a better test yet: the request FIFO's `wr_open_next` inverted (`spa_async_fifo.sv`), the response buffer's `push_a_valid` stuck at 1, a lane's `word_valid` reset value inverted, a lane buffer's `wr_stop_req` stuck at 1 in its clear, and a clock mux's `test_mode` stuck at 0 (the bench never runs in shift mode).
 - The block is above the estimate of 82,000 cells at every accepted tracker size; 128 entries are kept for the throughput goal.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs, with a tally at the end (the test command; the flow runs through detailed routing and the GDS) |
+| `make test` | the checks that CI runs, with a tally at the end (the test command; the flow runs through detailed routing and the GDS); a clean checkout takes about an hour (62 min for commit 8af5954, sharing the machine with a whole sign-off run) |
 | `make` | the flow from synthesis to the routed GDS, the pictures and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS in `build/flow/views/`), about seven minutes |
 | `make model` | the two Murphi models and their broken variants (outside CI; needs the `rumur` package) |
-| `make signoff` | every check of the sign-off command (outside CI) |
+| `make signoff` | the flow, the views, every check of the sign-off command and the project's own checks on the routed layout (outside CI, about two hours); `RECORD=--record` renews `runs/signoff.csv` |
 
 The project needs the machine's sign-off command, `signoff`, which is the project's sign-off: only its verdict SIGNOFF PASS signs the block off.
 Synthesis, layout, simulation and equivalence use the tools listed in [tools/README.rst](tools/README.rst); Verilator runs the benches, Python 3 the checks, and OpenROAD draws the pictures.
