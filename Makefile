@@ -4,8 +4,8 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 
 # The default size builds in build/flow; any other tracker size builds in a folder of its own.
-TRACKER_ENTRIES := 128
-OUT := build/flow$(if $(filter-out 128,$(TRACKER_ENTRIES)),_entries$(TRACKER_ENTRIES))
+TRACKER_ENTRIES := 32
+OUT := build/flow$(if $(filter-out 32,$(TRACKER_ENTRIES)),_entries$(TRACKER_ENTRIES))
 PARAMETERS := TRACKER_ENTRIES=$(TRACKER_ENTRIES)
 
 FILE_LIST := rtl/files.f

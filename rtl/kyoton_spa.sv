@@ -1,6 +1,6 @@
 // CXL.mem speed adapter between the emulated host stream and an x8 link to a memory expander.
 module kyoton_spa #(
-  parameter int TRACKER_ENTRIES = 128
+  parameter int TRACKER_ENTRIES = 32
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,

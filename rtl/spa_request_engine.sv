@@ -1,6 +1,6 @@
 // Request engine: host request decode, write data, request queue, link credits, ordering tracker and issue.
 module spa_request_engine #(
-  parameter int TRACKER_ENTRIES = 128
+  parameter int TRACKER_ENTRIES = 32
 ) (
   input  logic         core_clk,
   input  logic         core_rst,

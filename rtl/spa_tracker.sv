@@ -1,6 +1,6 @@
 // Ordering tracker holding every outstanding request by link tag, with the same-cycle compare and issue.
 module spa_tracker #(
-  parameter int ENTRIES = 128
+  parameter int ENTRIES = 32
 ) (
   input  logic        core_clk,
   input  logic        core_rst,
