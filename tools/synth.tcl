@@ -83,8 +83,11 @@ set_design_rules -same_polarity
 
 # CLOCK GATES
 # Register banks that share an enable get a gate in place of their enable muxes. The gate's test
-# enable is left low here and joined to scan_en after the scan swap.
-set_clock_gating -cells $clock_gate
+# enable is left low here and joined to scan_en after the scan swap. Left to the drive of ICGx1,
+# gatesyn splits every bank into gates of five or six bits; -max_bits 32 keeps a bank behind one
+# gate up to 32 bits, and the tree step copies a gate only where placement spreads its registers.
+# -free_trees stops the cost of the buffers behind a gate from splitting the bank again.
+set_clock_gating -cells $clock_gate -max_bits 32 -free_trees
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $project/constraints/func.sdc
