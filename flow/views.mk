@@ -1,26 +1,92 @@
 # HAND-OFF VIEWS
-# The layout views come from one session, and each corner's timing views from a session that
-# holds that corner's libraries alone.
-VIEWS := $(OUT)/views
-VIEWS_DATABASE := $(OUT)/final.odb
-VIEW_FILES := $(addprefix $(VIEWS)/kyoton_spa,.lef .v _slow.lib _fast.lib _slow.spef _fast.spef .sdc .gds)
+# The hand-off of one routed layout, in one folder with its manifest. The layout views come from
+# one session; the timing views of each mode from a session that holds one corner's libraries
+# alone. VIEWS_FROM may name another folder with a routed final.odb and final.gds, whose views are
+# then written without running the flow. About five minutes.
+VIEWS_FROM := $(OUT)
+VIEWS_DATABASE := $(VIEWS_FROM)/final.odb
+HANDOFF := $(OUT)/handoff
+HANDOFF_WORK := $(OUT)/handoff_work
 
-# corner (slow, fast, or none for the layout views)
-write_views = mkdir -p $(VIEWS) && \
-	VIEWS_CORNER=$(1) VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_OUT=$(VIEWS) $(LAYOUT) flow/views.tcl > $(VIEWS)/$(1).log 2>&1 || \
-	    (tail -20 $(VIEWS)/$(1).log; false)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/kyoton_spa,.gds .lef .v _slow.spef _fast.spef \
+	_func_slow.lib _func_fast.lib _shift_slow.lib _shift_fast.lib _func.sdc _shift.sdc _capture.sdc _clocks.csv)
+HANDOFF_MODES := func shift capture
+VIEWS_INPUTS := $(VIEWS_DATABASE) flow/views.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
 
-$(VIEWS)/kyoton_spa.lef $(VIEWS)/kyoton_spa.v &: $(VIEWS_DATABASE) flow/views.tcl $(SETTINGS) $(ROUTE_SETTINGS)
-	$(call write_views,none)
+# mode (layout, func, shift or capture), corner (slow, fast, or none for the layout views)
+write_views = mkdir -p $(HANDOFF) $(HANDOFF_WORK) && \
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_HANDOFF=$(HANDOFF) VIEWS_WORK=$(HANDOFF_WORK) \
+	    $(LAYOUT) flow/views.tcl > $(HANDOFF_WORK)/$(1)_$(2).log 2>&1 || \
+	    (tail -20 $(HANDOFF_WORK)/$(1)_$(2).log; false)
 
-$(VIEWS)/kyoton_spa_slow.lib $(VIEWS)/kyoton_spa_slow.spef $(VIEWS)/kyoton_spa.sdc &: $(VIEWS_DATABASE) flow/views.tcl $(SETTINGS) $(CTS_SETTINGS) $(CONSTRAINTS)
-	$(call write_views,slow)
+$(HANDOFF)/kyoton_spa.lef $(HANDOFF)/kyoton_spa.v &: $(VIEWS_DATABASE) flow/views.tcl $(SETTINGS) $(ROUTE_SETTINGS)
+	$(call write_views,layout,none)
 
-$(VIEWS)/kyoton_spa_fast.lib $(VIEWS)/kyoton_spa_fast.spef &: $(VIEWS_DATABASE) flow/views.tcl $(SETTINGS) $(CTS_SETTINGS) $(CONSTRAINTS)
-	$(call write_views,fast)
+# The functional session of each corner also extracts that corner's SPEF, which the test modes read.
+$(HANDOFF)/kyoton_spa_slow.spef $(HANDOFF)/kyoton_spa_func_slow.lib $(HANDOFF)/kyoton_spa_func.sdc \
+$(HANDOFF_WORK)/func_slow_clocks.csv $(HANDOFF_WORK)/func_writer_check.txt &: $(VIEWS_INPUTS)
+	$(call write_views,func,slow)
 
-$(VIEWS)/kyoton_spa.gds: $(OUT)/final.gds
-	@mkdir -p $(VIEWS)
+$(HANDOFF)/kyoton_spa_fast.spef $(HANDOFF)/kyoton_spa_func_fast.lib $(HANDOFF_WORK)/func_fast_clocks.csv &: $(VIEWS_INPUTS)
+	$(call write_views,func,fast)
+
+$(HANDOFF)/kyoton_spa_shift_slow.lib $(HANDOFF)/kyoton_spa_shift.sdc \
+$(HANDOFF_WORK)/shift_slow_clocks.csv $(HANDOFF_WORK)/shift_writer_check.txt &: $(VIEWS_INPUTS) $(HANDOFF)/kyoton_spa_slow.spef
+	$(call write_views,shift,slow)
+
+$(HANDOFF)/kyoton_spa_shift_fast.lib $(HANDOFF_WORK)/shift_fast_clocks.csv &: $(VIEWS_INPUTS) $(HANDOFF)/kyoton_spa_fast.spef
+	$(call write_views,shift,fast)
+
+$(HANDOFF)/kyoton_spa_capture.sdc $(HANDOFF_WORK)/capture_slow_clocks.csv $(HANDOFF_WORK)/capture_writer_check.txt &: \
+		$(VIEWS_INPUTS) $(HANDOFF)/kyoton_spa_slow.spef
+	$(call write_views,capture,slow)
+
+CLOCK_TABLES := $(addprefix $(HANDOFF_WORK)/,func_slow_clocks.csv func_fast_clocks.csv shift_slow_clocks.csv \
+	shift_fast_clocks.csv capture_slow_clocks.csv)
+$(HANDOFF)/kyoton_spa_clocks.csv: $(CLOCK_TABLES)
+	(echo "mode,corner,clock,mean_insertion_ps"; cat $^) > $@
+
+$(HANDOFF)/kyoton_spa.gds: $(VIEWS_FROM)/final.gds
+	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-views: $(VIEW_FILES)
+# SDC READ-BACK
+# Each mode's written constraints must read alone in a fresh session on the hand-off's own netlist
+# and SPEF, without a message, and time the same endpoints with the same slack as the session
+# that wrote them.
+# mode, constraints, prefix of the reports
+sdc_readback = { READBACK_HANDOFF=$(HANDOFF) READBACK_SDC=$(2) READBACK_PREFIX=$(3) \
+	    $(LAYOUT) scripts/sdc_readback.tcl > $(3).log 2>&1 || { tail -20 $(3).log; false; }; } && \
+	python3 scripts/check_sdc_readback.py --mode $(1) --sdc $(2) --log $(3).log \
+	    --writer $(HANDOFF_WORK)/$(1)_writer --reader $(3)
+
+$(HANDOFF_WORK)/%_readback.txt: $(HANDOFF)/kyoton_spa_%.sdc $(HANDOFF_WORK)/%_writer_check.txt $(HANDOFF)/kyoton_spa.v \
+		$(HANDOFF)/kyoton_spa_slow.spef scripts/sdc_readback.tcl scripts/check_sdc_readback.py
+	@($(call sdc_readback,$*,$<,$(HANDOFF_WORK)/$*_reader)) > $@.new; status=$$?; \
+	tail -1 $@.new; \
+	if [ $$status -eq 0 ]; then mv $@.new $@; else cat $@.new; rm -f $@.new; false; fi
+
+# The check must reject constraints that source a file and have lost a lane's input delays.
+check-handoff-sdc-bad: $(HANDOFF)/kyoton_spa_func.sdc $(HANDOFF_WORK)/func_writer_check.txt $(HANDOFF)/kyoton_spa.v \
+		$(HANDOFF)/kyoton_spa_slow.spef
+	@mkdir -p $(HANDOFF_WORK)/sdc_bad
+	@sed -f tests/cases/handoff_sdc_bad.sed $< > $(HANDOFF_WORK)/sdc_bad/kyoton_spa_func.sdc
+	@($(call sdc_readback,func,$(HANDOFF_WORK)/sdc_bad/kyoton_spa_func.sdc,$(HANDOFF_WORK)/sdc_bad/func_reader)) \
+	    > $(HANDOFF_WORK)/sdc_bad/check.log 2>&1; status=$$?; \
+	grep -v "^lost: \|^constraint check" $(HANDOFF_WORK)/sdc_bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^SDC READBACK FAIL: func: reaches outside the file on 1 line; 64 endpoints lost" \
+	        $(HANDOFF_WORK)/sdc_bad/check.log; then \
+	    echo "check_sdc_readback.py rejects the constraints of tests/cases/handoff_sdc_bad.sed, as it must"; \
+	else \
+	    echo "check_sdc_readback.py gave $$status on the constraints of tests/cases/handoff_sdc_bad.sed, not its rejection"; false; \
+	fi
+
+# MANIFEST
+# Rewritten on every run, since it records the commit and whether the tree was clean.
+$(HANDOFF)/manifest.json: $(HANDOFF_FILES) $(addprefix $(HANDOFF_WORK)/,$(addsuffix _readback.txt,$(HANDOFF_MODES))) \
+		scripts/handoff_manifest.py FORCE
+	@python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_FILES) --database $(VIEWS_DATABASE) --parameter $(PARAMETERS)
+
+views: $(HANDOFF)/manifest.json
+
+.PHONY: check-handoff-sdc-bad
