@@ -111,6 +111,7 @@ check-floorplan-bad:
 
 include tools/equivalence.mk
 include flow/views.mk
+include scripts/chip_top.mk
 include scripts/clocks.mk
 
 # The routed flow's own results against signoff/pending: router DRC markers, antennas, and setup

@@ -1,0 +1,48 @@
+# CHIP TOP READ-BACK
+# Two blocks, one per expander port, at a small chip top (tests/cases/chip_top.v), read from the
+# hand-off's LEF and Liberty in a fresh session for each mode and corner, with the block's port
+# budgets on the top's ports. The worst path into and out of each port group of each block must be
+# constrained and meet its budget. Outside CI; about ten seconds once the views exist.
+CHIP_TOP_OUT := $(HANDOFF_WORK)/chip_top
+CHIP_TOP_VIEWS := $(addprefix $(HANDOFF)/kyoton_spa,.lef _func_slow.lib _func_fast.lib _shift_slow.lib _shift_fast.lib \
+	_clocks.csv)
+CHIP_TOP_INPUTS := $(CHIP_TOP_VIEWS) tests/cases/chip_top.v scripts/chip_top_timing.tcl scripts/check_chip_top.py
+
+# In functional mode the top leaves the scan inputs untimed: the block bounds them only at SI pins,
+# which a timing model cannot carry. Shift mode times them.
+CHIP_TOP_UNTIMED := --untimed 'func:u_port*/scan_in*'
+
+# mode, corner, constraints, output folder
+chip_top_timing = mkdir -p $(4) && \
+	TOP_HANDOFF=$(HANDOFF) TOP_MODE=$(1) TOP_CORNER=$(2) TOP_SDC=$(3) TOP_REPORT=$(4)/$(1)_$(2).txt \
+	    $(LAYOUT) scripts/chip_top_timing.tcl > $(4)/$(1)_$(2).log 2>&1 || \
+	    { tail -20 $(4)/$(1)_$(2).log; false; }
+
+check-chip-top: $(CHIP_TOP_INPUTS) tests/cases/chip_top_func.sdc tests/cases/chip_top_shift.sdc
+	@rm -rf $(CHIP_TOP_OUT)
+	@$(call chip_top_timing,func,slow,tests/cases/chip_top_func.sdc,$(CHIP_TOP_OUT))
+	@$(call chip_top_timing,func,fast,tests/cases/chip_top_func.sdc,$(CHIP_TOP_OUT))
+	@$(call chip_top_timing,shift,slow,tests/cases/chip_top_shift.sdc,$(CHIP_TOP_OUT))
+	@$(call chip_top_timing,shift,fast,tests/cases/chip_top_shift.sdc,$(CHIP_TOP_OUT))
+	@python3 scripts/check_chip_top.py $(CHIP_TOP_UNTIMED) \
+	    $(addprefix $(CHIP_TOP_OUT)/,func_slow.txt func_fast.txt shift_slow.txt shift_fast.txt)
+
+# The check must reject a top whose host stream has no input delays and whose transmit lanes are
+# given more output delay than the block's budget.
+check-chip-top-bad: $(CHIP_TOP_INPUTS) tests/cases/chip_top_func.sdc tests/cases/chip_top_bad.sed
+	@rm -rf $(CHIP_TOP_OUT)_bad
+	@mkdir -p $(CHIP_TOP_OUT)_bad
+	@sed -f tests/cases/chip_top_bad.sed tests/cases/chip_top_func.sdc > $(CHIP_TOP_OUT)_bad/chip_top_bad.sdc
+	@$(call chip_top_timing,func,slow,$(CHIP_TOP_OUT)_bad/chip_top_bad.sdc,$(CHIP_TOP_OUT)_bad)
+	@python3 scripts/check_chip_top.py $(CHIP_TOP_UNTIMED) $(CHIP_TOP_OUT)_bad/func_slow.txt \
+	    > $(CHIP_TOP_OUT)_bad/check.log 2>&1; status=$$?; \
+	grep -v "^func slow " $(CHIP_TOP_OUT)_bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^fail: func slow: u_port1 host_request_in setup: unconstrained, no path" \
+	        $(CHIP_TOP_OUT)_bad/check.log && \
+	    grep -q "^fail: func slow: u_port0 transmit_lane_out setup: misses by" $(CHIP_TOP_OUT)_bad/check.log; then \
+	    echo "check_chip_top.py rejects the top of tests/cases/chip_top_bad.sed, as it must"; \
+	else \
+	    echo "check_chip_top.py gave $$status on the top of tests/cases/chip_top_bad.sed, not its rejection"; false; \
+	fi
+
+.PHONY: check-chip-top check-chip-top-bad

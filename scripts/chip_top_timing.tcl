@@ -1,0 +1,132 @@
+if {![info exists ::env(FLOW_OUT)]} {
+    set ::env(FLOW_OUT) build/flow
+}
+if {![info exists ::env(SYNTH_NETLIST)]} {
+    set ::env(SYNTH_NETLIST) $::env(FLOW_OUT)/synth.v
+}
+source [file dirname [info script]]/../flow/settings.tcl
+
+set handoff $::env(TOP_HANDOFF)
+set mode $::env(TOP_MODE)
+set corner $::env(TOP_CORNER)
+set sdc $::env(TOP_SDC)
+set report_path $::env(TOP_REPORT)
+set design kyoton_spa
+set report [open $report_path w]
+
+# LIBRARIES AND VIEWS
+# The kit's cells are read only for the drivers that the top's constraints name.
+set_thread_count 4
+set cell_libraries [dict create slow $liberty_files fast $fast_liberty_files]
+foreach lib [dict get $cell_libraries $corner] {
+    if {![string match *fakeram* $lib]} {
+        read_liberty $lib
+    }
+}
+read_liberty $handoff/${design}_${mode}_$corner.lib
+read_lef $tech_lef
+read_lef $handoff/$design.lef
+read_verilog $project/tests/cases/chip_top.v
+link_design chip_top
+
+# PINS OF THE TWO VIEWS
+# Every pin of the abstract must have its timing in the model, and the reverse.
+set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL"} {
+    error "the LEF in $handoff has no macro $design"
+}
+set lef_pins {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        lappend lef_pins [$mterm getName]
+    }
+}
+set lef_pins [lsort $lef_pins]
+set lib_pins [lsort [lmap pin [get_lib_pins ${design}_${mode}_$corner/$design/*] { get_name $pin }]]
+set lib_bits {}
+foreach pin $lib_pins {
+    set bits [get_lib_pins -quiet ${design}_${mode}_$corner/$design/$pin\[*\]]
+    if {[llength $bits]} {
+        lappend lib_bits {*}[lmap bit $bits { get_name $bit }]
+    } else {
+        lappend lib_bits $pin
+    }
+}
+set lib_bits [lsort -unique $lib_bits]
+foreach pin $lef_pins {
+    if {$pin ni $lib_bits} {
+        puts $report "pin $pin lef_only"
+    }
+}
+foreach pin $lib_bits {
+    if {$pin ni $lef_pins} {
+        puts $report "pin $pin liberty_only"
+    }
+}
+puts $report "pins lef [llength $lef_pins] liberty [llength $lib_bits]"
+
+# BLOCK INSERTION
+# Mean arrival of each clock at the block's registers, in this mode and corner, from the hand-off.
+array set ::block_insertion {}
+set clocks_file [open $handoff/${design}_clocks.csv]
+foreach line [split [read $clocks_file] \n] {
+    lassign [split $line ,] row_mode row_corner clock insertion
+    if {$row_mode eq $mode && $row_corner eq $corner} {
+        set ::block_insertion($clock) $insertion
+    }
+}
+close $clocks_file
+
+read_sdc $sdc
+
+# CONSTRAINT CHECK
+check_setup -verbose > [file rootname $report_path]_check.txt
+
+# PATHS BY PORT GROUP
+# The worst path into and out of each port group of each instance, late and early. The resets
+# have no hold relation, as in the block.
+set path_file [file rootname $report_path]_path.txt
+set groups [dict create \
+    func {
+        host_request_in {-from {host_req_valid host_req_sop host_req_data*} {max min}}
+        host_request_out {-to {host_req_ready} {max min}}
+        host_response_in {-from {host_rsp_ready} {max min}}
+        host_response_out {-to {host_rsp_valid host_rsp_sop host_rsp_hdr* host_rsp_data*} {max min}}
+        lane_receive_in {-from {rx_data*} {max min}}
+        transmit_lane_out {-to {tx_data*} {max min}}
+        reset_in {-from {core_rst_n emu_rst_n tx_rst_n rx_rst_n*} {max}}
+    } \
+    shift {
+        scan_in {-from {scan_in*} {max min}}
+        scan_out {-to {scan_out*} {max min}}
+    }]
+foreach port {0 1} {
+    dict for {group selection} [dict get $groups $mode] {
+        lassign $selection direction names checks
+        set ports [get_ports [lmap name $names { string cat port${port}_ $name }]]
+        foreach check $checks {
+            report_checks $direction $ports -path_delay $check -format full -digits 2 > $path_file
+            set channel [open $path_file]
+            set text [read $channel]
+            close $channel
+            # The block's pin is the last pin of the instance on the data path.
+            set arrival_part [lindex [split [string map {"data arrival time" \x01} $text] \x01] 0]
+            set block_pins [regexp -all -inline -line {^\s*\S+\s+\S+ [v^] (u_port[01]/\S+) } $arrival_part]
+            set block_pin [lindex $block_pins end]
+            if {$direction eq "-from"} {
+                set startpoint [expr {[regexp -line {^Startpoint: (\S+)} $text -> found] ? $found : ""}]
+                set endpoint $block_pin
+            } else {
+                set startpoint $block_pin
+                set endpoint [expr {[regexp -line {^Endpoint: (\S+)} $text -> found] ? $found : ""}]
+            }
+            if {[regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+                puts $report "path $mode $corner u_port$port $group $check start $startpoint end $endpoint slack $slack"
+            } else {
+                puts $report "path $mode $corner u_port$port $group $check none"
+            }
+        }
+    }
+}
+puts $report "end"
+close $report
