@@ -89,4 +89,9 @@ $(HANDOFF)/manifest.json: $(HANDOFF_FILES) $(addprefix $(HANDOFF_WORK)/,$(addsuf
 
 views: $(HANDOFF)/manifest.json
 
-.PHONY: check-handoff-sdc-bad
+# RELEASE NOTES
+# The release commit and the table of hand-off files come from the manifest.
+release-notes: $(HANDOFF)/manifest.json scripts/release_notes.py
+	python3 scripts/release_notes.py --manifest $< doc/release.rst
+
+.PHONY: check-handoff-sdc-bad release-notes
