@@ -67,6 +67,21 @@ def read_report(path):
     return mode, corner, paths, pin_faults
 
 
+def read_block_report(path):
+    """Returns {(mode, corner, group, check): slack or None} of the block's own timing of its port groups."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise ValueError(f"{path} has no end line, so the block's timing session stopped early")
+    slacks = {}
+    for line in lines[:-1]:
+        match = PATH.fullmatch(line)
+        if not match or match[3] != "block":
+            raise ValueError(f"unparsed line in {path}: {line!r}")
+        mode, corner, label, group, check, start, end, slack = match.groups()
+        slacks[(mode, corner, group, check)] = None if slack is None else float(slack)
+    return slacks
+
+
 def read_constraint_check(path):
     """[(warning, [objects])] of the constraint check, which lists the objects of each warning below it."""
     warnings = []
@@ -85,11 +100,14 @@ def main():
     parser.add_argument("reports", nargs="+", help="one report of each timing session; its constraint check lies beside it")
     parser.add_argument("--untimed", action="append", default=[], metavar="MODE:PATTERN",
                         help="pins that the top's constraints leave untimed on purpose in that mode")
+    parser.add_argument("--block", action="append", default=[], metavar="REPORT",
+                        help="the block's own timing of its port groups in one mode and corner, for comparison")
     arguments = parser.parse_args()
 
     failures = []
     notes = []
     timed = 0
+    top_worst = {}
     worst = {"max": None, "min": None}
     for report in arguments.reports:
         try:
@@ -128,6 +146,8 @@ def main():
                         print(f"{session:12} {instance:8} {group:18} {label:5} no path")
                         continue
                     timed += 1
+                    key = (mode, corner, group, check)
+                    top_worst[key] = min(slack, top_worst.get(key, slack))
                     print(f"{session:12} {instance:8} {group:18} {label:5} {slack:9.2f} ps  {start} -> {end}")
                     if worst[check] is None or slack < worst[check][0]:
                         worst[check] = (slack, f"{session} {instance} {group}")
@@ -138,6 +158,30 @@ def main():
         for instance, group, check in extra:
             notes.append(f"{session}: {instance} {group} {check} is not a group of this mode")
 
+    # The abstract against the block's own timing of the same port groups.
+    largest = None
+    if arguments.block:
+        try:
+            block = {}
+            for report in arguments.block:
+                block.update(read_block_report(report))
+        except (OSError, ValueError) as error:
+            print(f"CHIP TOP FAIL: {error}")
+            return 2
+        print(f"{'mode corner':12} {'group':18} {'check':5} {'top':>9} {'block':>9} {'top - block':>12}")
+        for key in sorted(top_worst):
+            mode, corner, group, check = key
+            label = "setup" if check == "max" else "hold"
+            if key not in block or block[key] is None:
+                failures.append(f"{mode} {corner}: block {group} {label}: no constrained path in the block's own timing")
+                continue
+            difference = top_worst[key] - block[key]
+            print(f"{mode + ' ' + corner:12} {group:18} {label:5} {top_worst[key]:9.2f} {block[key]:9.2f} {difference:12.2f}")
+            if block[key] < 0:
+                failures.append(f"{mode} {corner}: block {group} {label}: misses by {-block[key]:.2f} ps in the block's own timing")
+            if largest is None or difference > largest[0]:
+                largest = (difference, f"{mode} {corner} {group} {label}")
+
     for note in notes:
         print(f"note: {note}")
     for failure in failures:
@@ -147,6 +191,8 @@ def main():
         return 1
     summary = ", ".join(f"worst {'setup' if check == 'max' else 'hold'} {value[0]:.2f} ps ({value[1]})"
                         for check, value in worst.items() if value)
+    if largest is not None:
+        summary += f"; the abstract reads at most {largest[0]:.2f} ps better than the block ({largest[1]})"
     print(f"CHIP TOP PASS: {timed} paths in {len(arguments.reports)} sessions, {summary}")
     return 0
 

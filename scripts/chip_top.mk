@@ -2,11 +2,13 @@
 # Two blocks, one per expander port, at a small chip top (tests/cases/chip_top.v), read from the
 # hand-off's LEF and Liberty in a fresh session for each mode and corner, with the block's port
 # budgets on the top's ports. The worst path into and out of each port group of each block must be
-# constrained and meet its budget. Outside CI; about ten seconds once the views exist.
+# constrained and meet its budget. The block's own timing of the same groups, on the hand-off's
+# netlist and SPEF, is printed beside it. Outside CI; about half a minute once the views exist.
 CHIP_TOP_OUT := $(HANDOFF_WORK)/chip_top
 CHIP_TOP_VIEWS := $(addprefix $(HANDOFF)/kyoton_spa,.lef _func_slow.lib _func_fast.lib _shift_slow.lib _shift_fast.lib \
 	_clocks.csv)
-CHIP_TOP_INPUTS := $(CHIP_TOP_VIEWS) tests/cases/chip_top.v scripts/chip_top_timing.tcl scripts/check_chip_top.py
+CHIP_TOP_INPUTS := $(CHIP_TOP_VIEWS) tests/cases/chip_top.v scripts/chip_top_timing.tcl scripts/port_groups.tcl \
+	scripts/check_chip_top.py
 
 # In functional mode the top leaves the scan inputs untimed: the block bounds them only at SI pins,
 # which a timing model cannot carry. Shift mode times them.
@@ -18,14 +20,28 @@ chip_top_timing = mkdir -p $(4) && \
 	    $(LAYOUT) scripts/chip_top_timing.tcl > $(4)/$(1)_$(2).log 2>&1 || \
 	    { tail -20 $(4)/$(1)_$(2).log; false; }
 
-check-chip-top: $(CHIP_TOP_INPUTS) tests/cases/chip_top_func.sdc tests/cases/chip_top_shift.sdc
+# mode, corner, output folder
+block_port_timing = mkdir -p $(3) && \
+	BLOCK_HANDOFF=$(HANDOFF) BLOCK_MODE=$(1) BLOCK_CORNER=$(2) BLOCK_REPORT=$(3)/block_$(1)_$(2).txt \
+	    $(LAYOUT) scripts/block_port_timing.tcl > $(3)/block_$(1)_$(2).log 2>&1 || \
+	    { tail -20 $(3)/block_$(1)_$(2).log; false; }
+
+CHIP_TOP_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+check-chip-top: $(CHIP_TOP_INPUTS) tests/cases/chip_top_func.sdc tests/cases/chip_top_shift.sdc scripts/block_port_timing.tcl \
+		$(HANDOFF)/kyoton_spa.v $(HANDOFF)/kyoton_spa_slow.spef $(HANDOFF)/kyoton_spa_fast.spef $(HANDOFF)/kyoton_spa_func.sdc \
+		$(HANDOFF)/kyoton_spa_shift.sdc
 	@rm -rf $(CHIP_TOP_OUT)
 	@$(call chip_top_timing,func,slow,tests/cases/chip_top_func.sdc,$(CHIP_TOP_OUT))
 	@$(call chip_top_timing,func,fast,tests/cases/chip_top_func.sdc,$(CHIP_TOP_OUT))
 	@$(call chip_top_timing,shift,slow,tests/cases/chip_top_shift.sdc,$(CHIP_TOP_OUT))
 	@$(call chip_top_timing,shift,fast,tests/cases/chip_top_shift.sdc,$(CHIP_TOP_OUT))
-	@python3 scripts/check_chip_top.py $(CHIP_TOP_UNTIMED) \
-	    $(addprefix $(CHIP_TOP_OUT)/,func_slow.txt func_fast.txt shift_slow.txt shift_fast.txt)
+	@$(call block_port_timing,func,slow,$(CHIP_TOP_OUT))
+	@$(call block_port_timing,func,fast,$(CHIP_TOP_OUT))
+	@$(call block_port_timing,shift,slow,$(CHIP_TOP_OUT))
+	@$(call block_port_timing,shift,fast,$(CHIP_TOP_OUT))
+	@python3 scripts/check_chip_top.py $(CHIP_TOP_UNTIMED) $(addprefix $(CHIP_TOP_OUT)/,$(addsuffix .txt,$(CHIP_TOP_SESSIONS))) \
+	    $(addprefix --block $(CHIP_TOP_OUT)/block_,$(addsuffix .txt,$(CHIP_TOP_SESSIONS)))
 
 # The check must reject a top whose host stream has no input delays and whose transmit lanes are
 # given more output delay than the block's budget.

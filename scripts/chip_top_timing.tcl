@@ -83,50 +83,11 @@ read_sdc $sdc
 check_setup -verbose > [file rootname $report_path]_check.txt
 
 # PATHS BY PORT GROUP
-# The worst path into and out of each port group of each instance, late and early. The resets
-# have no hold relation, as in the block.
-set path_file [file rootname $report_path]_path.txt
-set groups [dict create \
-    func {
-        host_request_in {-from {host_req_valid host_req_sop host_req_data*} {max min}}
-        host_request_out {-to {host_req_ready} {max min}}
-        host_response_in {-from {host_rsp_ready} {max min}}
-        host_response_out {-to {host_rsp_valid host_rsp_sop host_rsp_hdr* host_rsp_data*} {max min}}
-        lane_receive_in {-from {rx_data*} {max min}}
-        transmit_lane_out {-to {tx_data*} {max min}}
-        reset_in {-from {core_rst_n emu_rst_n tx_rst_n rx_rst_n*} {max}}
-    } \
-    shift {
-        scan_in {-from {scan_in*} {max min}}
-        scan_out {-to {scan_out*} {max min}}
-    }]
+# The worst path into and out of each port group of each instance, late and early. The block's
+# pin is the last pin of the instance on the data path.
+source [file dirname [info script]]/port_groups.tcl
 foreach port {0 1} {
-    dict for {group selection} [dict get $groups $mode] {
-        lassign $selection direction names checks
-        set ports [get_ports [lmap name $names { string cat port${port}_ $name }]]
-        foreach check $checks {
-            report_checks $direction $ports -path_delay $check -format full -digits 2 > $path_file
-            set channel [open $path_file]
-            set text [read $channel]
-            close $channel
-            # The block's pin is the last pin of the instance on the data path.
-            set arrival_part [lindex [split [string map {"data arrival time" \x01} $text] \x01] 0]
-            set block_pins [regexp -all -inline -line {^\s*\S+\s+\S+ [v^] (u_port[01]/\S+) } $arrival_part]
-            set block_pin [lindex $block_pins end]
-            if {$direction eq "-from"} {
-                set startpoint [expr {[regexp -line {^Startpoint: (\S+)} $text -> found] ? $found : ""}]
-                set endpoint $block_pin
-            } else {
-                set startpoint $block_pin
-                set endpoint [expr {[regexp -line {^Endpoint: (\S+)} $text -> found] ? $found : ""}]
-            }
-            if {[regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
-                puts $report "path $mode $corner u_port$port $group $check start $startpoint end $endpoint slack $slack"
-            } else {
-                puts $report "path $mode $corner u_port$port $group $check none"
-            }
-        }
-    }
+    report_port_groups $report $mode $corner u_port$port port${port}_ {u_port[01]/\S+} [file rootname $report_path]_path.txt
 }
 puts $report "end"
 close $report
