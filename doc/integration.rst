@@ -1,16 +1,86 @@
 Integration notes
 =================
 
-Kyoton-SPA is delivered as one hard block, ``kyoton_spa``, placed twice on the chip, once per expander port.
-Each copy sits on the die edge with its lane pins facing the PHY to the south and its host pins facing the transactor fabric to the north.
-The block is not signed off yet; the README says what is open.
+Kyoton-SPA is the CXL.mem speed adapter between the emulated host on the transactor fabric and one x8 memory expander link of the PHY.
+It is delivered as one hard block, ``kyoton_spa``, and the chip carries two copies, one per expander port.
+Each copy is a 6:1 strip on the die edge, with its lane pins facing the PHY to the south and its host pins facing the transactor fabric to the north.
+The block is not signed off yet, and the README says what is open.
 
-Views
------
+We are rebuilding the block at 32 tracker entries on a new outline.
+Every layout figure in these notes comes from the routed 128-entry layout of commit 8af5954 and stands in the two tables marked so (pins, and measured figures at the end), which the 32-entry run replaces.
+The rules and budgets in the text hold for both sizes.
 
-The hand-off of one signed-off run is the GDS, the LEF abstract, a Liberty timing view per corner, the netlist, the SPEF and the block's constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``).
-``make`` builds them under ``build/``; none is committed.
-The timing views are written one corner per session, from constraints without the driving cells of the slow library, so that the fast view carries the fast clock-to-output delays.
+Placement
+---------
+
+The block may be placed R0 or MY.
+Any other orientation turns the lane pins away from the PHY or the host pins away from the fabric.
+
+A mirrored (MY) copy keeps every pin on its edge, but reverses the order along the edge:
+
+- Lane i sits in the slot 7 - i counted from the west, so the lanes run east to west.
+- Inside a slot, ``tx_data<i>`` lies west of ``rx_data<i>``, and every bus has bit 0 at its east end.
+- On the north edge the host request pins move to the east end and the host response pins to the west end.
+- ``scan_in[k]`` and ``scan_out[k]`` stand above the slice 15 - k counted from the west.
+
+The block does not reverse lanes, so the PHY beside a mirrored copy must number its lanes east to west as well, or the lane wires cross in the channel.
+
+The eight lane slots are of equal width, the die width over eight, and each slot holds its lane's receive pins, clock, reset and transmit pins.
+The PHY's lane pitch must therefore equal the block's lane pitch.
+The pitch is fixed with the outline, so the 32-entry outline brings a new pitch, which has to be agreed with the PHY before that outline is frozen.
+
+Signal pins lie on M5 tracks, which the block places 0.012 um plus a multiple of 0.048 um from its west edge.
+With the chip's M5 tracks at the same offset, an R0 copy must be placed at a multiple of 0.048 um in x.
+An MY copy at x puts a pin at x + W - c, where W is the block's width and c the pin's position in the block, so x + W must lie 0.024 um above a multiple of 0.048 um.
+The measured figures give the resulting offset for the present width.
+
+Pins
+----
+
+Every signal pin is on M5, 0.024 um wide and 0.6 um deep, and reaches the outline.
+Bus bits run from bit 0 at the west end in R0.
+
+.. list-table:: Pins, 128-entry layout of commit 8af5954 (x from the west edge, R0)
+   :header-rows: 1
+
+   * - edge
+     - x (um)
+     - pins
+     - spacing
+   * - north
+     - 2.1 to 72.9
+     - ``host_req_valid``, ``host_req_ready``, ``host_req_sop``, ``host_req_data[255:0]``
+     - mostly 0.24 or 0.288 um, some on neighbouring tracks (0.048 um)
+   * - north
+     - 280.3 to 292.3
+     - ``emu_clk``, ``emu_rst_n``, ``core_rst_n``, ``core_clk``, ``scan_clk``, ``test_mode``, ``scan_en``
+     - about 2 um
+   * - north
+     - 383.8 to 452.8
+     - ``host_rsp_valid``, ``host_rsp_ready``, ``host_rsp_sop``, ``host_rsp_hdr[15:0]``, ``host_rsp_data[255:0]``
+     - mostly 0.24 or 0.288 um, some on neighbouring tracks
+   * - north
+     - 17.4 to 555.2
+     - ``scan_in[k]`` and ``scan_out[k]`` above scan slice k
+     - 1 um within a pair, 35.8 um between slices
+   * - south
+     - slot i, from 71.57 i
+     - ``rx_data<i>[31:0]`` over the west half, ``rx_clk<i>`` and ``rx_rst_n<i>`` just west of the middle, ``tx_data<i>[31:0]`` over the east half
+     - 0.96 um on ``rx_data``, 1.008 um on ``tx_data``
+   * - south
+     - 285.8 to 286.8
+     - ``tx_clk``, ``tx_rst_n``
+     - 1 um
+
+The pin counts are 1,103 signal pins and the two supply pins ``VDD`` and ``VSS``.
+
+Keep-outs and routing
+---------------------
+
+The LEF abstract obstructs the whole outline on M1 to M9, so the chip routes nothing over the block.
+Inside, signals use M1 to M7, and the straps on M8 and M9 are the block's own supply pins.
+The chip's wires reach the signal pins on M5 from outside the north and south edges.
+The block's rows, tap cells and end cells lie 1.08 um inside its outline.
 
 Clocks
 ------
@@ -21,7 +91,7 @@ Clocks
    * - pin
      - edge
      - frequency
-     - relation
+     - source
    * - ``core_clk``
      - north, centre
      - 1.35 GHz
@@ -29,52 +99,201 @@ Clocks
    * - ``emu_clk``
      - north, centre
      - 250 MHz
-     - transactor fabric, asynchronous to the rest
-   * - ``scan_clk``
-     - north, centre
-     - 200 MHz
-     - shift mode only
+     - transactor fabric, asynchronous to the other clocks
+   * - ``rx_clk0`` to ``rx_clk7``
+     - south, slot i
+     - 1.0 GHz, up to 300 ppm off
+     - recovered by PHY lane i, asynchronous to one another and to the other clocks
    * - ``tx_clk``
      - south, centre
      - 1.0 GHz
      - PHY transmit PLL, asynchronous
-   * - ``rx_clk0`` to ``rx_clk7``
-     - south, lane slot i
-     - 1.0 GHz with up to 300 ppm
-     - recovered by PHY lane i, asynchronous
+   * - ``scan_clk``
+     - north, centre
+     - 200 MHz
+     - chip test controller, shift and capture only
 
-Every clock reaches its registers within 380 ps of its pin, with at most 60 ps of skew, so the chip balances each clock to the 380 ps cap that the neighbours share.
-Port budgets count from the mean arrival at the block's registers.
+Each clock enters through a clock mux at the root of its domain, which selects ``scan_clk`` when ``test_mode`` is 1, and its tree is built to the block's limits of 380 ps insertion and 60 ps skew.
+The measured figures give each clock's insertion from its pin, both as the latest arrival at any register and as the mean arrival from which the port budgets count, and show where the 128-entry layout missed the limits.
+
+The chip balances every clock so that the registers on both sides of a block pin see the same insertion, the 380 ps that the PHY and the transactor fabric share.
+The chip's own tree ahead of a block clock pin therefore takes 380 ps less the block's mean insertion of that clock.
+For ``core_clk`` and ``emu_clk`` this balances the block against the transactor fabric's tree, whose registers see 380 ps, and the measured figures give the chip's share ahead of each pin.
+The balance is made on the mean and not on the latest register, because the latest ``core_clk`` register of the 128-entry layout is over 380 ps by itself, which the README lists as open.
+
+In shift and capture ``test_mode`` is 1 and ``scan_clk`` reaches every register of every domain.
+Each domain's scan branch carries a matched delay, so that in shift the whole block is one clock domain with the core's insertion.
+The same 380 ps rule holds for ``scan_clk`` against the test controller's registers.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's straps on M8 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 10.8 um over the whole outline, and the chip's grid joins them from above.
+The block carries no other supply and no power switch.
+
+The static IR drop limit of 3% per rail covers the chip's grid and the block together, because the drops add.
+The chip's grid may therefore drop, at the block's M9 straps, what the block's own drop leaves of the 3%, and the measured figures give both shares.
+Sign-off measures the block's drop with every M9 strap fed, so a chip grid that joins fewer straps moves part of its own drop into the block, where the block's figure does not count it.
+
+Port budgets
+------------
+
+Each port budget counts from the mean arrival of its clock at the block's registers.
+The chip balances every clock to one insertion on both sides of the pin, so at the block's pins, with the clock at its pin taken as time zero, each budget moves by the block's mean insertion T of its clock at that corner.
 
 .. list-table:: Port budgets
    :header-rows: 1
 
    * - ports
      - clock
-     - budget outside the block
+     - block's budget outside the block
+     - at the block's pins
    * - ``rx_data<i>``
      - ``rx_clk<i>``
-     - 450 ps input delay
+     - input delay 450 ps max, 0 min
+     - 450 + T max, T min
    * - ``tx_data<i>``
      - ``tx_clk``
-     - 500 ps output delay
+     - output delay 500 ps max, 0 min
+     - 500 - T max, -T min
    * - ``host_req_*``, ``host_rsp_*``
      - ``emu_clk``
-     - 1.6 ns input and output delay
+     - input and output delay 1,600 ps max, 0 min
+     - 1,600 + T and 1,600 - T max, T and -T min
+   * - ``core_rst_n``, ``emu_rst_n``, ``tx_rst_n``, ``rx_rst_n<i>``
+     - the domain's own
+     - 600 ps from the pin to the first synchronizer stage, all of it inside the block, and no hold check
+     - 600 - T
+   * - ``scan_in`` in shift
+     - ``scan_clk``
+     - input delay 1,000 ps max, 0 min
+     - 1,000 + T max, T min
+   * - every output in shift
+     - ``scan_clk``
+     - output delay 1,000 ps max, 0 min
+     - 1,000 - T max, -T min
+   * - ``scan_in`` in functional mode
+     - ``core_clk``
+     - 100 ps from the clock edge at the pin
+     - 100 ps, unchanged
+   * - ``scan_out`` in functional mode
+     - none
+     - false path
+     - false path
 
-Each port is driven by the equivalent of ``BUFx4_ASAP7_75t_R`` and loads the pin with 5 fF.
+For a reset, T is that of its domain, while the timing model counts the insertion of the reset's own first synchronizer stage, which lies within the domain's skew of T.
 
-Resets and modes
-----------------
+The block was signed off with every input driven by a BUFx4_ASAP7_75t_R and every output loaded with 5 fF.
+The hand-off models and constraints carry no driver, so that the chip's own drivers count at the top, and a weaker driver or a heavier load takes time from these budgets.
+The hand-off constraints of each mode hold the same budgets against the reference register nearest the mean, and read alone at the chip's top level.
 
-Each reset pin is asynchronous and active low, and enters its domain through a synchronizer next to the pin.
-A domain can be reset alone; the interface note gives what each reset does at the ports.
-``test_mode`` is static: 0 in operation, 1 for scan.
-``scan_en`` is 0 in operation.
+Resets and test mode
+--------------------
 
-Power
+Every reset pin is active low and asynchronous, and is sampled by its own domain's clock into a reset synchronizer next to the pin.
+The clocks must run while a reset is low, because the reset acts synchronously inside.
+A reset must stay low for at least three cycles of its domain's clock, the shortest that the testbench applies.
+
+At power-on all resets are low with the clocks running.
+Every FIFO between two domains reopens once both its sides are out of reset, so the order of release is free by design, but the testbench simulates only one order: the lane resets first, then ``tx_rst_n``, ``emu_rst_n`` and ``core_rst_n``, a few nanoseconds apart.
+The link then initialises, the block holds its requests back for the quiet time, and the first host response is ``TAGS_VOID``.
+In operation each domain may be reset alone while the others run, and the interface note gives what each reset does at the ports.
+
+The root clock muxes are plain multiplexers, so ``test_mode`` may change only while ``scan_clk`` and every functional clock are held low.
+A scan test runs in this order:
+
+#. Hold ``core_clk``, ``emu_clk``, ``tx_clk``, ``rx_clk0`` to ``rx_clk7`` and ``scan_clk`` low.
+#. Set ``test_mode`` to 1, and hold every reset high.
+#. Shift with ``scan_en`` at 1 and ``scan_clk`` at up to 200 MHz, with the functional data inputs held.
+#. Capture with ``scan_en`` at 0 and one or more ``scan_clk`` pulses.
+#. To leave, hold ``scan_clk`` low, set ``test_mode`` to 0, start the functional clocks and reset every domain, since the registers hold scan data.
+
+Scan
+----
+
+The block has 16 scan chains, stitched by location in 16 slices from west to east.
+``scan_in[k]`` feeds chain k and the chain's last flop drives ``scan_out[k]``, whose pins stand above slice k.
+Every scan flop (SDFH) has only an inverting output, so each chain inverts at every flop.
+A lockup latch joins two domains wherever a chain crosses between them, and ``scan_en`` opens every clock gate in shift.
+In functional mode the scan outputs follow the last flop of their chain, so the chip must not use them then.
+
+The chain lengths are in the measured figures.
+
+Views
 -----
 
-The block's supply pins are the straps of M8 and M9, which the chip's grid feeds from above.
-The static IR-drop limit of 3% per rail covers the chip and the block together, so the chip's own share of the drop must leave the block's measured drop within it.
-Signals route on M1 to M7 inside the block.
+``make views`` writes the hand-off of one routed database into ``build/flow/handoff/`` with a manifest of each file's size and SHA-256 and the commit that wrote it.
+The release notes list the files of the release.
+
+- The GDS holds the SRAMs as empty cells of their own names, because the kit has no layout for them.
+- The timing models exist for the functional and shift modes at SS and FF, each written in a session that held that corner alone, from constraints without driving cells.
+- The timing models leave out exceptions that end at or pass through pins inside the block, so the functional model cannot carry the bounds on the scan inputs, which end at SI pins.
+- Capture has constraints but no timing model, so it is timed flat.
+- The SPEF of both corners comes from the kit's one set of extraction rules.
+- ``kyoton_spa_clocks.csv`` gives the mean insertion T of each clock in each mode and corner.
+
+The views have been read back at a small chip top with two copies, in a fresh session for each mode and corner (``make check-chip-top``), and each mode's constraints have been read alone on the netlist and SPEF.
+The record of the hand-off read-back gives the results.
+The abstract reads port slack better than the block's own timing does (measured figures), so the port paths should be signed off flat, with the netlist, SPEF and constraints, or with that much margin.
+
+Measured figures
+----------------
+
+.. list-table:: Measured figures, 128-entry layout of commit 8af5954
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - die
+     - 572.56 x 95.58 um, lane pitch 71.57 um
+     - specification, RTL freeze
+   * - MY placement
+     - x 0.006 um above a multiple of 0.048 um
+     - from the die width and the M5 tracks
+   * - ``core_clk`` insertion, latest arrival
+     - 335.5 to 383.2 ps, skew 47.7 ps (listed)
+     - ``make check-clocks``, SS
+   * - ``emu_clk`` insertion, latest arrival
+     - 292.8 to 331.7 ps, skew 38.9 ps
+     - ``make check-clocks``, SS
+   * - ``tx_clk`` insertion, latest arrival
+     - 238.5 to 254.2 ps, skew 15.7 ps
+     - ``make check-clocks``, SS
+   * - ``rx_clk0`` to ``rx_clk7`` insertion, latest arrival
+     - 151.0 to 168.4 ps, skew 14.6 ps at most
+     - ``make check-clocks``, SS
+   * - ``scan_clk`` insertion in shift, latest arrival
+     - 322.0 to 392.9 ps, skew 70.9 ps (listed)
+     - ``make check-clocks``, SS
+   * - mean insertion T, SS
+     - ``core_clk`` 314.0, ``emu_clk`` 278.9, ``tx_clk`` 218.2, ``rx_clk<i>`` 134.6 to 138.2, ``scan_clk`` 302.3 ps
+     - ``make views``, record of the hand-off read-back
+   * - mean insertion T, FF
+     - ``core_clk`` 213.5, ``emu_clk`` 192.5, ``tx_clk`` 148.5, ``rx_clk<i>`` 85.7 to 89.0, ``scan_clk`` 204.7 ps
+     - ``make views``, record of the hand-off read-back
+   * - chip's tree ahead of the pin, 380 ps less T at SS
+     - ``core_clk`` 66.0 ps, ``emu_clk`` 101.1 ps
+     - from the mean insertion
+   * - static IR drop of the block
+     - 1.36% (9.5 mV) on VDD, 1.22% on VSS
+     - sign-off of commit 8af5954
+   * - static IR drop left to the chip's grid
+     - 1.64% on VDD, 1.78% on VSS
+     - 3% less the block's drop
+   * - power, workload
+     - 300.7 mW, 253.4 mW of it in the SRAMs (estimate)
+     - sign-off of commit 8af5954
+   * - scan chains
+     - 16 of 2,055 to 2,056 flops
+     - ``make check-scan``
+   * - chip-top read-back, worst port slack
+     - setup +199.3 ps (transmit lanes, SS), hold +22.6 ps (scan inputs in shift, FF)
+     - ``make check-chip-top``, record of the hand-off read-back
+   * - abstract against the block's own port timing
+     - up to 65.5 ps better on setup, 62.5 ps on hold
+     - ``make check-chip-top``, record of the hand-off read-back
+
+The latest arrivals are at SS with the late derate and the port's BUFx4 driver.
+The mean insertion is midway between the early and late derates, with no driver ahead of the pin, as the port budgets count it.
+The latest arrivals of ``core_clk`` include the SRAM clock pins, whose views are typical only, and are estimates.
