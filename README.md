@@ -57,7 +57,9 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 | command | what it does |
 |---|---|
 | `make test` | the checks that CI runs, with a tally at the end (the test command; the flow runs through detailed routing and the GDS); a clean checkout takes about an hour (62 min for commit 8af5954, sharing the machine with a whole sign-off run) |
-| `make` | the flow from synthesis to the routed GDS, the pictures and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS in `build/flow/views/`), about seven minutes |
+| `make` | the flow from synthesis to the routed GDS, the pictures and the hand-off views in `build/flow/handoff/` (GDS, LEF, netlist, SPEF and timing models at SS and FF, constraints of each mode, each read back alone, and a manifest of checksums), of which the views take about five minutes |
+| `make check-chip-top` | two blocks at a small chip top, read from the hand-off's LEF and timing models at SS and FF and timed against the port budgets, beside the block's own timing of its ports (outside CI, about half a minute) |
+| `make release-notes` | `doc/release.rst` with the release commit and the table of hand-off files from the manifest |
 | `make model` | the two Murphi models and their broken variants (outside CI; needs the `rumur` package) |
 | `make signoff` | the flow, the views, every check of the sign-off command and the project's own checks on the routed layout (outside CI, about two hours); `RECORD=--record` renews `runs/signoff.csv` |
 
@@ -78,5 +80,5 @@ Synthesis, layout, simulation and equivalence use the tools listed in [tools/REA
 | `tools/` | the tool layer: make include, synthesis script, versions |
 | `signoff/` | the sign-off configuration, its locked limits and the pending items |
 | `scripts/` | the project's own checks and the check runner |
-| `doc/` | specification, interface, design review, verification plan, integration notes |
+| `doc/` | specification, interface, design review, verification plan, integration notes, release notes |
 | `runs/` | records of the runs that decided something, and the layout picture |
