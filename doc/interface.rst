@@ -544,5 +544,165 @@ From then on no port takes a beat while the logic behind it is in reset, or whil
        The receive path leaves sync, drops flits until every lane has locked again, realigns on the next ``SKP`` ordered set, restarts flit framing on the first data word after it, and sends a ``RETRY``.
        A lane that loses lock on its own has the same effect.
 
-Single-port memories inside the block never change an outcome above.
-Where a read and a write meet on one in a cycle, the write from the link wins and the read waits a cycle, a write-data read for the link wins over a host write, and a queue dequeue wins over an enqueue; the specification gives the stalls.
+Where requests meet
+-------------------
+
+The tables give the outcome wherever two requests can meet on one line or one resource, and the bench items that check it.
+A bench item is a run of the top-level testbench (``+test=NAME``) or a unit testbench under ``tests/unit/``.
+Where a check reads only what the ports show, it holds the outcome and not the cycle in which it happened.
+
+.. list-table:: Tracker
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome
+     - checked by
+   * - ``MEM_RD`` behind an older ``MEM_WR`` to its line
+     - The read issues to the expander only after the write's completion has retired its entry, and returns the write's data.
+     - ``+test=hazards``, ``+test=skew_ppm``, ``spa_tracker_tb``, ``spa_request_engine_tb``
+   * - ``MEM_WR`` behind an older ``MEM_RD`` to its line
+     - The write issues only after the read's completion has retired its entry, and the read returns the data from before the write.
+     - ``+test=hazards``, ``spa_tracker_tb``, ``spa_request_engine_tb``
+   * - ``MEM_WR`` behind an older ``MEM_WR`` to its line
+     - The newer write issues only after the older one has completed, so the line ends with the newer data.
+     - ``+test=hazards``, ``spa_tracker_tb``, ``spa_request_engine_tb``
+   * - two ``MEM_RD`` to one line
+     - No stall. Both may be at the expander at once, and their answers come in either order.
+     - ``spa_tracker_tb`` (back-to-back reads of one line), ``+test=hazards``
+   * - requests to different lines
+     - Requests issue to the expander in host order, and their answers come in any order.
+     - ``spa_tracker_tb``, ``spa_request_engine_tb``
+   * - the head meets an entry that retires in the same cycle
+     - The compare still sees the entry, so the head issues in the next cycle at the earliest.
+     - ``spa_tracker_tb``
+   * - an issue and a retire of another entry in one cycle
+     - Both take effect. The next entry offered is the lowest free one other than the entry just filled, which may be the one just retired.
+     - ``spa_tracker_tb`` (free-entry case), ``+test=hazards`` (offer sweep)
+   * - every entry in use
+     - The head waits for a retire, and nothing is lost.
+     - ``spa_tracker_tb`` and ``spa_request_engine_tb``, both at 128 entries, and ``+test=hazards`` (full tracker), which expects 128
+   * - a completion whose link tag is not in use, is used by a request of the other type, or came twice
+     - Dropped with its data, its ``CMP`` credit returned, and the link protocol error bit of ``STATUS`` set.
+     - ``spa_response_tb``
+
+.. list-table:: Single-port memories
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome
+     - checked by
+   * - write data SRAMs: a write's data read for the link and a host data beat in one cycle
+     - The read wins. The beat waits a cycle in the host request FIFO, and ``host_req_ready`` falls only if the FIFO fills.
+     - ``+test=write_burst``, ``spa_request_engine_tb``
+   * - response data SRAMs: a data slot from the link and a read for the host in one cycle
+     - The link write wins, since the receive path cannot stall, and the host read waits a cycle.
+     - ``spa_response_tb`` (random traffic with a slow host), ``+test=cmp_burst``, ``+test=workload``
+   * - request queue: a dequeue and an enqueue in one cycle
+     - The dequeue wins and the enqueue waits in the host request FIFO. An empty queue passes a request straight to its head.
+     - ``+test=hazards`` (issue after a stall, at least 0.88 a cycle), ``spa_request_engine_tb``
+   * - response queue: a dequeue and an enqueue in one cycle
+     - The dequeue wins and the completion waits in the 16-entry completion buffer.
+     - ``+test=cmp_burst``, ``spa_response_tb`` (burst of 16)
+   * - replay buffer: a replayed flit and a new flit
+     - They never meet on the SRAM, because at most one flit is chosen every two core cycles. A ``RETRY`` flit goes first, then replayed flits, then new ones, which wait.
+     - ``+test=replay``, ``spa_transmitter_tb``
+
+.. list-table:: Queues and credits
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome
+     - checked by
+   * - host request FIFO full
+     - ``host_req_ready`` stays low, and the beat waits at the host.
+     - ``+test=hazards``, ``+test=write_burst``
+   * - a write's header taken, its data beats not yet in
+     - The write enters the request queue only after its second data beat is written, so no later request issues ahead of it.
+     - ``+test=write_burst``, ``spa_request_engine_tb``
+   * - a read whose last data arrives in a flit that fails its CRC
+     - The answer waits until the replayed flit passes, and no partial data reaches the host.
+     - ``+test=write_burst``
+   * - an issue uses a credit in the cycle that a ``CREDIT`` message returns some
+     - Both count. A request never issues without a credit of its class.
+     - ``+test=min_credit``, ``spa_request_engine_tb``
+   * - completions in a burst, all ``CMP`` credits in use
+     - Each lands in the completion buffer. A ``CMP`` credit returns as its header moves into the response queue, or at once when it is dropped, and never beyond the grant.
+     - ``+test=cmp_burst``, ``spa_response_tb``
+   * - a completion without a ``CMP`` credit
+     - Dropped, with the link protocol error bit of ``STATUS`` set.
+     - ``spa_response_tb``
+   * - a completion in the quiet time
+     - Dropped with its data, and its credit returned at once.
+     - ``+test=reset_core``, ``spa_response_tb``
+
+.. list-table:: Configuration during traffic
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome
+     - checked by
+   * - configuration and memory requests mixed
+     - Configuration requests are answered in the order received. Their answers may come before or after memory answers, but never between the two beats of an ``RD_DATA``.
+     - ``+test=config``, ``spa_host_if_tb``
+   * - a ``CFG_WR`` and a later ``CFG_RD`` of one register
+     - The read returns the written value.
+     - ``+test=config``, ``spa_host_if_tb``
+   * - a configuration tag equal to an outstanding memory tag
+     - Allowed. The tag is only echoed.
+     - ``+test=config``
+   * - ``QUIET_CYCLES`` or ``CMP_CREDITS`` written while the link runs
+     - The value reads back at once and takes effect at the next link initialisation.
+     - ``+test=config``, ``+test=reset_core``, ``spa_host_if_tb``
+   * - a ``STATUS`` read while a lane loses lock or a status bit changes
+     - The read shows the bit up to three ``emu_clk`` cycles late.
+     - ``+test=reset_rx``, ``+test=config``
+   * - a ``STATUS`` read right behind a malformed beat
+     - The read already shows ``host_error``.
+     - ``+test=config``
+   * - a configuration answer not yet taken at a core reset
+     - Sent after ``TAGS_VOID``.
+     - ``+test=reset_core``, ``+test=config``, ``spa_host_if_tb``
+
+.. list-table:: Reset of one domain while the others run
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome
+     - checked by
+   * - ``core_rst_n`` in mid-traffic
+     - As in the table of resets above. A write whose header moved before the reset loses its remaining data beats and never reaches the expander.
+     - ``+test=reset_core``, ``spa_host_if_tb``, ``spa_async_fifo_tb``
+   * - ``emu_rst_n`` in mid-traffic
+     - As in the table of resets above. A request still in the host request FIFO may be carried out or lost, and its answer is dropped either way.
+     - ``+test=reset_emu``, ``spa_host_if_tb``, ``spa_async_fifo_tb``
+   * - ``tx_rst_n`` in mid-traffic
+     - As in the table of resets above.
+     - ``+test=reset_tx``, ``spa_transmitter_tb``
+   * - ``rx_rst_n<i>``, or a lane losing lock, in mid-traffic
+     - As in the table of resets above.
+     - ``+test=reset_rx``, ``rx_latency_tb``
+   * - an access in the first cycle after a reset ends
+     - Taken as in normal operation.
+     - ``+test=reset_emu`` (``SCRATCH`` read at the first edge), ``+test=reset_core`` (request held through the reset), ``+test=reset_tx`` and ``+test=reset_rx`` (write and read of a new line)
+   * - a reset of one side of a FIFO while the other side runs, a second reset before the handshake of the first has ended, or both sides at once
+     - The handshake closes the peer's port before either pointer clears, and the FIFO reopens once both sides are out of reset.
+     - ``spa_async_fifo_tb``
+
+The top-level testbench is written for 128 tracker entries.
+``+test=hazards`` holds up to 128 requests at the expander, expects all of them to issue, and asks for an issue rate after a stall that only that many entries sustain, and ``+test=workload`` allows a drain time that 32 entries cannot meet at its expander latency.
+At the default size of 32 these two runs cannot pass as written, so the cases that they check were last checked at 128 entries, in the sign-off run of commit 8af5954.
+
+Cases that no bench item checks:
+
+- The request queue full, with 256 requests waiting behind a stalled head. No run holds more than about 130.
+- The response queue full while the host holds ``host_rsp_ready`` low. The slowest host of the benches takes every other beat.
+- Every tracker entry in use at the default size of 32. ``+test=hazards`` fills the tracker with 128 requests and expects all 128 at the expander, and the unit benches of the tracker and the request engine run at 128 entries.
+- Resets of two domains that overlap in mid-traffic, such as ``core_rst_n`` and ``emu_rst_n``, or two lane resets. The benches reset one domain at a time, apart from power-on.
+- At the top level, a completion that the partner may not send (no credit, a link tag not in use or of the other type, a reserved opcode). The partner model never sends one, so only ``spa_response_tb`` checks them.
+- At the top level, a write whose header moved just before a core reset. The testbench places core resets where the host shows no write, and only ``spa_host_if_tb`` checks that the rest of the write is dropped.
+- The cycle in which a single-port memory serves the winner. The benches check that data and order come out right, not which side waited.
