@@ -54,7 +54,7 @@ $(OUT)/taps.inputs: $(OUT)/pins.odb flow/taps.tcl $(SETTINGS)
 $(OUT)/pdn.inputs: $(OUT)/taps.odb flow/pdn.tcl $(SETTINGS)
 $(OUT)/scan.inputs: $(OUT)/pdn.odb flow/scan.tcl $(SETTINGS)
 $(OUT)/place.inputs: $(OUT)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/report_placement.tcl $(SETTINGS) $(CONSTRAINTS)
-$(OUT)/cts.inputs: $(OUT)/place.odb flow/cts.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(CONSTRAINTS)
+$(OUT)/cts.inputs: $(OUT)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(CONSTRAINTS)
 $(OUT)/scan_clock.inputs: $(OUT)/cts.odb flow/scan_clock.tcl $(SETTINGS) $(CTS_SETTINGS) constraints/shift.sdc constraints/capture.sdc /opt/signoff/sdc.tcl
 $(OUT)/global_route.inputs: $(OUT)/scan_clock.odb flow/global_route.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
 $(OUT)/route.inputs: $(OUT)/global_route.odb flow/route.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
@@ -130,12 +130,16 @@ check-route-bad:
 	    echo "check_route.py gave $$status on the results under tests/cases, not its rejection"; false; \
 	fi
 
+# Placed cells of the routed layout by class, with the hold buffers that each mode's repair added.
+cell-classes: $(OUT)/final.odb
+	python3 scripts/count_cells.py $(OUT)/final.def $(OUT)/cts.log $(OUT)/scan_clock.log $(OUT)/global_route.log
+
 early: $(OUT)/place.odb
 	$(SIGNOFF) run signoff/kyoton_spa.toml -j 8 --out build/signoff/early --early $(OUT)/place.def
 
 # TARGETS
 .PHONY: synth floorplan place cts global-route route final gds picture congestion check-floorplan check-floorplan-bad \
-	check-route check-route-bad early flow-ci views all
+	check-route check-route-bad early flow-ci views all cell-classes
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/pdn.odb
 place: $(OUT)/place.odb

@@ -58,6 +58,19 @@ foreach gate $gates {
     if {[llength $cluster]} {
         lappend clusters $cluster
     }
+    # A straggler of a few flops joins its neighbouring cluster: behind a copy of its own, on an
+    # x1 gate, it came 35 ps before the core clock's mean.
+    set merged {}
+    foreach cluster $clusters {
+        if {[llength $merged] && [llength $cluster] < $gate_cluster_least} {
+            lset merged end [concat [lindex $merged end] $cluster]
+        } elseif {[llength $merged] && [llength [lindex $merged end]] < $gate_cluster_least} {
+            lset merged end [concat [lindex $merged end] $cluster]
+        } else {
+            lappend merged $cluster
+        }
+    }
+    set clusters $merged
     set index 0
     foreach cluster $clusters {
         if {$index == 0} {
@@ -80,7 +93,7 @@ foreach gate $gates {
         foreach {most strength} $gate_strengths {
             if {[llength $cluster] <= $most} break
         }
-        set master [[ord::get_db] findMaster [regsub {x[0-9]+_} [[$driver getMaster] getName] "${strength}_"]]
+        set master [[ord::get_db] findMaster [regsub {^ICGx[0-9]+_ASAP7_75t_[A-Z]+$} [[$driver getMaster] getName] "ICG${strength}_ASAP7_75t_$gate_flavour"]]
         $driver swapMaster $master
         set xs [lmap member $cluster { lindex $member 0 }]
         set ys [lmap member $cluster { lindex $member 1 }]
@@ -93,14 +106,18 @@ global_connect
 detailed_placement
 puts "clock gates: [llength $gates], copies for far flops: $copies"
 
+# CORE CLOCK TRUNK
+source [file dirname [info script]]/clock_trunk.tcl
+
 # TREES
 # Trees start at the clock muxes. Left to itself the builder also buffers the short net from each
 # port to its mux. Behind a clock gate it would build a tree of its own, which it does not balance
 # against the rest; instead each gate drives its few flops directly, so the builder balances the
 # gates with the free flops.
+# The core clock has its trunk and leaves already; the builder makes the other trees.
 set roots {}
 foreach inst [$block getInsts] {
-    if {[string match *u_clk_mux_*.mux [$inst getName]]} {
+    if {[string match *u_clk_mux_*.mux [$inst getName]] && [$inst getName] ne "u_clk_mux_core.mux"} {
         lappend roots [[[$inst findITerm Y] getNet] getName]
     }
 }
@@ -122,15 +139,10 @@ foreach root $roots {
 }
 detailed_placement
 
-# GATE STRENGTH AFTER THE TREE
-# The gates left at x1 drive four flops or fewer and were the latest sinks of the core tree. An x2
-# has the same clock pin load, so the tree keeps its balance while the gate gets faster.
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match ICGx1_* $master]} {
-        $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx1_} $master ICGx2_]]
-    }
-}
+# TAPS BALANCED
+balance_trunk_taps
+trim_gates
+detailed_placement
 
 # SRAM CLOCK PINS ON
 proc clock_source {net} {
@@ -168,7 +180,7 @@ foreach entry $sram_clocks {
     lassign $entry inst old_net
     set root [clock_source $old_net]
     set arrivals [lmap pin [all_registers -clock [dict get $mux_clocks $root] -clock_pins] { get_property $pin arrival_max_rise }]
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_lead}]
     set box [[$inst findITerm clk] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -203,12 +215,11 @@ foreach entry $sram_clocks {
 }
 global_connect
 
-# TRUNK
+# TRUNKS OF THE OTHER LONG TREES
 # The nets nearest each root that span the strip go on M6 and M7 at twice the width and spacing.
-create_ndr -name clock_trunk -width [list $trunk_rule_layers *2] -spacing [list $trunk_rule_layers *2]
 set trunk 0
-foreach clock_port {core_clk tx_clk emu_clk} {
-    set level_nets [list [[[$block findInst [dict get {core_clk u_clk_mux_core.mux tx_clk u_clk_mux_tx.mux emu_clk u_clk_mux_emu.mux} $clock_port]] findITerm Y] getNet]]
+foreach clock_port {tx_clk emu_clk} {
+    set level_nets [list [[[$block findInst [dict get {tx_clk u_clk_mux_tx.mux emu_clk u_clk_mux_emu.mux} $clock_port]] findITerm Y] getNet]]
     for {set level 0} {$level <= $trunk_levels && [llength $level_nets]} {incr level} {
         set next {}
         foreach net $level_nets {
@@ -245,7 +256,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
+set before [count_cells hold]
 repair_timing -hold -hold_margin $hold_margin
+puts "hold buffers, functional mode: [expr {[count_cells hold] - $before}]"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

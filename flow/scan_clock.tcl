@@ -108,27 +108,17 @@ report_domains "before matching" $latencies
 set core_mux u_clk_mux_core.mux
 set source_net [[[$block findInst $core_mux] findITerm A2] getNet]
 
-# The scan clock's port buffer is taken out, so that the port drives the core mux directly and
-# the scan clock reaches it no later than core_clk. With the buffer in, the core's scan path was
-# 22 ps longer than its functional one and 18 ps over the insertion limit.
+# The scan clock's port buffer drives the core mux and the branches, as core_clk's drives its mux,
+# so that the core's scan path matches its functional one.
 set port_buffer [[$source_net getFirstOutput] getInst]
-set port_net [[$port_buffer findITerm A] getNet]
 lassign [$port_buffer getLocation] source_x source_y
-set loads [lmap load [$source_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
-odb::dbInst_destroy $port_buffer
-foreach load $loads {
-    $load disconnect
-    $load connect $port_net
-}
-odb::dbNet_destroy $source_net
-set source_net $port_net
 set core_mean [lindex [dict get $latencies $core_mux] 0]
 set transport_master [[ord::get_db] findMaster $scan_branch_transport]
 set pad_master [[ord::get_db] findMaster $scan_branch_pad]
 
-# The port drives the core mux and a small buffer beside it, which drives the strong buffer from
-# which every other branch starts, so that the core's scan path carries almost no more load than
-# its functional one. With the strong buffer on the port, the port's edge reached the core mux
+# The port buffer drives the core mux and a small buffer beside it, which drives the strong buffer
+# from which every other branch starts, so that the core's scan path carries almost no more load
+# than its functional one. With the strong buffer on the port, the port's edge reached the core mux
 # with 42 ps of slew and the mux took 51 ps.
 set branch_tap [odb::dbInst_create $block [[ord::get_db] findMaster $scan_branch_tap] scan_branch_tap]
 [$branch_tap findITerm A] connect $source_net
@@ -147,12 +137,17 @@ $branch_root setPlacementStatus PLACED
 
 # A branch is a chain of strong buffers evenly along the way from the scan clock's port to
 # the mux, then delay stages beside the mux. The first stands beside the branch root, so that the
-# root drives a short net and each strong stage one equal share of the way.
+# root drives a short net and each strong stage one equal share of the way. The strong stages'
+# nets run on M6 and M7 at twice the width and spacing, as the core trunk does. A branch longer
+# than scan_direct_way starts at the port buffer itself, past the tap and the branch root: the
+# end lanes' branches, from the root, reached their muxes 40 ps after the core's registers.
 proc build_branch {mux transport pads} {
-    global block branch_net tap_net source_x source_y transport_master pad_master
+    global block branch_net tap_net source_net source_x source_y transport_master pad_master dbu
+    global scan_direct_way trunk_layers
     set inst [$block findInst $mux]
     lassign [$inst getLocation] mux_x mux_y
-    set net [expr {$transport ? $branch_net : $tap_net}]
+    set way [expr {(abs($mux_x - $source_x) + abs($mux_y - $source_y)) / double($dbu)}]
+    set net [expr {$transport ? ($way > $scan_direct_way ? $source_net : $branch_net) : $tap_net}]
     set prefix "scan_branch_[regsub -all {[^A-Za-z0-9]} $mux _]"
     for {set stage 0} {$stage < $transport + $pads} {incr stage} {
         set master [expr {$stage < $transport ? $transport_master : $pad_master}]
@@ -161,6 +156,10 @@ proc build_branch {mux transport pads} {
         set net [odb::dbNet_create $block ${prefix}_${stage}_y]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
+        if {$stage < $transport} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+        }
         set share [expr {$transport ? min(1.0, double($stage) / $transport) : 1.0}]
         $buffer setLocation [expr {round($source_x + $share * ($mux_x - $source_x))}] \
             [expr {round($source_y + $share * ($mux_y - $source_y))}]
@@ -209,8 +208,10 @@ for {set round 0} {$round < $scan_branch_rounds} {incr round} {
     set changed 0
     dict for {mux stages} $branches {
         lassign $stages transport pads
-        set lead [expr {$core_mean - [lindex [dict get $latencies $mux] 0]}]
-        set more [expr {int(round($lead / $scan_branch_step))}]
+        # Only branches with strong stages aim before the core's estimate: a domain on the tap's
+        # net has a tree estimated as the core's is.
+        set lead [expr {$core_mean - ($transport ? $scan_core_lead : 0.0) - [lindex [dict get $latencies $mux] 0]}]
+        set more [expr {int($lead / $scan_branch_step)}]
         set pads_new [expr {max(0, $pads + $more)}]
         if {$pads_new != $pads} {
             remove_branch $mux
@@ -241,7 +242,9 @@ read_sdc $project/constraints/shift.sdc
 # repaired to 20 ps more than the constraints ask.
 set_input_delay {*}[at_mean_arrival scan_clk] -min -20.0 [get_ports scan_in*]
 estimate_parasitics -placement
+set before [count_cells hold]
 repair_timing -hold -hold_margin $shift_hold_margin
+puts "hold buffers, shift mode: [expr {[count_cells hold] - $before}]"
 
 # CAPTURE HOLD
 # Capture differs from shift at the ports, whose inputs the tester drives against scan_clk, and
@@ -249,7 +252,9 @@ repair_timing -hold -hold_margin $shift_hold_margin
 unset_case_analysis [get_ports {rx_data* host_req_valid host_req_sop host_req_data* host_rsp_ready}]
 read_sdc $project/constraints/capture.sdc
 estimate_parasitics -placement
+set before [count_cells hold]
 repair_timing -hold -hold_margin $shift_hold_margin
+puts "hold buffers, capture mode: [expr {[count_cells hold] - $before}]"
 detailed_placement
 check_placement -verbose
 

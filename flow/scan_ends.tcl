@@ -7,18 +7,11 @@
 # and the clock trees built on it, stay as they are.
 
 # Pin on a flop's output net that carries its chain on: a scan input, a lockup latch, a scan
-# output, or a buffer that repair put on the scan net alone.
+# output, or a buffer that repair put on the scan net alone. Where repair put one buffer on the
+# scan input and functional loads together, the scan input behind it is the pin.
 proc scan_branch {inst} {
     set net [[$inst findITerm QN] getNet]
-    set branches {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" || [string match scan_lockup_* [$load getName]] || [scan_only_buffer $load]} {
-            lappend branches $iterm
-        }
-    }
+    set branches [scan_pins_on $net]
     if {[llength [$net getBTerms]]} {
         lappend branches [lindex [$net getBTerms] 0]
     }
@@ -26,6 +19,21 @@ proc scan_branch {inst} {
         error "[$inst getName] carries its chain on [llength $branches] pins"
     }
     return [lindex $branches 0]
+}
+
+proc scan_pins_on {net} {
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || [string match scan_lockup_* [$load getName]] || [scan_only_buffer $load]} {
+            lappend branches $iterm
+        } elseif {[string match BUF* [[$load getMaster] getName]]} {
+            lappend branches {*}[scan_pins_on [[$load findITerm Y] getNet]]
+        }
+    }
+    return $branches
 }
 
 proc scan_only_buffer {inst} {

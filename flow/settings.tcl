@@ -30,15 +30,17 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set thread_count 8
 
 # FLOORPLAN
-# Core from the synthesis with clock gates at 60 % starting utilisation, die 6:1.
+# Core from the 32-entry synthesis with clock gates at 60 % starting utilisation, die 6:1, and a
+# lane pitch of whole sites. These numbers make the outline at the floorplan stage; every later
+# stage reads the outline back from its database (read_outline).
 set start_utilisation 0.60
 set max_placed_utilisation 0.72
 set aspect_ratio 6.0
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
-set core_rows 346                     ;# 93.42 um
-set core_sites 10563                  ;# 570.40 um
+set core_rows 328                     ;# 88.56 um
+set core_sites 10040                  ;# 542.16 um
 set core_margin 1.08                  ;# die edge to core, four rows and twenty sites
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
@@ -53,7 +55,6 @@ set core_top [expr {$core_bottom + $core_height}]
 set stack_gap 0.27                    ;# one row between the two SRAMs of a replay stack
 set m4_pitch 0.048                    ;# SRAM pins lie on M4 tracks
 set north_band_depth [expr {2 * 21.6 + $stack_gap}]   ;# two replay SRAMs and the gap between them
-set north_band_bottom [expr {$core_top - $north_band_depth}]
 set channel_width 10.8                ;# shared pin channel between two facing SRAMs
 set macro_halo 1.08                   ;# rows kept clear around every SRAM
 set macro_spacing 0.216               ;# between two SRAMs back to back; their edge shapes broke spacing rules at 0.02 um
@@ -154,14 +155,44 @@ proc group_width {group} {
     }
     return $width
 }
-set west_end [expr {$core_left + [group_width $west_group]}]
-set replay_start [expr {$core_right - [group_width $replay_group]}]
-# The response group's last SRAM stands back to back with the first replay stack.
-set response_start [expr {$replay_start - $macro_spacing - [group_width $response_group]}]
+set lane_band_rows 54                  ;# 14.58 um of lane slots
+set middle_density 0.56               ;# synthesized cells over a middle-band region east of the tracker; at 0.60 they placed at 72 % and overflowed the global route at the deskew and response seam
 
-set lane_band_top [expr {$core_bottom + 54 * $row_height}]   ;# 14.58 um of lane slots
-set lane_pitch [expr {$die_width / $lane_count}]
-set centre [expr {$die_width / 2}]
+# Everything below follows the outline, so it is worked out again from each stage's database.
+proc derive_floorplan {} {
+    global core_left core_right core_bottom core_top die_width row_height lane_count north_band_depth
+    global west_group response_group replay_group macro_spacing lane_band_rows
+    global west_end replay_start response_start north_band_bottom lane_band_top lane_pitch centre
+    set west_end [expr {$core_left + [group_width $west_group]}]
+    set replay_start [expr {$core_right - [group_width $replay_group]}]
+    # The response group's last SRAM stands back to back with the first replay stack.
+    set response_start [expr {$replay_start - $macro_spacing - [group_width $response_group]}]
+    set north_band_bottom [expr {$core_top - $north_band_depth}]
+    set lane_band_top [expr {$core_bottom + $lane_band_rows * $row_height}]
+    set lane_pitch [expr {$die_width / $lane_count}]
+    set centre [expr {$die_width / 2}]
+}
+derive_floorplan
+
+# Reads die and core from the loaded database.
+proc read_outline {} {
+    global die_width die_height core_left core_bottom core_right core_top out unit_areas
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDefUnits])}]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set die_width [expr {([$die xMax] - [$die xMin]) / $dbu}]
+    set die_height [expr {([$die yMax] - [$die yMin]) / $dbu}]
+    set core_left [expr {[$core xMin] / $dbu}]
+    set core_bottom [expr {[$core yMin] / $dbu}]
+    set core_right [expr {[$core xMax] / $dbu}]
+    set core_top [expr {[$core yMax] / $dbu}]
+    derive_floorplan
+    if {[file exists $out/unit_areas.tcl]} {
+        source $out/unit_areas.tcl
+        build_regions
+    }
+}
 
 # Middle band, west to east: request side, tracker, deskew, response side, transmitter. The
 # received flit goes straight from the deskew unit into the response side, the tracker lookup stays
@@ -173,29 +204,48 @@ set centre [expr {$die_width / 2}]
 # join the request side, with the configuration registers and their synchronizers; left free they
 # filled the channels of the west SRAM group, where only M6 runs east-west over the SRAMs, and
 # overflowed the global route there.
-set tracker_west 75.0
-set deskew_west 235.0
-set deskew_east 295.0
-set transmit_west 400.0
-
-set regions {}
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set west [expr {max($core_left, $lane * $lane_pitch)}]
-    set east [expr {min($core_right, ($lane + 1) * $lane_pitch)}]
-    lappend regions lane$lane [format {^(u_deskew\.)?gen_lane\\?\[%d\\?\]\.} $lane] \
-        [list [list $west $core_bottom $east $lane_band_top]]
+set unit_patterns {
+    request  {^(u_engine\.u_(queue|decode|write_data)\.|u_host\.u_(req_fifo|request|registers|sync_[a-z]+)\.|u_host\.[^.]+$)}
+    tracker  {^u_engine\.(u_(tracker|slots|credits)\.|[^.]+$)}
+    deskew   {^u_deskew\.}
+    response {^(u_response|u_host\.u_(rsp_fifo|response))\.}
+    transmit {^u_tx\.}
 }
-lappend regions request {^(u_engine\.u_(queue|decode|write_data)\.|u_host\.u_(req_fifo|request|registers|sync_[a-z]+)\.|u_host\.[^.]+$)} [list \
-    [list $core_left $lane_band_top $tracker_west $north_band_bottom]]
-lappend regions tracker {^u_engine\.(u_(tracker|slots|credits)\.|[^.]+$)} [list \
-    [list [expr {$west_end + $macro_halo}] $north_band_bottom [expr {$response_start - $macro_halo}] $core_top] \
-    [list $tracker_west $lane_band_top $deskew_west $north_band_bottom]]
-lappend regions deskew {^u_deskew\.} [list \
-    [list $deskew_west $lane_band_top $deskew_east $north_band_bottom]]
-lappend regions response {^(u_response|u_host\.u_(rsp_fifo|response))\.} [list \
-    [list $deskew_east $lane_band_top $transmit_west $north_band_bottom]]
-lappend regions transmit {^u_tx\.} [list \
-    [list $transmit_west $lane_band_top $core_right $north_band_bottom]]
+set lane_pattern {^(u_deskew\.)?gen_lane\\?\[%d\\?\]\.}
+
+# Region widths come from the synthesized area of each unit (unit_areas, written by the floorplan
+# stage). The transmitter, the response side and the deskew unit are packed from the east end at
+# the middle density, which puts the deskew unit near the centre; the request side and the tracker
+# share what is left in proportion to their areas.
+proc build_regions {} {
+    global unit_areas unit_patterns lane_pattern regions lane_count lane_pitch core_left core_right core_bottom
+    global core_top lane_band_top north_band_bottom west_end response_start macro_halo middle_density
+    global tracker_west deskew_west deskew_east transmit_west
+    set band_height [expr {$north_band_bottom - $lane_band_top}]
+    set transmit_west [expr {$core_right - [dict get $unit_areas transmit] / ($band_height * $middle_density)}]
+    set deskew_east [expr {$transmit_west - [dict get $unit_areas response] / ($band_height * $middle_density)}]
+    set deskew_west [expr {$deskew_east - [dict get $unit_areas deskew] / ($band_height * $middle_density)}]
+    set west_share [expr {double([dict get $unit_areas request]) / ([dict get $unit_areas request] + [dict get $unit_areas tracker])}]
+    set tracker_west [expr {$core_left + $west_share * ($deskew_west - $core_left)}]
+
+    set regions {}
+    for {set lane 0} {$lane < $lane_count} {incr lane} {
+        set west [expr {max($core_left, $lane * $lane_pitch)}]
+        set east [expr {min($core_right, ($lane + 1) * $lane_pitch)}]
+        lappend regions lane$lane [format $lane_pattern $lane] [list [list $west $core_bottom $east $lane_band_top]]
+    }
+    lappend regions request [dict get $unit_patterns request] [list \
+        [list $core_left $lane_band_top $tracker_west $north_band_bottom]]
+    lappend regions tracker [dict get $unit_patterns tracker] [list \
+        [list [expr {$west_end + $macro_halo}] $north_band_bottom [expr {$response_start - $macro_halo}] $core_top] \
+        [list $tracker_west $lane_band_top $deskew_west $north_band_bottom]]
+    lappend regions deskew [dict get $unit_patterns deskew] [list \
+        [list $deskew_west $lane_band_top $deskew_east $north_band_bottom]]
+    lappend regions response [dict get $unit_patterns response] [list \
+        [list $deskew_east $lane_band_top $transmit_west $north_band_bottom]]
+    lappend regions transmit [dict get $unit_patterns transmit] [list \
+        [list $transmit_west $lane_band_top $core_right $north_band_bottom]]
+}
 
 # PLACEMENT
 set place_density 0.62
@@ -203,6 +253,20 @@ set port_buffer BUFx12f_ASAP7_75t_SL
 set port_buffered_inputs {core_clk emu_clk tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 rx_clk4 rx_clk5 rx_clk6 rx_clk7
                           scan_clk scan_en test_mode}
 set area_per_period 10                ;# percent of area that one percent of the period is worth in repair
+
+# Cells whose names start with one of the prefixes, for the counts by class in each stage's log.
+proc count_cells {prefixes} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach prefix $prefixes {
+            if {[string match $prefix* [$inst getName]]} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
 
 # LOADING
 # Every stage starts from the last stage's database with the slow libraries and the functional constraints.
@@ -213,6 +277,7 @@ proc load_design {database} {
         read_liberty $lib
     }
     read_db $database
+    read_outline
     read_sdc $project/constraints/func.sdc
     source $platform/setRC.tcl
     # The platform gives M8 and M9 no resistance, which stops any analysis of the grid; these are
@@ -234,6 +299,7 @@ proc load_design_corners {database tree_built} {
         read_liberty -corner fast $lib
     }
     read_db $database
+    read_outline
     set ::clock_tree_built $tree_built
     read_sdc $project/constraints/func.sdc
     source $platform/setRC.tcl
