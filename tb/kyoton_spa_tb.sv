@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 
-module kyoton_spa_tb;
+// Sign-off forbids the bench to override the design's parameters, so TRACKER_ENTRIES must equal the
+// design's default. A run at another size builds the design with that default (scripts/run_bench.sh).
+module kyoton_spa_tb #(
+  parameter int TRACKER_ENTRIES = 32
+);
 
   import spa_tb_pkg::*;
   import spa_ref_pkg::*;
@@ -470,6 +474,12 @@ module kyoton_spa_tb;
   endtask
 
   // TESTS
+  // All 256 host tags are in use when the workload stops, so the drain takes 256 reads at the
+  // tracker's rate with the longest expander latency.
+  localparam real WORKLOAD_DRAIN_NS = 1100.0 * (256.0 / real'(TRACKER_ENTRIES) + 1.0) + 1000.0;
+  localparam int BURST_READS = 140;
+  localparam int TIMED_READS = (TRACKER_ENTRIES - 1 < 120) ? TRACKER_ENTRIES - 1 : 120;
+
   task automatic test_workload();
     real first_ns;
     real start_ns;
@@ -497,7 +507,7 @@ module kyoton_spa_tb;
     $display("FIGURE read_lines_per_us %0.1f", figure);
     note($sformatf("first answer at %0.0f ns, window %0.0f to %0.0f ns", first_ns, start_ns, $realtime));
     host.requests_left = 0;
-    drain(4000.0);
+    drain(WORKLOAD_DRAIN_NS);
   endtask
 
   task automatic test_skew_ppm();
@@ -524,6 +534,7 @@ module kyoton_spa_tb;
     real last_ns;
     real rate;
     real best;
+    int timed;
     partner.reverse_hazards = 1;
     partner.latency_min_ns = 40.0;
     partner.latency_max_ns = 250.0;
@@ -539,7 +550,10 @@ module kyoton_spa_tb;
     // The stall clears while the host is still sending, so the queue drains and fills in the
     // same cycles. Completions wait 600 ns or more, so none shares the link with the burst.
     // An ordered set on the lanes holds arrivals back for about 12 ns wherever it falls, so the
-    // burst runs five times and the fastest counts.
+    // burst runs five times and the fastest counts. Only the reads that find a free entry are
+    // timed, and since requests reach the partner a flit at a time, the rate counts the reads
+    // in the flits after the first. At 32 entries that leaves 31 reads, too few to tell an issue
+    // cycle lost to each enqueue from none, so the rate is judged at 128 entries.
     partner.slow_latency_ns = 400.0;
     partner.latency_min_ns = 600.0;
     partner.latency_max_ns = 800.0;
@@ -554,17 +568,22 @@ module kyoton_spa_tb;
       partner.arrival_ns.delete();
       host.add_write(slow_line, rng_line());
       host.add_read(slow_line);
-      for (int k = 0; k < 140; k++)
+      for (int k = 0; k < BURST_READS; k++)
         host.add_read(addr_t'(rng64()));
       drain(6000.0);
-      if (partner.arrival_ns.size() != 142) begin
-        fail($sformatf("expected 142 requests at the expander, saw %0d", partner.arrival_ns.size()));
+      if (partner.arrival_ns.size() != BURST_READS + 2) begin
+        fail($sformatf("expected %0d requests at the expander, saw %0d", BURST_READS + 2, partner.arrival_ns.size()));
         break;
       end
       first_ns = partner.arrival_ns[1];
-      last_ns = partner.arrival_ns[121];
-      rate = 120.0 * core_period_ns / (last_ns - first_ns);
-      note($sformatf("burst %0d: 120 reads in %0.1f ns after the stall, %0.2f a core cycle", burst, last_ns - first_ns, rate));
+      last_ns = partner.arrival_ns[TIMED_READS + 1];
+      timed = 0;
+      foreach (partner.arrival_ns[k])
+        if (partner.arrival_ns[k] > first_ns && partner.arrival_ns[k] <= last_ns)
+          timed++;
+      rate = real'(timed) * core_period_ns / (last_ns - first_ns);
+      note($sformatf("burst %0d: %0d reads in %0.1f ns after the stall, %0.2f a core cycle", burst, timed,
+                     last_ns - first_ns, rate));
       if (rate > best)
         best = rate;
       if (first_ns - partner.arrival_ns[0] < 390.0)
@@ -586,16 +605,19 @@ module kyoton_spa_tb;
 
   // Each round holds reads and writes at the expander, then frees the writes one or two a flit
   // while a queued burst issues. The first rounds start near the bottom of the tracker, and
-  // later ones hold 5 more reads below the writes each time.
+  // later ones hold a few more reads below the writes each time (5 at 128 entries, 2 at 32).
   task automatic offer_sweep();
     int fillers = 0;
+    int behind = (TRACKER_ENTRIES / 4 + 4 < 24) ? TRACKER_ENTRIES / 4 + 4 : 24;
+    int late_writes = (TRACKER_ENTRIES / 4 - 1 < 15) ? TRACKER_ENTRIES / 4 - 1 : 15;
+    int step = (TRACKER_ENTRIES + 25) / 26;
     for (int round = 0; ; round++) begin
-      int writes = (round < 3) ? 4 * round + 3 : 15;
-      int add = (round < 3) ? 0 : (round == 3) ? rng_below(5) : 5;
+      int writes = (round < 3) ? 4 * round + 3 : late_writes;
+      int add = (round < 3) ? 0 : (round == 3) ? rng_below(step) : step;
       addr_t stall_line = addr_t'(rng64());
       addr_t write_lines[$];
       real start;
-      if (fillers + add + writes + 24 > 128)
+      if (fillers + add + writes + behind > TRACKER_ENTRIES)
         break;
       fillers += add;
       partner.hold_new = 1;
@@ -607,7 +629,7 @@ module kyoton_spa_tb;
         host.add_write(write_lines[k], rng_line());
       end
       host.add_read(stall_line);
-      for (int k = 0; k < 24; k++)
+      for (int k = 0; k < behind; k++)
         host.add_read(addr_t'(rng64()));
       while (!(host.idle() && !host.presenting && partner.outstanding() == fillers + writes + 1) && $realtime < watchdog_ns)
         wait_ns(5.0);
@@ -630,17 +652,18 @@ module kyoton_spa_tb;
     drain(3000.0);
   endtask
 
-  // The tracker has 128 entries, so 128 requests held at the expander must all issue.
+  // Every entry must issue while the expander holds them all, and no more than that.
   task automatic fill_tracker();
     real start = $realtime;
     partner.hold_new = 1;
-    for (int k = 0; k < 130; k++)
+    for (int k = 0; k < TRACKER_ENTRIES + 2; k++)
       host.add_read(addr_t'(rng64()));
-    while (partner.outstanding() < 128 && $realtime - start < 2000.0)
+    while (partner.outstanding() < TRACKER_ENTRIES && $realtime - start < 2000.0)
       wait_ns(10.0);
     wait_ns(100.0);
-    if (partner.outstanding() != 128)
-      fail($sformatf("%0d requests at the expander with the tracker full, expected 128", partner.outstanding()));
+    if (partner.outstanding() != TRACKER_ENTRIES)
+      fail($sformatf("%0d requests at the expander with the tracker full, expected %0d", partner.outstanding(),
+                     TRACKER_ENTRIES));
     partner.hold_new = 0;
     partner.release_held();
     drain(3000.0);
@@ -976,7 +999,7 @@ module kyoton_spa_tb;
     host.core_reset_started();
     core_fall_ns = 0.0;
     partner.skp_extra_per_mille = 150;
-    watchdog_ns = (test == "workload") ? 25000.0 : (test == "hazards") ? 50000.0 : 20000.0;
+    watchdog_ns = (test == "workload") ? 21000.0 + WORKLOAD_DRAIN_NS : (test == "hazards") ? 50000.0 : 20000.0;
     bench_ready = 1;
     note($sformatf("test %s, seed %0d, core_clk %0.4f ns", test, seed, period_ns));
 

@@ -163,7 +163,7 @@ package spa_tb_lane_pkg;
     int lock_losses;
     logic [31:0] out_word[$];
     bit out_marker[$];
-    real out_ns[$];
+    real out_ns[$];                                  // when the word's last bit arrived, one word a tx_clk cycle
 
     function new(int lane);
       this.lane = lane;
@@ -241,7 +241,7 @@ package spa_tb_lane_pkg;
         for (int j = 0; j < 4; j++) begin
           out_word.push_back(block[2 + 32*j +: 32] ^ key_word(lane, word));
           out_marker.push_back(marker_due);
-          out_ns.push_back(now_ns);
+          out_ns.push_back(now_ns - real'(3 - j));
           marker_due = 0;
           word++;
         end

@@ -104,7 +104,8 @@ package spa_tb_partner_pkg;
     int bursts;
     int late_completions;                            // completions of requests from before an INIT
     int last_data_errors;
-    real arrival_ns[$];
+    real arrival_ns[$];                              // end of the flit on the lanes
+    real row_ns;
 
     function new(spa_ref_model model, int skew_bits[LANES]);
       this.model = model;
@@ -509,6 +510,7 @@ package spa_tb_partner_pkg;
             decoder[lane].pop();
           continue;
         end
+        row_ns = decoder[0].out_ns[0];
         for (int lane = 0; lane < LANES; lane++) begin
           accumulator[8*accumulated + 32*lane +: 32] = decoder[lane].out_word[0];
           decoder[lane].pop();
@@ -676,7 +678,7 @@ package spa_tb_partner_pkg;
       if (first_request_ns < 0)
         first_request_ns = now_ns;
       if (record_arrivals)
-        arrival_ns.push_back(now_ns);
+        arrival_ns.push_back(row_ns);
       foreach (held[k]) begin
         if (held[k].session != session)
           continue;

@@ -1,7 +1,7 @@
 // Self-checking testbench of the request engine between a host model and a link partner model.
 module spa_request_engine_tb;
 
-  parameter int ENTRIES = 128;
+  parameter int ENTRIES = 32;
   parameter int MESSAGES = 3000;
 
   typedef struct {

@@ -1,7 +1,7 @@
 // Self-checking testbench of the ordering tracker against a reference model of its entries.
 module spa_tracker_tb;
 
-  parameter int ENTRIES = 128;
+  parameter int ENTRIES = 32;
   parameter int RANDOM_CYCLES = 40000;
 
   typedef struct packed {
