@@ -510,12 +510,15 @@ module kyoton_spa_tb #(
     drain(WORKLOAD_DRAIN_NS);
   endtask
 
+  // Every flit must arrive once, in order and with a good CRC, in both directions, and no read may
+  // reach the expander before an older write to its line has completed there.
   task automatic test_skew_ppm();
     partner.skp_extra_per_mille = 500;
+    partner.reverse_hazards = 1;
     partner.latency_min_ns = 50.0;
     partner.latency_max_ns = 300.0;
-    fresh_lines(16);
-    host.pool_per_mille = 150;
+    fresh_lines(8);
+    host.pool_per_mille = 200;
     host.requests_left = 400;
     host.enabled = 1;
     startup();
@@ -523,9 +526,26 @@ module kyoton_spa_tb #(
     note("lane clocks move from -300 ppm to +300 ppm");
     set_lane_period(1000.3);
     drain(6000.0);
-    if (partner.retries_received != 0 || partner.bad_flits != 0)
-      fail($sformatf("%0d RETRY flits from the block and %0d bad flits at the partner in a run without injected errors",
-                     partner.retries_received, partner.bad_flits));
+    wait_ns(500.0);
+
+    $display("FIGURE flits_to_block_sent %0d", partner.flits_sent);
+    $display("FIGURE flits_to_block_acknowledged %0d", partner.flits_acknowledged);
+    $display("FIGURE flits_from_block_sent %0d", partner.flits_seen);
+    $display("FIGURE flits_from_block_received %0d", partner.flits_taken);
+    $display("FIGURE crc_errors %0d", partner.bad_flits);
+    $display("FIGURE retries_from_block %0d", partner.retries_received);
+    $display("FIGURE retries_from_partner %0d", partner.retries_sent);
+    $display("FIGURE timer_replays %0d", partner.timer_replays);
+    $display("FIGURE hazards_checked %0d", model.hazards_checked);
+    if (partner.retries_received != 0 || partner.retries_sent != 0 || partner.timer_replays != 0
+        || partner.bad_flits != 0)
+      fail($sformatf("%0d RETRY flits from the block, %0d from the partner, %0d timer replays and %0d bad flits at the partner in a run without injected errors",
+                     partner.retries_received, partner.retries_sent, partner.timer_replays, partner.bad_flits));
+    if (partner.flits_acknowledged != partner.flits_sent || partner.flits_taken != partner.flits_seen)
+      fail($sformatf("flits to the block: %0d sent, %0d acknowledged; from the block: %0d sent, %0d received",
+                     partner.flits_sent, partner.flits_acknowledged, partner.flits_seen, partner.flits_taken));
+    if (!model.order_exact || model.hazards_checked < 20)
+      fail($sformatf("only %0d reads were checked behind an older write to their line", model.hazards_checked));
   endtask
 
   task automatic test_hazards();
@@ -601,6 +621,16 @@ module kyoton_spa_tb #(
     partner.latency_max_ns = 150.0;
     offer_sweep();
     fill_tracker();
+
+    $display("FIGURE read_after_write %0d", model.read_after_write);
+    $display("FIGURE write_after_read %0d", model.write_after_read);
+    $display("FIGURE write_after_write %0d", model.write_after_write);
+    $display("FIGURE read_after_read %0d", model.read_after_read);
+    $display("FIGURE reads_together %0d", partner.reads_together);
+    $display("FIGURE tracker_full %0d", partner.full_count);
+    if (model.read_after_write == 0 || model.write_after_read == 0 || model.write_after_write == 0
+        || partner.reads_together == 0 || partner.full_count == 0)
+      fail("a conflict class, two reads of a line at the expander together, or the full tracker was never reached");
   endtask
 
   // Each round holds reads and writes at the expander, then frees the writes one or two a flit
@@ -950,6 +980,7 @@ module kyoton_spa_tb #(
   // RUN
   initial begin : sequencer
     string period_text;
+    string order_note = "";
     int seed;
     int skew_bits [LANES];
     real period_ns;
@@ -995,6 +1026,7 @@ module kyoton_spa_tb #(
       fail("the bench's CRC-16 misses its check value");
     model = new();
     partner = new(model, skew_bits);
+    partner.tracker_entries = TRACKER_ENTRIES;
     host = new(model);
     host.core_reset_started();
     core_fall_ns = 0.0;
@@ -1028,6 +1060,11 @@ module kyoton_spa_tb #(
     note($sformatf("partner: %0d requests, %0d completions, %0d late, %0d RETRY received, %0d sent, %0d bad flits",
                    partner.requests_taken, partner.completions_sent, partner.late_completions,
                    partner.retries_received, partner.retries_sent, partner.bad_flits));
+    if (!model.order_exact)
+      order_note = " until a reset voided requests";
+    note($sformatf("hazards met: %0d read after write, %0d write after read, %0d write after write, %0d read after read (%0d reads beside an older read at the expander), %0d reads checked behind a write%s; all %0d entries in use %0d times",
+                   model.read_after_write, model.write_after_read, model.write_after_write, model.read_after_read,
+                   partner.reads_together, model.hazards_checked, order_note, TRACKER_ENTRIES, partner.full_count));
     if (fail_count == 0)
       $display("BENCH PASS");
     else

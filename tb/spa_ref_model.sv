@@ -26,6 +26,12 @@ package spa_ref_pkg;
     line_t values[$];                                // allowed contents, one unless a reset voided a write
     line_t link_writes[$];                           // writes still to appear on the link, in host order
     bit link_void[$];
+    int reads_taken;
+    int reads_done;                                  // completed by the expander
+    int writes_taken;
+    int writes_done;
+    int read_needs[$];                               // writes older than each read, in host order
+    bit read_hazard[$];                              // one of them was not yet complete when the read was taken
   endclass
 
   class spa_ref_model;
@@ -46,6 +52,16 @@ package spa_ref_pkg;
     real low_from_ns[$];
     real low_until_ns[$];
 
+    // HAZARD COUNTS
+    // A request meets an older one to its line when that one is not yet complete at the expander as
+    // its header is taken. The order check is exact only while no reset has voided a request.
+    int read_after_write;
+    int write_after_read;
+    int write_after_write;
+    int read_after_read;
+    int hazards_checked;
+    bit order_exact;
+
     // COUNTS
     int reads_answered;
     int writes_answered;
@@ -60,6 +76,7 @@ package spa_ref_pkg;
       status_value = 32'h0000_03FF;
       status_mask = 32'h0;
       status_low_checks = 0;
+      order_exact = 1;
     endfunction
 
     function void expect_status_low(logic [31:0] bits, real from_ns, real until_ns);
@@ -118,6 +135,7 @@ package spa_ref_pkg;
       request.line = line;
       request.data = data;
       state = line_state(line);
+      count_hazards(opcode, state);
       if (opcode == HOST_MEM_RD) begin
         request.expect_values = state.values;
       end else begin
@@ -129,6 +147,22 @@ package spa_ref_pkg;
       end
       pending[tag] = request;
       requests++;
+    endfunction
+
+    function void count_hazards(logic [3:0] opcode, spa_ref_line state);
+      bit reads_open = state.reads_taken > state.reads_done;
+      bit writes_open = state.writes_taken > state.writes_done;
+      if (opcode == HOST_MEM_RD) begin
+        read_after_write += writes_open;
+        read_after_read += reads_open;
+        state.read_needs.push_back(state.writes_taken);
+        state.read_hazard.push_back(writes_open);
+        state.reads_taken++;
+      end else begin
+        write_after_read += reads_open;
+        write_after_write += writes_open;
+        state.writes_taken++;
+      end
     endfunction
 
     function void config_request(logic [3:0] opcode, logic [7:0] tag, logic [15:0] index, logic [31:0] value);
@@ -182,6 +216,7 @@ package spa_ref_pkg;
       state.values = request.replaced;
       void'(state.link_writes.pop_back());
       void'(state.link_void.pop_back());
+      state.writes_taken--;
       pending[tag] = null;
     endfunction
 
@@ -256,6 +291,8 @@ package spa_ref_pkg;
     function void void_writes();
       for (int t = 0; t < 256; t++) begin
         spa_ref_request request = pending[t];
+        if (request != null)
+          order_exact = 0;
         if (outstanding_as(request, HOST_MEM_WR)) begin
           spa_ref_line state = lines[request.line];
           foreach (request.replaced[k])
@@ -265,6 +302,18 @@ package spa_ref_pkg;
             state.link_void[k] = 1;
         end
         pending[t] = null;
+      end
+      if (!order_exact)
+        restart_hazard_counts();
+    endfunction
+
+    // Voided requests may never reach the expander, so the hazard counts start again.
+    function void restart_hazard_counts();
+      foreach (lines[line]) begin
+        lines[line].reads_done = lines[line].reads_taken;
+        lines[line].writes_done = lines[line].writes_taken;
+        lines[line].read_needs.delete();
+        lines[line].read_hazard.delete();
       end
     endfunction
 
@@ -302,6 +351,31 @@ package spa_ref_pkg;
       end
       fail($sformatf("MEM_WR on the link to line %h carries data %h.. that is not the next write of that line",
                      line, data[511:448]));
+    endfunction
+
+    // A read may reach the expander only after every older write to its line has completed there.
+    function void read_at_expander(addr_t line);
+      spa_ref_line state;
+      int need;
+      bit hazard;
+      if (!order_exact || !lines.exists(line) || lines[line].read_needs.size() == 0)
+        return;
+      state = lines[line];
+      need = state.read_needs.pop_front();
+      hazard = state.read_hazard.pop_front();
+      if (state.writes_done < need)
+        fail($sformatf("MEM_RD to line %h reached the expander with %0d older writes to it not yet complete",
+                       line, need - state.writes_done));
+      hazards_checked += hazard;
+    endfunction
+
+    function void done_at_expander(addr_t line, bit write);
+      if (!lines.exists(line))
+        return;
+      if (write)
+        lines[line].writes_done++;
+      else
+        lines[line].reads_done++;
     endfunction
 
     function void check_line(addr_t line, line_t data);

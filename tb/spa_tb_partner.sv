@@ -41,6 +41,7 @@ package spa_tb_partner_pkg;
     addr_t slow_line;
     real slow_latency_ns = 1500.0;
     bit hold_new = 0;                                // requests taken now wait for release_held()
+    int tracker_entries = 32;                        // link tags run from 0 to this less one
 
     // LANES
     spa_tb_lane_encoder encoder[LANES];
@@ -104,6 +105,14 @@ package spa_tb_partner_pkg;
     int bursts;
     int late_completions;                            // completions of requests from before an INIT
     int last_data_errors;
+    int flits_sent;                                  // new PROTOCOL flits to the block
+    int flits_acknowledged;
+    int flits_seen;                                  // PROTOCOL flits on the block's lanes, replays included
+    int flits_taken;                                 // taken in sequence with a good CRC
+    int timer_replays;
+    int reads_together;                              // reads that found an older read of their line here
+    int full_count;                                  // times every link tag came to be in use here
+    bit full;
     real arrival_ns[$];                              // end of the flit on the lanes
     real row_ns;
 
@@ -217,6 +226,7 @@ package spa_tb_partner_pkg;
         return flit_seal(flit_make(FLIT_INIT, 7'd0, 7'(rx_expected)));
 
       if (replay_count > 0 && !replaying && now_ns - progress_ns > 1024.0 * core_period_ns) begin
+        timer_replays++;
         replaying = 1;
         replay_next = replay_oldest;
         progress_ns = now_ns;
@@ -250,6 +260,7 @@ package spa_tb_partner_pkg;
           last_data |= slot_last;
         end
         replay[tx_seq] = flit;
+        flits_sent++;
         if (replay_count == 0)
           progress_ns = now_ns;
         replay_count++;
@@ -368,6 +379,10 @@ package spa_tb_partner_pkg;
     function slot_t complete(int index);
       spa_tb_held request = held[index];
       held.delete(index);
+      if (request.session == session) begin
+        full = 0;
+        model.done_at_expander(request.line, request.write);
+      end
       cmp_credits--;
       completions_sent++;
       if (request.session != session)
@@ -551,6 +566,7 @@ package spa_tb_partner_pkg;
         replay_next = ack;
       replay_oldest = ack;
       replay_count -= freed;
+      flits_acknowledged += freed;
       progress_ns = now_ns;
       if (replay_count == 0)
         replaying = 0;
@@ -598,7 +614,9 @@ package spa_tb_partner_pkg;
         end
       end else if (kind == FLIT_PROTOCOL) begin
         int distance = (seq - rx_expected) & 127;
+        flits_seen++;
         if (distance == 0) begin
+          flits_taken++;
           rx_expected = (rx_expected + 1) % 128;
           retry_armed = 0;
           for (int s = 0; s < 4; s++)
@@ -674,14 +692,23 @@ package spa_tb_partner_pkg;
     function void accept_request(bit write, logic [7:0] tag, addr_t line, line_t data);
       spa_tb_held request;
       real ready_ns = now_ns + rng_real(latency_min_ns, latency_max_ns);
+      int in_use = 1;
+      bit read_together = 0;
       requests_taken++;
       if (first_request_ns < 0)
         first_request_ns = now_ns;
       if (record_arrivals)
         arrival_ns.push_back(row_ns);
+      if (tag >= tracker_entries)
+        fail($sformatf("link tag %0d beyond a tracker of %0d entries", tag, tracker_entries));
+      if (!write)
+        model.read_at_expander(line);
       foreach (held[k]) begin
         if (held[k].session != session)
           continue;
+        in_use++;
+        if (!write && !held[k].write && held[k].line == line)
+          read_together = 1;
         if (held[k].tag == tag)
           fail($sformatf("link tag %0d issued again while in use", tag));
         if (held[k].line == line && (write || held[k].write))
@@ -690,6 +717,7 @@ package spa_tb_partner_pkg;
         if (reverse_hazards && held[k].line == line && held[k].ready_ns - 10.0 < ready_ns)
           ready_ns = held[k].ready_ns - 10.0;
       end
+      reads_together += read_together;
       if (slow_line_enabled && line == slow_line)
         ready_ns = now_ns + slow_latency_ns;
       if (ready_ns < now_ns + 20.0)
@@ -706,6 +734,9 @@ package spa_tb_partner_pkg;
       request.data = data;
       request.ready_ns = ready_ns;
       held.push_back(request);
+      if (in_use >= tracker_entries && !full)
+        full_count++;
+      full = in_use >= tracker_entries;
     endfunction
 
   endclass
