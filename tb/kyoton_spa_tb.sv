@@ -110,12 +110,16 @@ module kyoton_spa_tb #(
   localparam int RX = 3;
   localparam int CLOCKS = 11;
 
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
   real half_ps [CLOCKS];
   real phase_ps [CLOCKS];
   longint edges [CLOCKS];
   longint next_ps [CLOCKS];
   bit level [CLOCKS];
   longint core_cycles = 0;
+  bit hold_clocks = 0;                             // stop every functional clock at its next low level
+  bit clocks_stopped = 0;
 
   function automatic longint edge_time(int clock);
     return longint'($rtoi(phase_ps[clock] + real'(edges[clock]) * half_ps[clock] + 0.5));
@@ -136,6 +140,13 @@ module kyoton_spa_tb #(
     now_ns = $realtime;
   endfunction
 
+  function automatic bit any_clock_high();
+    for (int clock = 0; clock < CLOCKS; clock++)
+      if (level[clock])
+        return 1;
+    return 0;
+  endfunction
+
   initial begin : clock_engine
     bit due [CLOCKS];
     longint now_ps;
@@ -149,6 +160,19 @@ module kyoton_spa_tb #(
       next_ps[clock] = edge_time(clock);
     end
     forever begin
+      // Held clocks restart together, each at a new random phase.
+      if (hold_clocks && !any_clock_high()) begin
+        clocks_stopped = 1;
+        wait (!hold_clocks);
+        clocks_stopped = 0;
+        now_ps = longint'($rtoi($realtime * 1000.0 + 0.5));
+        for (int clock = 0; clock < CLOCKS; clock++) begin
+          phase_ps[clock] = real'(now_ps) + rng_real(1.0, 2.0 * half_ps[clock]);
+          edges[clock] = 0;
+          next_ps[clock] = edge_time(clock);
+        end
+      end
+
       next = next_ps[0];
       for (int clock = 1; clock < CLOCKS; clock++)
         if (next_ps[clock] < next)
@@ -159,6 +183,12 @@ module kyoton_spa_tb #(
       now_ns = real'(now_ps) / 1000.0;
       for (int clock = 0; clock < CLOCKS; clock++)
         due[clock] = next_ps[clock] == next;
+      if (hold_clocks)
+        for (int clock = 0; clock < CLOCKS; clock++)
+          if (due[clock] && !level[clock]) begin
+            due[clock] = 0;
+            next_ps[clock] = NEVER;
+          end
       for (int clock = 0; clock < CLOCKS; clock++)
         if (due[clock] && !level[clock])
           before_rise(clock);
@@ -916,6 +946,90 @@ module kyoton_spa_tb #(
     drain(6000.0);
   endtask
 
+  // CAPTURE MODE
+  // With test_mode high every clock root must take scan_clk. The functional clocks stop low, so
+  // whatever moves at the ports was clocked by scan_clk: the lane schedule on tx_data, a tx reset
+  // reaching tx_data, and a core reset closing host_req and then sending TAGS_VOID. A whole reset
+  // in functional mode follows, as after power-on.
+  task automatic scan_cycles(int count);
+    repeat (count) begin
+      #2.5;
+      scan_clk = 1;
+      #2.5;
+      scan_clk = 0;
+    end
+    stamp();
+  endtask
+
+  task automatic capture_mode();
+    logic [7:0][31:0] frozen;
+    int cycles;
+    note("capture mode: functional clocks stopped, scan_clk runs every domain");
+    ports_live = 0;
+    partner.strict_resume_ns = 1.0e30;
+    hold_clocks = 1;
+    wait (clocks_stopped);
+    host_req_valid = 0;
+    host_rsp_ready = 1;
+    wait_ns(3.0);
+    test_mode = 1;
+    wait_ns(3.0);
+
+    frozen = tx_data;
+    wait_ns(20.0);
+    if (tx_data != frozen)
+      fail("tx_data moved with every clock stopped");
+    scan_cycles(8);
+    if (tx_data == frozen)
+      fail("tx_data stood still over 8 scan_clk cycles in capture mode");
+
+    tx_rst_n = 0;
+    wait_ns(20.0);
+    if (tx_data == 0)
+      fail("tx_data fell to zero in a tx reset with no clock running");
+    for (cycles = 0; cycles < 8 && tx_data != 0; cycles++)
+      scan_cycles(1);
+    if (tx_data != 0)
+      fail("a tx reset did not reach tx_data within 8 scan_clk cycles");
+    tx_rst_n = 1;
+    scan_cycles(4);
+
+    if (!host_req_ready)
+      fail("host_req_ready low in capture mode before a core reset");
+    core_rst_n = 0;
+    wait_ns(20.0);
+    if (!host_req_ready)
+      fail("host_req_ready fell in a core reset with no clock running");
+    for (cycles = 0; cycles < 16 && host_req_ready; cycles++)
+      scan_cycles(1);
+    if (host_req_ready)
+      fail("a core reset did not close host_req within 16 scan_clk cycles");
+    core_rst_n = 1;
+    for (cycles = 0; cycles < 64 && !(host_rsp_valid && host_rsp_sop && host_rsp_hdr[3:0] == RSP_TAGS_VOID); cycles++)
+      scan_cycles(1);
+    if (!(host_rsp_valid && host_rsp_sop && host_rsp_hdr[3:0] == RSP_TAGS_VOID))
+      fail("no TAGS_VOID on host_rsp within 64 scan_clk cycles of a core reset in capture mode");
+    else
+      note($sformatf("capture mode: TAGS_VOID after %0d scan_clk cycles", cycles));
+    scan_cycles(2);
+
+    core_rst_n = 0;
+    emu_rst_n = 0;
+    tx_rst_n = 0;
+    rx_rst_n = '0;
+    host_rsp_ready = 0;
+    scan_cycles(8);
+    test_mode = 0;
+    wait_ns(3.0);
+    host.core_reset_started();
+    model.void_emu();
+    core_fall_ns = now_ns;
+    hold_clocks = 0;
+    wait_ns(50.0);
+    startup();
+    partner.strict_resume_ns = now_ns + 500.0;
+  endtask
+
   task automatic test_reset_tx();
     partner.latency_min_ns = 60.0;
     partner.latency_max_ns = 300.0;
@@ -930,6 +1044,11 @@ module kyoton_spa_tb #(
       wait_ns(rng_real(100.0, 200.0));
     end
     host.requests_left = 0;
+    drain(6000.0);
+
+    capture_mode();
+    add_access();
+    host.requests_left = 40;
     drain(6000.0);
   endtask
 
