@@ -555,7 +555,7 @@ module kyoton_spa_tb #(
     wait_ns(1500.0);
     note("lane clocks move from -300 ppm to +300 ppm");
     set_lane_period(1000.3);
-    drain(6000.0);
+    drain(12000.0);
     wait_ns(500.0);
 
     $display("FIGURE flits_to_block_sent %0d", partner.flits_sent);
