@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
 They worked concrete cases through it and reported faults that they could show.
 A second review of the plan, by reading alone, added cases S1 to S4.
 The change of unit order in the floorplan (the response group beside the deskew unit, the replay stacks at the east end) was reviewed the same way by a reader who had no part in it, on a trial layout; its cases are F1 to F8.
-Bench runs are named by their ``+test=`` argument, as listed in the verification plan.
+Bench runs are named by their ``+test=`` argument, as listed in the verification plan, and run at the default 32 tracker entries unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
      - After a core reset a new write gets link tag 0 and is retired by a stale completion; after an emu reset the next header is taken as a data beat.
      - serious
      - Core reset ends the session and initialises the link; emu reset drops partial messages and holds ``host_req_ready`` low until old requests have drained.
-     - bench ``reset_core`` and ``reset_emu`` with read-after-write checks after the reset
+     - bench ``reset_core`` and ``reset_emu`` with read-after-write checks after the reset, and the ordering check at the expander
    * - R7
      - One lane stopping overflows the other deskew FIFOs in about 10 ns, and flit framing is lost for good.
      - serious
@@ -70,12 +70,12 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
      - Unequal ``SKP`` lengths add 16 bytes of marker spread to 5 ns of skew, about 10 FIFO entries against seven and some margin.
      - minor
      - Deskew FIFOs of 16 entries; the partner model sends unequal ``SKP`` lengths.
-     - bench ``skew_ppm``
+     - bench ``skew_ppm`` (every flit delivered each way, no read passing a matching write)
    * - R12
      - The request queue cannot read and write its SRAM in one cycle, so issue falls to about 0.8 a cycle while the host enqueues.
      - minor
      - Dequeue wins, a register bypass serves an empty queue, and the host request FIFO absorbs waiting enqueues.
-     - bench ``hazards`` (issue rate after a long stall clears)
+     - bench ``hazards`` at 128 entries (``TRACKER_ENTRIES=128 scripts/run_bench.sh``), issue rate after a long stall clears; at 32 entries only 31 reads can be timed and a copy of the RTL that loses an issue cycle to each enqueue passes
    * - R13
      - The lane latency budget left out the pointer's flight to its first synchronizer flop.
      - minor
@@ -95,7 +95,7 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
      - Entries 0 to 4 valid, entry 5 offered; entry 2 retires as write A issues into 5; the rule "second lowest free after an issue" offers 5 again and overwrites A, so a later read passes A or two requests share link tag 5.
      - serious
      - The offer is kept until a request issues into it; the successor is the lowest free entry with the offer masked out.
-     - tracker unit test (this case); pipeline model with a lower retire beside an issue; bench ``hazards`` (offer sweep with lower retires beside issues)
+     - tracker unit test at 32 entries (this case); pipeline model with a lower retire beside an issue; bench ``hazards`` (offer sweep of ten rounds with lower retires beside issues, tracker full 50 times)
    * - S2
      - After a core reset, a write accepted by the expander before the reset can complete after a new write to the same line, or retire a new request's entry.
      - serious

@@ -6,6 +6,11 @@ It was written from the Kyoton-SPA interface and the specification, not from the
 Three models surround the design: a host on the host stream, a link partner that plays the memory expander on the eight lane pairs, and a reference model that gives the expected answer of every host request.
 Every run prints ``BENCH PASS`` as its last line only when every check has passed, and ``BENCH FAIL`` with a reason otherwise.
 
+The bench has its own ``TRACKER_ENTRIES`` parameter, 32 by default, and sizes every expectation that depends on the tracker from it.
+Sign-off does not let a bench override the design's parameters, so the bench's value must equal the design's default.
+A run at another size goes through ``scripts/run_bench.sh``, which builds a copy of the top with that default, for example ``TRACKER_ENTRIES=128 scripts/run_bench.sh "+test=hazards"``.
+A design larger than the bench's value fails on the first link tag at or above it, and a smaller one fails ``hazards``, as builds with the two values crossed showed.
+
 Bench structure
 ---------------
 
@@ -32,8 +37,8 @@ Edge times are kept in picoseconds from an exact phase and half period, so a per
      - 4000 ps
      - random phase
    * - ``scan_clk``
-     - held at 0
-     - ``test_mode``, ``scan_en`` and ``scan_in`` also held at 0
+     - 5 ns in the capture phase of ``reset_tx``, held at 0 otherwise
+     - ``test_mode`` is 1 only in that phase; ``scan_en`` and ``scan_in`` are held at 0
 
 The eight lanes come from one transmitter in the expander, so their recovered clocks share its frequency and differ in phase and skew.
 Lane skew is a per-lane offset of up to 160 bits (5 ns) ahead of the first ``EIEOS``.
@@ -56,6 +61,8 @@ The partner's transaction layer takes ``MEM_RD`` and ``MEM_WR`` messages and fai
 * a request without a credit of its class;
 * a link tag issued again while in use;
 * a read issued while an older write to its line is outstanding, or a write issued while an older read or write to its line is outstanding;
+* a read that reaches the expander before every write to its line that the host sent ahead of it has completed there, including writes still inside the block;
+* a link tag at or above ``TRACKER_ENTRIES``;
 * a write whose data is not the next write to that line in host order;
 * a ``CREDIT`` message that returns completion credits beyond the block's grant, or a slot or flit field that must be zero and is not.
 
@@ -87,6 +94,20 @@ At the end of a run every request must have been answered, the partner must hold
 A write outstanding at a core or emu reset may or may not reach the expander, so its line is then allowed to hold the old or the new data until the host writes it again.
 A write cut short by an emu reset or by a new ``sop`` must never reach the expander.
 
+Hazard and tracker counts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model sorts every memory request when its header moves by what it meets on its line: an older request that the expander has not yet completed.
+A read meeting a write, a write meeting a read, a write meeting a write and a read meeting a read are counted apart.
+For each read the model also keeps how many older writes to its line the host sent, and the ordering check above compares that with the writes the expander has completed when the read arrives.
+A read that met a write is counted as checked when it arrives.
+The partner counts the reads that find an older read of their line held at the expander, and how often every link tag comes to be in use there (the tracker is then full).
+
+Every run prints these counts on a line starting ``hazards met``.
+A core or emu reset that voids requests ends the ordering check for the rest of its run, because a voided request may never reach the expander, and the line then says so.
+``hazards`` prints the counts as figures and fails when any conflict class, two reads of one line held together, or the full tracker is never reached.
+``skew_ppm`` fails with fewer than 20 reads checked behind a write.
+
 Checks around resets
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -101,6 +122,7 @@ A reset pin reaches its logic through a synchronizer, so each check starts a few
 * The block sends a ``RETRY`` within 600 ns of the end of a lane reset or of a lane losing lock.
 * Lane lock and the in-sync bit of ``STATUS`` read 0 while a lane is held in reset, and after a lane loses lock until its next ``EIEOS`` arrives.
   A ``STATUS`` read is judged only when its header moved 30 ns or more after the lane lost lock and its answer was taken before the lane could lock again.
+* In capture mode (``test_mode`` 1, ``scan_en`` 0) with every functional clock stopped, nothing moves at the ports until ``scan_clk`` runs. ``tx_data`` then changes within 8 ``scan_clk`` cycles, a tx reset clears it within 8, a core reset drops ``host_req_ready`` within 16, and ``TAGS_VOID`` is offered within 64 cycles after the core reset ends.
 
 Each reset falls at a random phase of the other clocks, and an access follows at once.
 The host keeps a request shown through a core reset.
@@ -121,13 +143,13 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - what it checks
      - review rows
    * - ``workload``
-     - Reads at the full host rate, host always ready, expander latency 0.9 to 1.1 us. Prints ``FIGURE read_lines_per_us`` over 10 us after the ramp. The figure is not a pass criterion here, every other check is.
+     - Reads at the full host rate, host always ready, expander latency 0.9 to 1.1 us. Prints ``FIGURE read_lines_per_us`` over 10 us after the ramp. The figure is not a pass criterion here, every other check is. All 256 host tags are in use when the host stops, so the drain may take 256 reads at the tracker's rate (10.9 us at 32 entries).
      - throughput goal
    * - ``skew_ppm``
-     - 5 ns of lane skew, unequal ``SKP`` ordered sets, lanes at 999.7 ps then 1000.3 ps. Mixed traffic with some shared lines. No ``RETRY`` and no bad flit anywhere, and no read passing a matching write.
+     - 5 ns of lane skew, unequal ``SKP`` ordered sets, lanes at 999.7 ps then 1000.3 ps. Mixed traffic with 20% of requests on 8 shared lines, requests to one line completed newest first. Prints flits sent and received each way, CRC errors, ``RETRY`` flits each way, timer replays and reads checked behind a write. Fails on any error, ``RETRY`` or replay, on a flit not acknowledged or not received, on a read passing a matching write, and below 20 reads checked.
      - R11
    * - ``hazards``
-     - Six shared lines, 40% writes, newer requests to a line completed before older ones. Then a write held 400 ns and a read of its line, with 140 reads sent behind them at the full host rate, so the queue drains while the host still fills it. The burst runs five times, because an ordered set on the lanes delays arrivals wherever it falls. Prints ``FIGURE issue_per_cycle_after_stall``, the best of the five rates over the first 120 reads at the partner, and fails below 0.88. The RTL measured 0.92 to 0.96 over several seeds, and a behavioural model of the block that loses an issue cycle to each enqueue 0.81 to 0.84. Then the offer sweep: in each round a held write stalls a read of its line with 24 reads queued behind, and that write and 3 to 15 more held writes complete one or two a flit while the queue drains, so lower entries retire in the cycles of issues. Reads held at the expander raise the start of each round by five entries. Every request must get its own answer, and 128 reads held at the expander must all issue at the end.
+     - Six shared lines, 40% writes, newer requests to a line completed before older ones. Then a write held 400 ns and a read of its line, with 140 reads sent behind them at the full host rate, so the queue drains while the host still fills it. The burst runs five times, because an ordered set on the lanes delays arrivals wherever it falls. Prints ``FIGURE issue_per_cycle_after_stall``, the best of the five rates over the reads that find a free entry (``TRACKER_ENTRIES`` less one, at most 120), and fails below 0.88. Then the offer sweep: in each round a held write stalls a read of its line with a quarter of the tracker plus 4 reads queued behind (at most 24), and that write and 3 to 15 more held writes (7 in later rounds at 32 entries) complete one or two a flit while the queue drains, so lower entries retire in the cycles of issues. Reads held at the expander raise the start of each later round (by 2 entries at 32, 5 at 128), which gives ten rounds at 32 entries. Every request must get its own answer, and ``TRACKER_ENTRIES`` reads held at the expander must all issue at the end, and no more. Prints the hazard and tracker counts as figures and fails if any is zero.
      - R12, S1
    * - ``min_credit``
      - The partner grants one ``REQ`` and one ``RWD`` credit and returns them 5 to 30 ns after each request.
@@ -151,14 +173,14 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - Six emu resets in mid-traffic, every other one three ``emu_clk`` cycles long, each followed by a register read in the first cycle after it.
      - R4, R6
    * - ``reset_tx``
-     - Three tx resets in mid-traffic.
+     - Three tx resets in mid-traffic. Then capture mode: the functional clocks stop low, ``test_mode`` rises and ``scan_clk`` runs, and ``tx_data``, a tx reset and a core reset must show that the tx, core and emu clock roots follow ``scan_clk``. Every domain is then reset in functional mode, as at power-on, and traffic runs again.
      - R4, R5, R7
    * - ``reset_rx``
      - Every lane reset alone, each starting at its own word of the schedule, for 5 to 80 ns. Then every lane made to lose lock just ahead of a ``SKP`` ordered set, with ``STATUS`` read while it must be unlocked, and noise on one lane. At least 16 ``STATUS`` reads must fall where a lane had to be unlocked.
      - R4, R7
 
 A run is built with Verilator (``--binary --timing``) from the bench packages in dependency order (``spa_tb_pkg``, ``spa_ref_model``, ``spa_tb_lane``, ``spa_tb_partner``, ``spa_tb_host``, then the top ``kyoton_spa_tb``) and the RTL file list.
-Every run has a watchdog on simulated time: 25 us for ``workload``, 50 us for ``hazards`` and 20 us for the others.
+Every run has a watchdog on simulated time: 21 us plus the workload's drain limit for ``workload`` (31.9 us at 32 entries), 50 us for ``hazards`` and 20 us for the others.
 
 Choices where the interface is silent
 -------------------------------------
@@ -166,17 +188,68 @@ Choices where the interface is silent
 * The interface lets a host port move a beat on the first three ``emu_clk`` edges after ``emu_rst_n`` falls, and the bench allows exactly that. It gives no latency on ``tx_data``, where the bench allows five ``tx_clk`` edges.
 * Nor does it give the delay from a lane's pins to its lock bit in the core, so a ``STATUS`` read is judged from 30 ns after the lane lost lock, which covers the three ``emu_clk`` cycles of the ``STATUS`` synchronizers and the lane's own pipeline.
 * The lane clocks are one frequency with eight phases, because one transmitter drives the eight lanes; ``skew_ppm`` moves that frequency from one side of ``core_clk`` to the other.
+* The specification gives no latency in capture mode. The limits of 8, 16 and 64 ``scan_clk`` cycles are the bench's, well above what the design needs there (``TAGS_VOID`` came 9 cycles after the core reset ended).
 * What becomes of the data beats of a write whose header moved just before a core reset is not stated, so core resets are placed where the host shows no write.
 * Requests still in the host request FIFO at an emu reset may be lost, so their writes are treated like voided ones.
+
+Results at 32 entries
+---------------------
+
+The figures below come from sign-off's lock, design and bench groups (``make check-function``) on commit d07b6a0, where all twelve runs pass with their default seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figure
+     - value
+   * - ``workload``
+     - read lines per microsecond (goal at least 27.5)
+     - 30.0
+   * - ``skew_ppm``
+     - flits to the block, sent and acknowledged
+     - 693 and 693
+   * - ``skew_ppm``
+     - flits from the block, sent and received
+     - 560 and 560
+   * - ``skew_ppm``
+     - CRC errors, ``RETRY`` from the block and from the partner, timer replays
+     - 0, 0, 0, 0
+   * - ``skew_ppm``
+     - reads checked behind an older write to their line
+     - 34
+   * - ``hazards``
+     - read after write, write after read, write after write, read after read
+     - 37, 21, 19, 26
+   * - ``hazards``
+     - reads held at the expander beside an older read of their line
+     - 8
+   * - ``hazards``
+     - times the tracker was full
+     - 50
+   * - ``hazards``
+     - issue per core cycle after a stall (best of five bursts)
+     - 1.02
+
+At 32 entries only 31 reads after the stall find a free entry, which is too short a window for the issue rate.
+A copy of the RTL whose request queue gives a waiting enqueue the SRAM ahead of a dequeue passes ``hazards`` at 32 entries (1.02) and fails it at 128 (0.84).
+The rate check therefore stands on the run at 128 entries, where ``TRACKER_ENTRIES=128 scripts/run_bench.sh`` on the same commit passes all twelve runs, with 0.95 issues per cycle and 123.6 read lines per microsecond.
+
+The ordering check was seen to fail once: a copy of the RTL whose tracker lets a read pass an older write to its line fails ``skew_ppm`` with a read that reached the expander before that write completed.
+The reach checks of ``hazards`` and ``skew_ppm`` were seen to fail on copies of the bench with no writes in the random traffic of ``hazards`` and no shared lines in ``skew_ppm``.
+
+Gate-level runs of the bench (sign-off's ``gatesim``) were not run here, so the capture phase of ``reset_tx`` has run on the RTL only.
 
 Mutants and coverage
 --------------------
 
-The sign-off mutant check (``make check-mutants``) drew 30 mutants over all modules and 20 in control logic.
-On the bench of this section the benches caught 29 of 30 and 16 of 20, against bars of 85% and 70%.
-Coverage over all twelve runs is 99.7% of lines and 99.4% of branches.
+Sign-off's coverage check (``make check-coverage``) on commit d07b6a0 counts 99.7% of lines and 99.6% of branches over all twelve runs, against 90%.
 
-Five mutants survive.
+Its mutant check (``make check-mutants``) on the same commit drew 30 mutants over all modules and 20 in control logic.
+The benches caught 29 of 30 and 17 of 20, against bars of 26 and 14.
+The mutant that holds ``test_mode`` at 0 at the core clock mux is caught by the capture phase of ``reset_tx``; copies of the RTL with that mutant, or with ``test_mode`` held at 0 at the emu or tx clock mux, fail the run, and the run passes on the RTL.
+
+Four mutants survive.
 Each was traced in the RTL, and none changes what the ports show, so no test at the ports can catch it:
 
 .. list-table::
@@ -185,12 +258,10 @@ Each was traced in the RTL, and none changes what the ports show, so no test at 
    * - mutant
      - why the ports cannot show it
    * - ``spa_async_fifo.sv:131``, ``~wr_open_next`` inverted in the host request FIFO's ``wr_peer_seen``
-     - the response FIFO's own flag, which follows the same handshake, is ORed with it and always covers it
+     - the flag then falls while the FIFO is still closed, but everything it gates (``host_req_ready``, ``TAGS_VOID``) also waits for both FIFOs to be open, and the response FIFO's own flag is ORed with it
    * - ``spa_response_buffer.sv:44``, ``push_a_valid`` stuck at 1
      - the buffer holds 16 entries only when the lookup stages are empty, so the entry that it overwrites is popped in that cycle
    * - ``spa_lane_rx.sv:100``, reset value of ``word_valid`` inverted
      - the stale word is flushed, because the deskew unit's ``locked`` register is still 0 in the first cycle after reset
    * - ``spa_async_fifo.sv:95``, ``wr_stop_req`` stuck at 1 in ``wr_clear``
      - the extra clear hits a pointer that is already zero while the port is closed
-   * - ``spa_clock_mux.sv:9``, ``test_mode`` stuck at 0
-     - ``test_mode`` is 0 in every functional run; the scan shift check exercises the mux
