@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 
-module kyoton_spa_tb;
+// Sign-off forbids the bench to override the design's parameters, so TRACKER_ENTRIES must equal the
+// design's default. A run at another size builds the design with that default (scripts/run_bench.sh).
+module kyoton_spa_tb #(
+  parameter int TRACKER_ENTRIES = 32
+);
 
   import spa_tb_pkg::*;
   import spa_ref_pkg::*;
@@ -106,12 +110,16 @@ module kyoton_spa_tb;
   localparam int RX = 3;
   localparam int CLOCKS = 11;
 
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
   real half_ps [CLOCKS];
   real phase_ps [CLOCKS];
   longint edges [CLOCKS];
   longint next_ps [CLOCKS];
   bit level [CLOCKS];
   longint core_cycles = 0;
+  bit hold_clocks = 0;                             // stop every functional clock at its next low level
+  bit clocks_stopped = 0;
 
   function automatic longint edge_time(int clock);
     return longint'($rtoi(phase_ps[clock] + real'(edges[clock]) * half_ps[clock] + 0.5));
@@ -132,6 +140,13 @@ module kyoton_spa_tb;
     now_ns = $realtime;
   endfunction
 
+  function automatic bit any_clock_high();
+    for (int clock = 0; clock < CLOCKS; clock++)
+      if (level[clock])
+        return 1;
+    return 0;
+  endfunction
+
   initial begin : clock_engine
     bit due [CLOCKS];
     longint now_ps;
@@ -145,6 +160,19 @@ module kyoton_spa_tb;
       next_ps[clock] = edge_time(clock);
     end
     forever begin
+      // Held clocks restart together, each at a new random phase.
+      if (hold_clocks && !any_clock_high()) begin
+        clocks_stopped = 1;
+        wait (!hold_clocks);
+        clocks_stopped = 0;
+        now_ps = longint'($rtoi($realtime * 1000.0 + 0.5));
+        for (int clock = 0; clock < CLOCKS; clock++) begin
+          phase_ps[clock] = real'(now_ps) + rng_real(1.0, 2.0 * half_ps[clock]);
+          edges[clock] = 0;
+          next_ps[clock] = edge_time(clock);
+        end
+      end
+
       next = next_ps[0];
       for (int clock = 1; clock < CLOCKS; clock++)
         if (next_ps[clock] < next)
@@ -155,6 +183,12 @@ module kyoton_spa_tb;
       now_ns = real'(now_ps) / 1000.0;
       for (int clock = 0; clock < CLOCKS; clock++)
         due[clock] = next_ps[clock] == next;
+      if (hold_clocks)
+        for (int clock = 0; clock < CLOCKS; clock++)
+          if (due[clock] && !level[clock]) begin
+            due[clock] = 0;
+            next_ps[clock] = NEVER;
+          end
       for (int clock = 0; clock < CLOCKS; clock++)
         if (due[clock] && !level[clock])
           before_rise(clock);
@@ -470,6 +504,12 @@ module kyoton_spa_tb;
   endtask
 
   // TESTS
+  // All 256 host tags are in use when the workload stops, so the drain takes 256 reads at the
+  // tracker's rate with the longest expander latency.
+  localparam real WORKLOAD_DRAIN_NS = 1100.0 * (256.0 / real'(TRACKER_ENTRIES) + 1.0) + 1000.0;
+  localparam int BURST_READS = 140;
+  localparam int TIMED_READS = (TRACKER_ENTRIES - 1 < 120) ? TRACKER_ENTRIES - 1 : 120;
+
   task automatic test_workload();
     real first_ns;
     real start_ns;
@@ -497,25 +537,45 @@ module kyoton_spa_tb;
     $display("FIGURE read_lines_per_us %0.1f", figure);
     note($sformatf("first answer at %0.0f ns, window %0.0f to %0.0f ns", first_ns, start_ns, $realtime));
     host.requests_left = 0;
-    drain(4000.0);
+    drain(WORKLOAD_DRAIN_NS);
   endtask
 
+  // Every flit must arrive once, in order and with a good CRC, in both directions, and no read may
+  // reach the expander before an older write to its line has completed there.
   task automatic test_skew_ppm();
     partner.skp_extra_per_mille = 500;
+    partner.reverse_hazards = 1;
     partner.latency_min_ns = 50.0;
     partner.latency_max_ns = 300.0;
-    fresh_lines(16);
-    host.pool_per_mille = 150;
+    fresh_lines(8);
+    host.pool_per_mille = 200;
     host.requests_left = 400;
     host.enabled = 1;
     startup();
     wait_ns(1500.0);
     note("lane clocks move from -300 ppm to +300 ppm");
     set_lane_period(1000.3);
-    drain(6000.0);
-    if (partner.retries_received != 0 || partner.bad_flits != 0)
-      fail($sformatf("%0d RETRY flits from the block and %0d bad flits at the partner in a run without injected errors",
-                     partner.retries_received, partner.bad_flits));
+    drain(12000.0);
+    wait_ns(500.0);
+
+    $display("FIGURE flits_to_block_sent %0d", partner.flits_sent);
+    $display("FIGURE flits_to_block_acknowledged %0d", partner.flits_acknowledged);
+    $display("FIGURE flits_from_block_sent %0d", partner.flits_seen);
+    $display("FIGURE flits_from_block_received %0d", partner.flits_taken);
+    $display("FIGURE crc_errors %0d", partner.bad_flits);
+    $display("FIGURE retries_from_block %0d", partner.retries_received);
+    $display("FIGURE retries_from_partner %0d", partner.retries_sent);
+    $display("FIGURE timer_replays %0d", partner.timer_replays);
+    $display("FIGURE hazards_checked %0d", model.hazards_checked);
+    if (partner.retries_received != 0 || partner.retries_sent != 0 || partner.timer_replays != 0
+        || partner.bad_flits != 0)
+      fail($sformatf("%0d RETRY flits from the block, %0d from the partner, %0d timer replays and %0d bad flits at the partner in a run without injected errors",
+                     partner.retries_received, partner.retries_sent, partner.timer_replays, partner.bad_flits));
+    if (partner.flits_acknowledged != partner.flits_sent || partner.flits_taken != partner.flits_seen)
+      fail($sformatf("flits to the block: %0d sent, %0d acknowledged; from the block: %0d sent, %0d received",
+                     partner.flits_sent, partner.flits_acknowledged, partner.flits_seen, partner.flits_taken));
+    if (!model.order_exact || model.hazards_checked < 20)
+      fail($sformatf("only %0d reads were checked behind an older write to their line", model.hazards_checked));
   endtask
 
   task automatic test_hazards();
@@ -524,6 +584,7 @@ module kyoton_spa_tb;
     real last_ns;
     real rate;
     real best;
+    int timed;
     partner.reverse_hazards = 1;
     partner.latency_min_ns = 40.0;
     partner.latency_max_ns = 250.0;
@@ -539,7 +600,10 @@ module kyoton_spa_tb;
     // The stall clears while the host is still sending, so the queue drains and fills in the
     // same cycles. Completions wait 600 ns or more, so none shares the link with the burst.
     // An ordered set on the lanes holds arrivals back for about 12 ns wherever it falls, so the
-    // burst runs five times and the fastest counts.
+    // burst runs five times and the fastest counts. Only the reads that find a free entry are
+    // timed, and since requests reach the partner a flit at a time, the rate counts the reads
+    // in the flits after the first. At 32 entries that leaves 31 reads, too few to tell an issue
+    // cycle lost to each enqueue from none, so the rate is judged at 128 entries.
     partner.slow_latency_ns = 400.0;
     partner.latency_min_ns = 600.0;
     partner.latency_max_ns = 800.0;
@@ -554,17 +618,22 @@ module kyoton_spa_tb;
       partner.arrival_ns.delete();
       host.add_write(slow_line, rng_line());
       host.add_read(slow_line);
-      for (int k = 0; k < 140; k++)
+      for (int k = 0; k < BURST_READS; k++)
         host.add_read(addr_t'(rng64()));
       drain(6000.0);
-      if (partner.arrival_ns.size() != 142) begin
-        fail($sformatf("expected 142 requests at the expander, saw %0d", partner.arrival_ns.size()));
+      if (partner.arrival_ns.size() != BURST_READS + 2) begin
+        fail($sformatf("expected %0d requests at the expander, saw %0d", BURST_READS + 2, partner.arrival_ns.size()));
         break;
       end
       first_ns = partner.arrival_ns[1];
-      last_ns = partner.arrival_ns[121];
-      rate = 120.0 * core_period_ns / (last_ns - first_ns);
-      note($sformatf("burst %0d: 120 reads in %0.1f ns after the stall, %0.2f a core cycle", burst, last_ns - first_ns, rate));
+      last_ns = partner.arrival_ns[TIMED_READS + 1];
+      timed = 0;
+      foreach (partner.arrival_ns[k])
+        if (partner.arrival_ns[k] > first_ns && partner.arrival_ns[k] <= last_ns)
+          timed++;
+      rate = real'(timed) * core_period_ns / (last_ns - first_ns);
+      note($sformatf("burst %0d: %0d reads in %0.1f ns after the stall, %0.2f a core cycle", burst, timed,
+                     last_ns - first_ns, rate));
       if (rate > best)
         best = rate;
       if (first_ns - partner.arrival_ns[0] < 390.0)
@@ -582,20 +651,33 @@ module kyoton_spa_tb;
     partner.latency_max_ns = 150.0;
     offer_sweep();
     fill_tracker();
+
+    $display("FIGURE read_after_write %0d", model.read_after_write);
+    $display("FIGURE write_after_read %0d", model.write_after_read);
+    $display("FIGURE write_after_write %0d", model.write_after_write);
+    $display("FIGURE read_after_read %0d", model.read_after_read);
+    $display("FIGURE reads_together %0d", partner.reads_together);
+    $display("FIGURE tracker_full %0d", partner.full_count);
+    if (model.read_after_write == 0 || model.write_after_read == 0 || model.write_after_write == 0
+        || partner.reads_together == 0 || partner.full_count == 0)
+      fail("a conflict class, two reads of a line at the expander together, or the full tracker was never reached");
   endtask
 
   // Each round holds reads and writes at the expander, then frees the writes one or two a flit
   // while a queued burst issues. The first rounds start near the bottom of the tracker, and
-  // later ones hold 5 more reads below the writes each time.
+  // later ones hold a few more reads below the writes each time (5 at 128 entries, 2 at 32).
   task automatic offer_sweep();
     int fillers = 0;
+    int behind = (TRACKER_ENTRIES / 4 + 4 < 24) ? TRACKER_ENTRIES / 4 + 4 : 24;
+    int late_writes = (TRACKER_ENTRIES / 4 - 1 < 15) ? TRACKER_ENTRIES / 4 - 1 : 15;
+    int step = (TRACKER_ENTRIES + 25) / 26;
     for (int round = 0; ; round++) begin
-      int writes = (round < 3) ? 4 * round + 3 : 15;
-      int add = (round < 3) ? 0 : (round == 3) ? rng_below(5) : 5;
+      int writes = (round < 3) ? 4 * round + 3 : late_writes;
+      int add = (round < 3) ? 0 : (round == 3) ? rng_below(step) : step;
       addr_t stall_line = addr_t'(rng64());
       addr_t write_lines[$];
       real start;
-      if (fillers + add + writes + 24 > 128)
+      if (fillers + add + writes + behind > TRACKER_ENTRIES)
         break;
       fillers += add;
       partner.hold_new = 1;
@@ -607,7 +689,7 @@ module kyoton_spa_tb;
         host.add_write(write_lines[k], rng_line());
       end
       host.add_read(stall_line);
-      for (int k = 0; k < 24; k++)
+      for (int k = 0; k < behind; k++)
         host.add_read(addr_t'(rng64()));
       while (!(host.idle() && !host.presenting && partner.outstanding() == fillers + writes + 1) && $realtime < watchdog_ns)
         wait_ns(5.0);
@@ -630,17 +712,18 @@ module kyoton_spa_tb;
     drain(3000.0);
   endtask
 
-  // The tracker has 128 entries, so 128 requests held at the expander must all issue.
+  // Every entry must issue while the expander holds them all, and no more than that.
   task automatic fill_tracker();
     real start = $realtime;
     partner.hold_new = 1;
-    for (int k = 0; k < 130; k++)
+    for (int k = 0; k < TRACKER_ENTRIES + 2; k++)
       host.add_read(addr_t'(rng64()));
-    while (partner.outstanding() < 128 && $realtime - start < 2000.0)
+    while (partner.outstanding() < TRACKER_ENTRIES && $realtime - start < 2000.0)
       wait_ns(10.0);
     wait_ns(100.0);
-    if (partner.outstanding() != 128)
-      fail($sformatf("%0d requests at the expander with the tracker full, expected 128", partner.outstanding()));
+    if (partner.outstanding() != TRACKER_ENTRIES)
+      fail($sformatf("%0d requests at the expander with the tracker full, expected %0d", partner.outstanding(),
+                     TRACKER_ENTRIES));
     partner.hold_new = 0;
     partner.release_held();
     drain(3000.0);
@@ -863,6 +946,90 @@ module kyoton_spa_tb;
     drain(6000.0);
   endtask
 
+  // CAPTURE MODE
+  // With test_mode high every clock root must take scan_clk. The functional clocks stop low, so
+  // whatever moves at the ports was clocked by scan_clk: the lane schedule on tx_data, a tx reset
+  // reaching tx_data, and a core reset closing host_req and then sending TAGS_VOID. A whole reset
+  // in functional mode follows, as after power-on.
+  task automatic scan_cycles(int count);
+    repeat (count) begin
+      #2.5;
+      scan_clk = 1;
+      #2.5;
+      scan_clk = 0;
+    end
+    stamp();
+  endtask
+
+  task automatic capture_mode();
+    logic [7:0][31:0] frozen;
+    int cycles;
+    note("capture mode: functional clocks stopped, scan_clk runs every domain");
+    ports_live = 0;
+    partner.strict_resume_ns = 1.0e30;
+    hold_clocks = 1;
+    wait (clocks_stopped);
+    host_req_valid = 0;
+    host_rsp_ready = 1;
+    wait_ns(3.0);
+    test_mode = 1;
+    wait_ns(3.0);
+
+    frozen = tx_data;
+    wait_ns(20.0);
+    if (tx_data != frozen)
+      fail("tx_data moved with every clock stopped");
+    scan_cycles(8);
+    if (tx_data == frozen)
+      fail("tx_data stood still over 8 scan_clk cycles in capture mode");
+
+    tx_rst_n = 0;
+    wait_ns(20.0);
+    if (tx_data == 0)
+      fail("tx_data fell to zero in a tx reset with no clock running");
+    for (cycles = 0; cycles < 8 && tx_data != 0; cycles++)
+      scan_cycles(1);
+    if (tx_data != 0)
+      fail("a tx reset did not reach tx_data within 8 scan_clk cycles");
+    tx_rst_n = 1;
+    scan_cycles(4);
+
+    if (!host_req_ready)
+      fail("host_req_ready low in capture mode before a core reset");
+    core_rst_n = 0;
+    wait_ns(20.0);
+    if (!host_req_ready)
+      fail("host_req_ready fell in a core reset with no clock running");
+    for (cycles = 0; cycles < 16 && host_req_ready; cycles++)
+      scan_cycles(1);
+    if (host_req_ready)
+      fail("a core reset did not close host_req within 16 scan_clk cycles");
+    core_rst_n = 1;
+    for (cycles = 0; cycles < 64 && !(host_rsp_valid && host_rsp_sop && host_rsp_hdr[3:0] == RSP_TAGS_VOID); cycles++)
+      scan_cycles(1);
+    if (!(host_rsp_valid && host_rsp_sop && host_rsp_hdr[3:0] == RSP_TAGS_VOID))
+      fail("no TAGS_VOID on host_rsp within 64 scan_clk cycles of a core reset in capture mode");
+    else
+      note($sformatf("capture mode: TAGS_VOID after %0d scan_clk cycles", cycles));
+    scan_cycles(2);
+
+    core_rst_n = 0;
+    emu_rst_n = 0;
+    tx_rst_n = 0;
+    rx_rst_n = '0;
+    host_rsp_ready = 0;
+    scan_cycles(8);
+    test_mode = 0;
+    wait_ns(3.0);
+    host.core_reset_started();
+    model.void_emu();
+    core_fall_ns = now_ns;
+    hold_clocks = 0;
+    wait_ns(50.0);
+    startup();
+    partner.strict_resume_ns = now_ns + 500.0;
+  endtask
+
   task automatic test_reset_tx();
     partner.latency_min_ns = 60.0;
     partner.latency_max_ns = 300.0;
@@ -877,6 +1044,11 @@ module kyoton_spa_tb;
       wait_ns(rng_real(100.0, 200.0));
     end
     host.requests_left = 0;
+    drain(6000.0);
+
+    capture_mode();
+    add_access();
+    host.requests_left = 40;
     drain(6000.0);
   endtask
 
@@ -927,6 +1099,7 @@ module kyoton_spa_tb;
   // RUN
   initial begin : sequencer
     string period_text;
+    string order_note = "";
     int seed;
     int skew_bits [LANES];
     real period_ns;
@@ -972,11 +1145,12 @@ module kyoton_spa_tb;
       fail("the bench's CRC-16 misses its check value");
     model = new();
     partner = new(model, skew_bits);
+    partner.tracker_entries = TRACKER_ENTRIES;
     host = new(model);
     host.core_reset_started();
     core_fall_ns = 0.0;
     partner.skp_extra_per_mille = 150;
-    watchdog_ns = (test == "workload") ? 25000.0 : (test == "hazards") ? 50000.0 : 20000.0;
+    watchdog_ns = (test == "workload") ? 21000.0 + WORKLOAD_DRAIN_NS : (test == "hazards") ? 50000.0 : 20000.0;
     bench_ready = 1;
     note($sformatf("test %s, seed %0d, core_clk %0.4f ns", test, seed, period_ns));
 
@@ -1005,6 +1179,11 @@ module kyoton_spa_tb;
     note($sformatf("partner: %0d requests, %0d completions, %0d late, %0d RETRY received, %0d sent, %0d bad flits",
                    partner.requests_taken, partner.completions_sent, partner.late_completions,
                    partner.retries_received, partner.retries_sent, partner.bad_flits));
+    if (!model.order_exact)
+      order_note = " until a reset voided requests";
+    note($sformatf("hazards met: %0d read after write, %0d write after read, %0d write after write, %0d read after read (%0d reads beside an older read at the expander), %0d reads checked behind a write%s; all %0d entries in use %0d times",
+                   model.read_after_write, model.write_after_read, model.write_after_write, model.read_after_read,
+                   partner.reads_together, model.hazards_checked, order_note, TRACKER_ENTRIES, partner.full_count));
     if (fail_count == 0)
       $display("BENCH PASS");
     else
