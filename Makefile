@@ -21,12 +21,13 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/capture.sd
 
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs changes: each stamp holds the
-# hashes of its inputs and is rewritten only when they differ.
+# hashes of its inputs and is rewritten only when they differ. The checks that read the layout
+# run side by side and each of them renews every stamp, so each make writes its own temporary
+# file (named by its shell's process number) and moves it in whole.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@echo "$(PARAMETERS)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^) && echo "$(PARAMETERS)"; } > $@.$$$$ && \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 $(OUT)/%.inputs: FORCE
