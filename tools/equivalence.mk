@@ -9,6 +9,7 @@ EQUIVALENCE_DIR = $(shell realpath -m $(OUT))/equivalence
 EQUIVALENCE_BAD_DIR = $(shell realpath -m $(OUT))/equivalence_bad
 EQUIVALENCE_BAD_EDIT := tests/cases/equivalence_bad.sed
 EQUIVALENCE_BUDGET := 1800
+EQUIVALENCE_THREADS := 4
 EQUIVALENCE_LIBRARIES := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))
 EQUIVALENCE_MACROS := $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
@@ -17,7 +18,7 @@ define prove_equal
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(if $(3),sed -f $(3) $(2) > $(1)/edited.v,cp $(2) $(1)/edited.v)
 	python3 tools/equivalence_job.py --folder $(1) --netlist $(1)/edited.v --hints $(OUT)/hints \
-	    --budget $(EQUIVALENCE_BUDGET) --libraries $(EQUIVALENCE_LIBRARIES) $(EQUIVALENCE_MACROS)
+	    --budget $(EQUIVALENCE_BUDGET) --threads $(EQUIVALENCE_THREADS) --libraries $(EQUIVALENCE_LIBRARIES) $(EQUIVALENCE_MACROS)
 	rm $(1)/edited.v
 	$(SYNTHESIS) ref --top kyoton_spa --all-boxes --remove-port scan_out $(foreach parameter,$(PARAMETERS),-G $(parameter)) \
 	    $(foreach lib,$(EQUIVALENCE_MACROS),--lib $(lib)) -o $(1)/in/reference.v --findings $(1)/in/reference.findings \
