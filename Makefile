@@ -130,8 +130,10 @@ check-route-bad:
 	    echo "check_route.py gave $$status on the results under tests/cases, not its rejection"; false; \
 	fi
 
+# Five jobs take the nine timing runs of the early check (three modes at three corners) in two
+# rounds, as eight would, and the audits that follow run one to a mode.
 early: $(OUT)/place.odb
-	$(SIGNOFF) run signoff/kyoton_spa.toml -j 8 --out build/signoff/early --early $(OUT)/place.def
+	$(SIGNOFF) run signoff/kyoton_spa.toml -j 5 --out build/signoff/early --early $(OUT)/place.def
 
 # TARGETS
 .PHONY: synth floorplan place cts global-route route final gds picture congestion check-floorplan check-floorplan-bad \

@@ -19,7 +19,7 @@ for test in "${tests[@]}"; do
   out=$build/$name
   rm -rf "$out"
   mkdir -p "$out"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$name" \
+  if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module "$name" \
       -Mdir "$out/obj" -o sim rtl/*.sv tb/macros/*.v "$test" >"$out/build.log" 2>&1; then
     echo "FAIL $name: build (see $out/build.log)"
     failed=$((failed + 1))

@@ -10,10 +10,10 @@ test:
 
 # Lock, design and bench on the RTL, as sign-off judges them.
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function -j 3
 
 check-coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j 4
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j 3
 
 check-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j 4
