@@ -96,8 +96,9 @@ proc leaf_groups {sinks} {
 }
 
 # Clock gates and registers get leaves of their own. The registers' leaves hang, a few at a time,
-# on delay stages beside the tap, which stand for the gate that every gated register has in front
-# of it. With one stage for all of a tap's register leaves (up to 32), those registers came 13 ps
+# on delay stages amid them, which stand for the gate that every gated register has in front of
+# it. Stacked beside the tap, the delay stages of the densest tap overflowed the global route in
+# its column. With one stage for all of a tap's register leaves (up to 32), those registers came 13 ps
 # after the gated ones on average and set the clock's latest arrival.
 set leaf_count 0
 proc make_leaf {master driver group} {
@@ -137,11 +138,13 @@ foreach tap_net $tap_nets sinks $column_sinks {
     }
     set leaf_sinks $register_leaf_sinks
     set register_groups [expr {[llength $registers] ? [leaf_groups $registers] : {}}]
-    set tap [[$tap_net getFirstOutput] getInst]
-    lassign [$tap getLocation] x y
     for {set first 0} {$first < [llength $register_groups]} {incr first $register_tap_fanout} {
+        set chunk [lrange $register_groups $first [expr {$first + $register_tap_fanout - 1}]]
+        set members [concat {*}$chunk]
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 0 }]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 1 }]] / [llength $members]}]
         set register_tap [trunk_buffer clock_trunk_registers_${index}_$first $register_tap_buffer $x $y $tap_net]
-        foreach group [lrange $register_groups $first [expr {$first + $register_tap_fanout - 1}]] {
+        foreach group $chunk {
             make_leaf $register_leaf_buffer $register_tap $group
         }
     }

@@ -53,18 +53,35 @@ set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $total / $scan_chains}]
     set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+    # The flops behind one clock gate run one after another, from the group's place in the bands,
+    # since they share a branch of the tree and a hop between them needs no hold buffer; a free
+    # flop is a group of its own. Ordered by place alone, 2,394 hops needed hold buffers in shift.
     set domains [dict create]
+    set groups [dict create]
     foreach entry [lrange $flops $first $last] {
         set inst [lindex $entry 2]
-        set row [expr {[centre_y $inst] / $band}]
-        set x [expr {$row % 2 ? -[centre_x $inst] : [centre_x $inst]}]
-        dict lappend domains [clock_root $inst] [list $row $x [$inst getName] $inst]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set driver [$clock_net getFirstOutput]
+        set gated [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+        set group [expr {$gated ? [$clock_net getName] : [$inst getName]}]
+        dict lappend groups $group $inst
+        dict set domains [clock_root $inst] $group 1
     }
     set order {}
     foreach domain [lsort [dict keys $domains]] {
-        set members [lsort -integer -index 0 [lsort -real -index 1 [dict get $domains $domain]]]
-        foreach member $members {
-            lappend order [list $domain [lindex $member 3]]
+        set keyed {}
+        foreach group [dict keys [dict get $domains $domain]] {
+            set members [dict get $groups $group]
+            set x [expr {[tcl::mathop::+ {*}[lmap inst $members { centre_x $inst }]] / [llength $members]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap inst $members { centre_y $inst }]] / [llength $members]}]
+            set row [expr {int($y / $band)}]
+            lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $group]
+        }
+        foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+            set members [lsort -real -index 0 [lmap inst [dict get $groups [lindex $entry 2]] { list [centre_x $inst] $inst }]]
+            foreach member $members {
+                lappend order [list $domain [lindex $member 1]]
+            }
         }
     }
 
