@@ -256,9 +256,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
-set before [count_cells hold]
-repair_timing -hold -hold_margin $hold_margin
-puts "hold buffers, functional mode: [expr {[count_cells hold] - $before}]"
+repair_hold $hold_margin "functional mode"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

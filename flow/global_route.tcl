@@ -50,9 +50,7 @@ repair_timing -setup -setup_margin 0
 # Setup repair can leave a long wire behind a new repeater (one inverter input saw 360 ps of slew
 # at SS after routing, against 320), so slew and load are repaired once more.
 repair_design
-set before [count_cells hold]
-repair_timing -hold -hold_margin $hold_margin
-puts "hold buffers, functional mode on global routes: [expr {[count_cells hold] - $before}]"
+repair_hold $hold_margin "functional mode on global routes"
 detailed_placement
 check_placement -verbose
 

@@ -242,9 +242,7 @@ read_sdc $project/constraints/shift.sdc
 # repaired to 20 ps more than the constraints ask.
 set_input_delay {*}[at_mean_arrival scan_clk] -min -20.0 [get_ports scan_in*]
 estimate_parasitics -placement
-set before [count_cells hold]
-repair_timing -hold -hold_margin $shift_hold_margin
-puts "hold buffers, shift mode: [expr {[count_cells hold] - $before}]"
+repair_hold $shift_hold_margin "shift mode"
 
 # CAPTURE HOLD
 # Capture differs from shift at the ports, whose inputs the tester drives against scan_clk, and
@@ -252,9 +250,7 @@ puts "hold buffers, shift mode: [expr {[count_cells hold] - $before}]"
 unset_case_analysis [get_ports {rx_data* host_req_valid host_req_sop host_req_data* host_rsp_ready}]
 read_sdc $project/constraints/capture.sdc
 estimate_parasitics -placement
-set before [count_cells hold]
-repair_timing -hold -hold_margin $shift_hold_margin
-puts "hold buffers, capture mode: [expr {[count_cells hold] - $before}]"
+repair_hold $shift_hold_margin "capture mode"
 detailed_placement
 check_placement -verbose
 

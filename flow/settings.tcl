@@ -156,7 +156,7 @@ proc group_width {group} {
     return $width
 }
 set lane_band_rows 54                  ;# 14.58 um of lane slots
-set middle_density 0.56               ;# synthesized cells over a middle-band region east of the tracker; at 0.60 they placed at 72 % and overflowed the global route at the deskew and response seam
+set middle_density 0.52               ;# synthesized cells over a middle-band region east of the tracker; at 0.60 and 0.56 they placed at 72 % and overflowed the global route in the response region
 
 # Everything below follows the outline, so it is worked out again from each stage's database.
 proc derive_floorplan {} {
@@ -266,6 +266,18 @@ proc count_cells {prefixes} {
         }
     }
     return $count
+}
+
+# Hold repair with the delay cells, which the platform's list of cells not to use bars (HBnxp67).
+# One delay cell stands for two or three buffers, so the inputs of the SRAMs, which need about
+# 50 ps of hold at every corner, get short chains in their channels. Setup repair never uses them.
+proc repair_hold {margin mode} {
+    global dont_use
+    set before [count_cells hold]
+    unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $dont_use
+    puts "hold buffers, $mode: [expr {[count_cells hold] - $before}]"
 }
 
 # LOADING
