@@ -130,6 +130,37 @@ module spa_async_fifo_tb;
     end
   end
 
+  // WRITE CLEAR
+  // The clear is checked directly, because one in the tail of a write stop meets a
+  // pointer that is already zero and never shows at the ports.
+  always @(posedge wr_clk) begin
+    if (dut.wr_clear && ((!wr_peer_reset && !dut.wr_stop_req) || rd_open)) begin
+      $error("write pointer cleared outside a handshake or with the read side open");
+      errors++;
+    end
+  end
+
+  // PEER RESET HELD
+  // A side shows its peer's reset from the stop request until the side reopens.
+  logic wr_peer_reset_before = 1'b0;
+  logic rd_peer_reset_before = 1'b0;
+
+  always @(posedge wr_clk) begin
+    if (wr_peer_reset_before && !wr_peer_reset && !wr_open) begin
+      $error("wr_peer_reset fell while the write side was closed");
+      errors++;
+    end
+    wr_peer_reset_before <= wr_peer_reset;
+  end
+
+  always @(posedge rd_clk) begin
+    if (rd_peer_reset_before && !rd_peer_reset && !rd_open) begin
+      $error("rd_peer_reset fell while the read side was closed");
+      errors++;
+    end
+    rd_peer_reset_before <= rd_peer_reset;
+  end
+
   // GRAY POINTERS
   // After a pointer jump the peer may use the pointer only from its fourth edge
   // on, which leaves a cycle for a metastable synchronizer bit to settle.
