@@ -429,6 +429,19 @@ module rx_latency_tb;
     in_sync_before = in_sync;
   end
 
+  // LANE WORDS AFTER A CORE RESET
+  // The lane outputs are checked directly, because deskew flushes in the first cycle
+  // after a core reset and would hide a stale word there.
+  logic core_rst_before = 1'b1;
+
+  always @(negedge core_clk) begin
+    if (core_rst_before && (lane_valid != '0)) begin
+      $display("ERROR: lane word valid %b in a core reset or the cycle after it", lane_valid);
+      errors++;
+    end
+    core_rst_before = core_rst;
+  end
+
   // RUNS
   task automatic start_run(logic skewed);
     core_rst = 1'b1;
