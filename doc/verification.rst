@@ -243,25 +243,41 @@ Gate-level runs of the bench (sign-off's ``gatesim``) were not run here, so the 
 Mutants and coverage
 --------------------
 
-Sign-off's coverage check (``make check-coverage``) on commit d07b6a0 counts 99.7% of lines and 99.6% of branches over all twelve runs, against 90%.
+Sign-off's coverage check (``make check-coverage``) on commit 1a16b85 counts 99.7% of lines and 99.6% of branches over all twelve runs, against 90%.
 
-Its mutant check (``make check-mutants``) on the same commit drew 30 mutants over all modules and 20 in control logic.
+Its mutant check (``make check-mutants``) on the same commit drew 30 mutants over all modules and 20 in control logic, after replacing two that it proved equivalent.
 The benches caught 29 of 30 and 17 of 20, against bars of 26 and 14.
 The mutant that holds ``test_mode`` at 0 at the core clock mux is caught by the capture phase of ``reset_tx``; copies of the RTL with that mutant, or with ``test_mode`` held at 0 at the emu or tx clock mux, fail the run, and the run passes on the RTL.
 
-Four mutants survive.
-Each was traced in the RTL, and none changes what the ports show, so no test at the ports can catch it:
+Four mutants survive there, the same four as on d07b6a0.
+None of them changes what the block's ports show, so no run of the top-level testbench can catch one.
+A check inside the design cannot stand in that bench either, because sign-off rejects a bench that reaches inside ``dut`` and simulates each mutant in a flat netlist that keeps only the names of the top's ports.
+The logic behind three of them is therefore checked in the unit tests (``make check-unit``), and each of those checks was seen to fail on a copy of the RTL with the mutant and to pass on the RTL.
+Sign-off still counts all four as survivors.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 38 38
 
-   * - mutant
+   * - mutant, as sign-off draws it
      - why the ports cannot show it
-   * - ``spa_async_fifo.sv:131``, ``~wr_open_next`` inverted in the host request FIFO's ``wr_peer_seen``
-     - the flag then falls while the FIFO is still closed, but everything it gates (``host_req_ready``, ``TAGS_VOID``) also waits for both FIFOs to be open, and the response FIFO's own flag is ORed with it
-   * - ``spa_response_buffer.sv:44``, ``push_a_valid`` stuck at 1
-     - the buffer holds 16 entries only when the lookup stages are empty, so the entry that it overwrites is popped in that cycle
-   * - ``spa_lane_rx.sv:100``, reset value of ``word_valid`` inverted
-     - the stale word is flushed, because the deskew unit's ``locked`` register is still 0 in the first cycle after reset
-   * - ``spa_async_fifo.sv:95``, ``wr_stop_req`` stuck at 1 in ``wr_clear``
-     - the extra clear hits a pointer that is already zero while the port is closed
+     - check that catches it
+   * - ``spa_async_fifo.sv:131``, ``~wr_open_next`` inverted in ``wr_peer_seen`` of the host request FIFO (``u_host.u_req_fifo``)
+     - The flag then falls while the write side is still closed, but everything it gates (``host_req_ready``, ``TAGS_VOID``) also waits for both FIFOs to be open, and the response FIFO's own flag is ORed with it.
+     - ``spa_async_fifo_tb``, which requires ``wr_peer_reset`` and ``rd_peer_reset`` to stay high until their side reopens. The copy fails at 47 ns with ``wr_peer_reset`` falling while ``wr_open`` is low.
+   * - ``spa_lane_rx.sv:100``, reset value of ``word_valid`` inverted (lane 6)
+     - The stale word shows during a core reset and in the first cycle after it, where the deskew unit's ``locked`` register is still 0 and flushes every deskew FIFO.
+     - ``rx_latency_tb``, which requires every lane's ``word_valid`` to be low after each core clock edge in a core reset, the last one included. The copy fails with 93 errors over its two core resets.
+   * - ``spa_async_fifo.sv:95``, ``wr_stop_req`` stuck at 1 in ``wr_clear`` (elastic buffer of lane 3)
+     - The extra clear comes in the tail of a write stop, after the request has fallen and before its answer has, when the pointer is already zero and the write side takes nothing.
+     - ``spa_async_fifo_tb``, which requires the write pointer to clear only while a stop is requested and the read side is closed. The copy fails at 151 ns. No register differs, so only this check on the clear signal catches it.
+   * - ``spa_response_buffer.sv:44``, ``push_a_valid`` stuck at 1 as the write condition of ``entry_tag``
+     - The extra write lands on the entry at the write pointer, which is always free, so the mutant is equivalent within the block.
+     - none, kept listed as an equivalent mutant
+
+The last two rest on invariants of the design, which were also measured.
+In the tail of a write stop the unit test met 492 cycles in which the mutated clear would act, and in every one the write pointer was zero and no word was written.
+In the completion buffer every entry, and the lookup and check stages behind it, holds one of at most 16 ``CMP`` credits, and a completion beyond them is dropped before the buffer.
+The lookup stage is full in every cycle after one in which the buffer held an entry, so 16 entries would take 17 credits.
+The buffer therefore holds at most 15 entries, and the entry at its write pointer is never one waiting to be read.
+The most entries seen were 11 in ``spa_response_tb`` and 7 in the top-level runs (in ``cmp_burst``).
