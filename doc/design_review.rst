@@ -5,6 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
 They worked concrete cases through it and reported faults that they could show.
 A second review of the plan, by reading alone, added cases S1 to S4.
 The change of unit order in the floorplan (the response group beside the deskew unit, the replay stacks at the east end) was reviewed the same way by a reader who had no part in it, on a trial layout; its cases are F1 to F8.
+The change to 32 tracker entries, the outline derived from it and the designed ``core_clk`` trunk with its scan branches were reviewed the same way, with only the requirements, the specification and the floorplan document; its cases are T1 to T10.
 Bench runs are named by their ``+test=`` argument, as listed in the verification plan, and run at the default 32 tracker entries unless a row says otherwise.
 
 .. list-table::
@@ -151,3 +152,53 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
      - minor
      - The synchronizer meets its 600 ps bound by 238 ps and stays; the document was rewritten with the change.
      - sign-off timing (``constrained``)
+   * - T1
+     - The reason for 32 entries does not hold by the specification's own ratio: with placed cells 1.114 times synthesized, 32 entries would place about 77,200 and 48 entries about 80,600, nearer 82,000.
+     - serious
+     - None. The ratio came from the 128-entry layout; at 32 entries the designed flow places 86,000 to 87,000 cells (taps and fill left out), so 32 is the accepted value nearest the plan, and 48 is not an accepted size of the architecture. The specification's Size section gives the measured counts.
+     - flow run of the 32-entry closure (``make cell-classes``)
+   * - T2
+     - The specification still gave 128 entries, a goal of 110 lines per microsecond and the first frozen outline of 54,725 um2, above the 51,500 um2 limit.
+     - serious
+     - The Size, throughput and RTL freeze sections were rewritten for 32 entries and the new outline.
+     - specification; sign-off ``lock`` and ``bench`` (``workload`` against 27.5)
+   * - T3
+     - The lane pitch follows the die width (68.04 um at 32 entries, 71.57 um before), while the PHY, which does not move, sets its own pitch.
+     - serious
+     - The lane pitch is fixed with the outline at RTL freeze, as the plan says, and the integration notes give it as the pitch that the PHY's lanes must have; a PHY with another pitch needs a new outline.
+     - integration notes; floorplan check (``make check-floorplan``, pins in their slots)
+   * - T4
+     - In shift mode the core's scan path was 15 ps longer than its functional one and the core reached 398 ps, so 380 ps needs the functional core at 365 ps or less.
+     - serious
+     - The scan clock keeps its port buffer, driving the core mux as ``core_clk``'s does; the designed trunk puts the functional core well under 365 ps, and the branches aim at the core's mean.
+     - clock check in shift (``make check-clocks``)
+   * - T5
+     - The SRAM row, pin spans and stack rows in the floorplan document were those of the old outline.
+     - minor
+     - The document's tables were rewritten from the 32-entry layout.
+     - floorplan document; floorplan check
+   * - T6
+     - The core height rule as written (root of 47,617 / 6 less the margins) gives 322 rows and 61.7 % utilisation, not the 328 rows used.
+     - minor
+     - The rule is stated as the smallest even row count whose 6:1 core holds the area at 60 %.
+     - floorplan document; floorplan check (utilisation)
+   * - T7
+     - Link tags 32 to 255 at 32 entries, and a completion that names the offered but invalid entry, had no stated outcome.
+     - minor
+     - The specification states that such a completion names no entry in use, so the interface's rule applies: it is dropped and flagged. Retire and lookup are gated by the entry's valid bit.
+     - ``spa_response_tb`` (completion with a link tag not in use); ``hazards`` (tracker full reached 50 times)
+   * - T8
+     - Nothing refilled an empty offer once the tracker was full.
+     - minor
+     - The specification states the rule that the RTL follows: while no offer is held, the lowest free entry is taken every cycle.
+     - ``hazards`` (tracker full, then issue resumes); ``spa_tracker_tb``
+   * - T9
+     - The trunk's stage count in the floorplan document was wrong: a free register was five buffers below the mux, not four.
+     - minor
+     - The text gives each buffer on the way to a gated and to a free register.
+     - floorplan document
+   * - T10
+     - The goal of 27.5 holds only for a workload of reads without hazards: a write share above 10.7 % or any hazard stall falls below it.
+     - minor
+     - The specification defines the workload as reads only at full host rate, with the stated expander latency; the goal covers nothing else.
+     - ``workload`` (30.0 read lines per microsecond)

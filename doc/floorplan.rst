@@ -7,7 +7,7 @@ The middle band holds the core logic, west to east: the request side and the tra
 Outline
 ~~~~~~~
 
-We sized the core from the synthesis with clock gates at the default ``TRACKER_ENTRIES`` of 128, at the slow corner, before scan.
+We sized the core from the synthesis at the default ``TRACKER_ENTRIES`` of 32, with clock gates, at the slow corner, before scan.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -16,34 +16,33 @@ We sized the core from the synthesis with clock gates at the default ``TRACKER_E
      - value
      - derivation
    * - standard cell area
-     - 16,005 um2
-     - synthesis, 87,733 cells with the eleven clock muxes
+     - 12,679 um2
+     - synthesis, 69,272 cells with the eleven clock muxes
    * - SRAM area
      - 15,891 um2
      - 16 x 702.2 + 4 x 351.1 + 9 x 361.2
    * - core area
-     - 53,287 um2
-     - (16,005 + 15,891) / 0.60 = 53,160, taken up to the whole rows and sites of a 6:1 die
+     - 48,014 um2
+     - (12,679 + 15,891) / 0.60 = 47,617, taken up to whole rows and sites of a 6:1 die
    * - core
-     - 570.40 x 93.42 um
-     - 10,563 sites of 0.054 um, 346 rows of 0.27 um
+     - 542.16 x 88.56 um
+     - 10,040 sites of 0.054 um, 328 rows of 0.27 um
    * - margin
      - 1.08 um
      - die edge to core on all sides, for pins and end caps
    * - die
-     - 572.56 x 95.58 um
-     - 5.99:1
+     - 544.32 x 90.72 um (49,381 um2)
+     - 6.00:1, within the specification's 51,500 um2
    * - starting utilisation
-     - 59.9 %
+     - 59.5 %
      - cells and SRAMs over the core
    * - lane pitch
-     - 71.57 um
-     - die width over eight
+     - 68.04 um
+     - die width over eight, 1,260 sites
 
-A tracker entry costs 171 synthesized cells and 32.0 um2 (64 entries give 76,776 cells and 13,958 um2).
-At 32 entries the same rule gives a die of about 539 x 92 um.
+The core has the smallest even number of rows whose 6:1 die, with its width rounded up to a multiple of eight sites, holds 47,617 um2 of core: 326 rows give 47,455 um2 and 328 rows 48,014 um2. The multiple of eight sites makes every lane slot a whole number of sites wide.
 The outline is fixed with the parameter at RTL freeze.
-The synthesis in the flow run of the commit that introduced this order gives 87,389 cells in 16,437 um2, so the core starts at 60.7 %.
+The floorplan stage makes the outline from these numbers, and every later stage reads the die and core back from its database, so the macro, pin, region, grid and trunk positions all follow the outline.
 
 Bands
 ~~~~~
@@ -60,11 +59,11 @@ Bands
      - 14.58 um, 54 rows
      - lane receiver, elastic buffer, deskew FIFO and transmit stage of each lane
    * - middle band
-     - 15.66 to 51.03
-     - 35.37 um, 131 rows
+     - 15.66 to 46.17
+     - 30.51 um, 113 rows
      - request side, tracker, deskew, response side, transmitter
    * - SRAM band
-     - 51.03 to 94.50
+     - 46.17 to 89.64
      - 43.47 um
      - 29 SRAMs and their pin channels, the tracker's upper part in the gap
 
@@ -75,56 +74,55 @@ Regions
 ~~~~~~~
 
 Each unit is held to a region during global placement.
-A region takes the cells whose instance path matches its pattern, and its area is sized so that the synthesized cells fill at most 65 % of its free rows.
+A region takes the cells whose instance path matches its pattern.
+The floorplan stage sums the synthesized cell area of each middle-band unit, and the regions are sized from those sums at each later stage:
+
+- The transmitter, the response side and the deskew unit are laid out from the east core edge, each at 52 % of its free rows. That puts the deskew unit near the middle of the lane band, 53 um west of the die centre. At 60 % and 56 % the east regions ran at 72 % after repair and the global route overflowed at the seam of the deskew unit and the response side.
+- The request side and the tracker share the rest of the band west of the deskew unit in proportion to their areas. The tracker also takes the macro-free gap of the SRAM band.
+- Each lane slot is one eighth of the die, in the lane band.
+
 Scan flops are a quarter larger than plain flops, and repair adds buffers, so the regions run fuller after placement.
 
-.. list-table:: Regions, x and y in um, areas in um2
+.. list-table:: Regions at 32 entries, x and y in um, areas in um2
    :header-rows: 1
 
    * - region
      - cells
      - box
-     - free area
-     - density, synthesized
+     - synthesized area
      - density, placed
    * - lane slot i
      - ``gen_lane[i]``, ``u_deskew.gen_lane[i]``
-     - 71.57 i to 71.57 (i + 1), 1.08 to 15.66
-     - 1,028 to 1,044
-     - 58 to 60 %
-     - 69 to 71 %
+     - 68.04 i to 68.04 (i + 1), 1.08 to 15.66
+     - 587 a slot
+     - 70 to 72 %
    * - request
      - ``u_engine`` queue, decode and write data; ``u_host`` request FIFO, request path, configuration registers, synchronizers and its own cells
-     - 1.08 to 75.0, 15.66 to 51.03
-     - 2,615
-     - 49 %
-     - 59 %
+     - 1.08 to 96.47, 15.66 to 46.17
+     - 1,176
+     - 50 %
    * - tracker
      - ``u_engine.u_tracker``, issue slots, credits and the engine's own compare cells
-     - 75.0 to 235.0, 15.66 to 51.03, and the SRAM gap 216.27 to 267.30, 51.03 to 94.50
-     - 7,878
-     - 53 %
-     - 65 %
+     - 96.47 to 184.49, 15.66 to 46.17, and the SRAM gap 216.27 to 239.06, 46.17 to 89.64
+     - 1,086
+     - 36 %
    * - deskew
      - ``u_deskew`` but its lane FIFOs
-     - 235.0 to 295.0, 15.66 to 51.03
-     - 2,122
-     - 53 %
-     - 62 %
+     - 184.49 to 253.06, 15.66 to 46.17
+     - 1,088
+     - 61 %
    * - response
      - ``u_response``; ``u_host`` response FIFO and return path
-     - 295.0 to 400.0, 15.66 to 51.03
-     - 3,714
-     - 47 %
-     - 57 %
+     - 253.06 to 355.44, 15.66 to 46.17
+     - 1,624
+     - 63 %
    * - transmit
      - ``u_tx``
-     - 400.0 to 571.48, 15.66 to 51.03
-     - 6,065
-     - 53 %
-     - 64 %
+     - 355.44 to 543.24, 15.66 to 46.17
+     - 2,979
+     - 63 %
 
-The synthesized density counts the cells' LEF outlines by instance path, and the placed density every cell inside the box after placement and repair, in the flow run of the commit that introduced this order.
+The synthesized area counts the cells' LEF outlines by instance path at the floorplan stage, and the placed density every cell inside the box after placement and repair, in the flow run of commit 6e1be6d.
 
 In the old order the middle band ran request side, tracker, deskew, transmitter, response side, with the replay stacks east of the centre.
 The replay SRAM words (541 nets) and the received flit from the deskew unit to the response side (486 nets) then crossed the transmit region at x = 346.5 um, and the global route overflowed there.
@@ -135,9 +133,9 @@ Optimised across them, the tracker's lookup mux went into the response path and 
 Before that, the deskew FIFOs sat with the deskew unit, and lane 7's word crossed 400 um in one cycle (354 ps short), so each deskew FIFO now sits in its lane slot.
 The issue slots moved from the request side to the tracker for the same reason (slots to packer, 373 ps short).
 
-The deskew unit reads the state of all eight lane FIFOs and answers each of them in the same core cycle, so it stays near the middle of the lane band, at 235 to 295 um, over the east part of lane 3's slot and the west edge of lane 4's (the die centre is at 286.28 um).
+The deskew unit reads the state of all eight lane FIFOs and answers each of them in the same core cycle, so it stays near the middle of the lane band, at 184.49 to 253.06 um, over lane 3's slot (the die centre is at 272.16 um).
 We first had it west of the tracker, where lane 7's round trip was 800 um and missed by 47 ps after repair.
-The farthest FIFO, lane 7's, is now about 240 um from the deskew region (from the middle of its slot), and after routing the worst end has +66.1 ps in the lane FIFOs and +39.6 ps in the deskew control.
+The farthest FIFO, lane 7's, is about 257 um from the deskew region (from the middle of its slot); the sign-off timing of the closing run holds these paths with the rest of ``core_clk``.
 
 The host interface's own cells, which read the request FIFO, join the request side.
 Left free, they filled the channels of the west SRAM group, where only M6 runs east-west over the SRAMs.
@@ -161,30 +159,30 @@ The pins of every SRAM are on M4 along one side, so each SRAM stands R0 (pins we
      - 1.08 to 215.19
      - four pairs of write data SRAMs, one pair of header SRAMs, one header SRAM facing the gap
    * - gap: tracker
-     - 215.19 to 268.38
+     - 215.19 to 240.14
      - no SRAM
    * - response: response header and data
-     - 268.38 to 454.73
+     - 240.14 to 426.49
      - the header SRAM facing the gap, then four pairs of response data SRAMs
    * - replay
-     - 454.95 to 571.48
+     - 426.71 to 543.24
      - two pairs of stacks, two SRAMs high, then a single SRAM at the top, facing a channel at the east core edge
 
-The west group starts at the west core edge, the replay stacks end at the east one, the response group stands west of them, and the gap (53.19 um) is what is left.
+The west group starts at the west core edge, the replay stacks end at the east one, the response group stands west of them, and the gap (24.95 um, 53.19 um on the 128-entry outline) is what is left.
 Each channel is 10.8 um wide.
 A 256x64 SRAM has 75 inputs, and each needs about five hold buffers at the fast corner.
 Two facing SRAMs then want 750 buffers, about 66 um2, against 363 um2 of rows in the channel after the 1.08 um halos.
 The channel also carries the 278 signal pins of its pair up to M5 and M7.
 The single replay SRAM stands at the top of its column, so the slot below it joins the middle band's rows.
 
-Two SRAMs that stand back to back, with no channel between them, are at least 0.216 um (four sites) apart, and so are the response group and the replay stacks at their seam (454.73 to 454.95 um).
+Two SRAMs that stand back to back, with no channel between them, are at least 0.216 um (four sites) apart, and so are the response group and the replay stacks at their seam (426.49 to 426.71 um).
 At 0.02 um their edge shapes broke the metal spacing rules after routing (27 markers).
 The two SRAMs of a replay stack stand one row apart, because where they touched, a net's M4 wire met the top corner of the lower SRAM on its pin side and broke the spacing rules.
 
 The macro placement may move each SRAM by a few nanometres from its computed corner, so that its M4 pins lie on M4 tracks.
 Placed exactly at the corner, none of the 3,664 SRAM pins had an access point for the router.
 An SRAM that this move takes out of the SRAM band is placed again one M4 track (0.048 um) back inside.
-The upper replay SRAMs came out 0.012 um over the core top and now end at 94.464 um, so the row inside each stack narrows to 0.192 um (72.672 to 72.864 um).
+The upper replay SRAMs may come out a few nanometres over the core top, and are then placed again one M4 track lower, which narrows the row inside each stack.
 
 Pins
 ~~~~
@@ -202,10 +200,10 @@ No pin takes a track that runs into an M5 strap of the grid.
      - die centre +- 7 um
      - ``emu_clk``, ``emu_rst_n``, ``core_rst_n``, ``core_clk``, ``scan_clk``, ``test_mode``, ``scan_en``
    * - north, over the request side
-     - 2 um to 73 um (2 um before the tracker region)
+     - 2 um to 2 um before the tracker region
      - ``host_req_valid``, ``host_req_ready``, ``host_req_sop``, ``host_req_data[0]`` to ``[255]``
    * - north, over the response group
-     - 383.71 um (two thirds of the die and 2 um) to 452.95 um (2 um before the replay stacks)
+     - two thirds of the die and 2 um (364.88 um) to 2 um before the replay stacks (424.71 um)
      - ``host_rsp_valid``, ``host_rsp_ready``, ``host_rsp_sop``, ``host_rsp_hdr``, ``host_rsp_data``
    * - north, above slice k
      - middle of scan slice k (a sixteenth of the die) +- 0.5 um
@@ -271,28 +269,57 @@ Left to the placer, the ``emu_clk`` mux followed its registers west, the port's 
      - clock tree stage
      - after routing
    * - ``core_clk``
-     - north centre; the trunk nets near the root that span over 40 um run on M6 and M7 at twice the width and spacing
-     - 324 to 375
-     - 336 to 383
+     - north centre; the designed trunk below
+     - 277 to 322
+     - 303 to 345 (43 ps of skew)
    * - ``rx_clk<i>``
      - its pin in slot i; the tree stays inside the slot
-     - 147 to 169
-     - 151 to 168
+     - 142 to 155
+     - 144 to 158
    * - ``tx_clk``
      - south centre, along the lane band to the eight transmit stages
-     - 245 to 259
-     - 239 to 254
+     - 230 to 247
+     - 227 to 244
    * - ``emu_clk``
      - north centre, to both ends of the north edge
-     - 281 to 317
-     - 293 to 332
+     - 263 to 292
+     - 272 to 304
 
-The figures are the latest arrival of the rising edge at each register and SRAM clock pin at the slow corner, with the late derate, on estimated wires at the clock tree stage and on extracted wires after routing (``make check-clocks``), in the flow run of commit 8af5954.
+The figures are the latest arrival of the rising edge at each register and SRAM clock pin at the slow corner, with the late derate, on estimated wires at the clock tree stage and on extracted wires after routing (``make check-clocks``), in the flow run of commit 6e1be6d.
 The SRAMs have typical views only, so the ``core_clk`` figures, which include their clock pins, are estimates.
 The trees are built with BUFx4 to BUFx24 in SLVT, with a BUFx24 at each root, clock wires estimated as M5 and leaves aimed at 55 ps of slew at the slow corner.
 The builder may put up to 120 um between two cells of a tree, so that the strong buffers (BUFx16f and BUFx24) drive long wires rather than chains of small ones.
 
-These choices keep the trees short and balanced:
+Core clock trunk
+^^^^^^^^^^^^^^^^
+
+The top of the ``core_clk`` tree is designed, not left to the builder, because the builder's trees moved by up to 30 ps from one placement to the next at the same settings.
+The trunk script finds the core mux, the outline and the sinks by query and builds:
+
+- a BUFx24 root beside the core mux, at the north centre;
+- two BUFx24 at the quarter points of the strip, at the height of the middle of the middle band, each fed from the root over 193 um of wire (57 um down on M7, 136 um along on M6);
+- sixteen BUFx24 taps at the middles of the sixteen equal parts of the strip, eight on each quarter-point buffer's net.
+
+Every tap is behind the same three buffers, and the two halves of the strip are mirror images, so the taps are balanced by construction but for their loads.
+The trunk nets run on M6 and M7 at twice the width and spacing.
+A tap takes every ``core_clk`` sink whose cell lies in its sixteenth of the strip, from the lane band to the SRAM band.
+
+Below each tap the sinks are split by kind and cut in two along the longer side of their bounding box at the median until a group holds at most 12 clock gates or 24 registers within 20 um (half perimeter).
+Each group gets a leaf buffer at its centre: a BUFx16f for clock gates, a BUFx12 for registers.
+The register leaves hang, eight at a time, on BUFx24 delay stages amid them, which stand for the gate that every gated register has in front of it, so that free and gated registers see the edge together.
+A gated register is thus below the root, a quarter-point buffer, its tap, a gate leaf and its gate, and a free register below the root, a quarter-point buffer, its tap, a delay stage and a register leaf.
+Before the tree, a clock gate gets a copy for each cluster of its flops (at most 16 within 20 um), and a straggler cluster of fewer than four flops joins its neighbour, since on an x1 gate of its own it came 35 ps before the mean.
+After the delay stages in front of the taps, a gate whose registers come more than 20 ps from the clock's mean is sized one step down or up.
+
+The taps' loads differ (eight to 53 leaves), so after the trees are built an early tap gets BUFx8 delay stages in front of it, one at a time, until its registers' mean arrival is within 14 ps of the latest tap's (six stages in the flow run of commit 6e1be6d).
+The estimate at the tree stage puts the trunk about 25 ps early, since it takes every clock wire as M5, so the routed figures are the ones that count.
+The SRAM clock pins then hang on the leaves as before.
+The builder still makes the ``tx_clk``, ``emu_clk`` and ``rx_clk<i>`` trees, which are short.
+
+Other trees
+^^^^^^^^^^^
+
+These choices keep the builder's trees short and balanced:
 
 - The builder starts at the mux outputs. From the ports it would also buffer the short nets from each port to its mux.
 - Each root buffer is moved beside its mux once the tree is built. The builder puts it at the middle of its sinks, and the mux then drove that wire itself (65 ps on ``core_clk``, 39 ps after the move).
@@ -301,35 +328,36 @@ These choices keep the trees short and balanced:
 - A leaf buffer takes up to 40 registers within 24 um, so there are fewer leaf buffers and a leaf net stays inside its region.
 - The SRAM clock pins are taken off the tree while it is built. Each SRAM then gets a BUFx8 beside its clock pin, fed from the nearest tree buffer whose arrival lands within 10 ps of the mean arrival at the flops.
 
-Every functional tree meets 60 ps of skew after routing, and every one but ``core_clk`` meets 380 ps of insertion. ``core_clk`` reaches 383 ps, listed, with the BUFx12f at its port that sign-off asks for; without that buffer it reached 365 ps.
+Every functional tree meets 380 ps of insertion and 60 ps of skew after routing, ``core_clk`` with 35 ps to spare on insertion, with the BUFx12f at its port that sign-off asks for.
+The record of the 32-entry closure keeps the trials of the trunk.
 The record of clock insertion and test-mode hold keeps the runs that led here.
 
 In shift mode ``scan_clk`` reaches every domain through its root mux, and a stage of its own after the trees matches each domain's branch with the core's, which has the deepest tree.
-The scan clock port has no buffer: it drives the core mux directly, and a BUFx4 tap beside that mux, which drives the BUFx24 from which every other branch starts.
-Each branch has one BUFx16f for each 60 um of way, the first beside the branch root and the rest spread evenly along the way, and BUFx2 delay stages (about 16 ps each) beside the mux, added round by round until the mean arrival at the domain's registers matches the core's. The ``emu_clk`` mux, less than 60 um from the port, hangs on the tap's net.
-After routing ``scan_clk`` reaches every register at 322 to 393 ps, with 71 ps of skew, which misses both limits and is listed.
-The lane 0 branch, six stages over about 290 um, arrives 15 ps after the core, and the core's own scan path is about 15 ps longer than its functional one, since the scan port stands 9 um further from the core mux.
+The scan clock's port buffer, a BUFx12f as at every clock port, drives the core mux, as ``core_clk``'s drives its own input of that mux, and a BUFx4 tap beside the mux, which drives the BUFx24 from which every other branch starts.
+Each branch has one BUFx24 for each 90 um of way on M6 and M7 at twice the width and spacing, the first beside the branch root and the rest spread evenly along the way, and BUFx2 delay stages (about 16 ps each) beside the mux, added round by round while the domain's registers lead the core's by a whole stage. A branch longer than 220 um (lanes 0, 1, 6 and 7) starts at the port buffer itself, past the tap and the branch root. The ``emu_clk`` and ``tx_clk`` muxes, less than 90 um from the port, hang on the tap's net.
+The core's routed scan arrivals came about 12 ps before their estimate at this stage and the branches' within 2 ps, so the branches aim 10 ps before the core's estimated mean.
+After routing ``scan_clk`` reaches every register at 313 to 367 ps in shift, with 54 ps of skew, in the flow run of commit 6e1be6d.
 
 Hold is then repaired in shift mode and in capture mode, with a margin of 8 ps (20 ps more on the scan inputs), since in both one clock reaches every domain and the paths between domains are no longer asynchronous.
-The flow run of commit 8af5954 puts in 4,545 and 2,807 buffers, on scan hops, on the scan inputs and on paths between domains, and the Gray bus check holds those on the pointer buses to its limits.
+Every hold repair may use the HBnxp67 delay cells, which nothing else uses, so one cell does the work of two or three buffers. The flow run of commit 6e1be6d puts in 945 hold cells in shift and 146 in capture, on scan hops, on the scan inputs and on paths between domains, and the Gray bus check holds those on the pointer buses to its limits.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis and repair choose freely among RVT, LVT and SLVT at the slow corner, with leakage priced in.
 Flops come out RVT, and SLVT goes mostly to repeaters on long wires and to the tracker's compare.
-After placement 14.8 % of the cells are SLVT, after the tree and repair 8.8 % and after routing 10.3 %, against a cap of 25 %.
+The clock gates and every clock tree buffer are SLVT too. After routing 8.2 % of the cells are SLVT in the flow run of commit 6e1be6d, against a cap of 25 %.
 
 Scan
 ~~~~
 
 Every flop is swapped for its scan twin of the same drive and threshold after the floorplan (DFFHQNx1 to x3 become SDFHx1 to x3), and synthesis maps no DFFHQx4, which has none.
-After global placement the 32,884 flops are stitched by location into 16 chains:
+After global placement the 27,413 flops are stitched by location into 16 chains:
 
 - The flops are sorted west to east and cut into 16 slices of equal count, so the chains differ by one flop at most.
-- Inside a slice the flops run domain by domain, each domain in 5.4 um bands that alternate in direction.
-- A DLLx1 lockup latch on the clock of the flop before it joins two domains. The placement of commit 908f409 needs 36.
-- No chain, and no domain's run inside a chain, ends on the first stage of a synchronizer. Where such a stage is the only flop of its domain in a slice, it trades places in the chains with the nearest flop of its domain after repair (``u_rst_sync_emu.stage1`` with its second stage in commit 908f409), which changes only scan wiring.
+- Inside a slice the flops run domain by domain. Inside a domain the flops behind one clock gate run one after another, since they share a branch of the tree, and the groups follow one another in 5.4 um bands that alternate in direction. Ordered by place alone, 2,394 hops needed hold buffers in shift, and 1,834 in this order (before the delay cells).
+- A DLLx1 lockup latch on the clock of the flop before it joins two domains. The placement of commit 6e1be6d needs 39.
+- No chain, and no domain's run inside a chain, ends on the first stage of a synchronizer. Where such a stage is the only flop of its domain in a slice, it trades places in the chains with the nearest flop of its domain after repair (``u_rst_sync_emu.stage1`` with its second stage in commit 908f409), which changes only scan wiring. A repair buffer that feeds the scan input and functional loads together is followed to the scan input.
 - ``scan_in[k]`` feeds chain k, and its last flop's QN drives ``scan_out[k]``, which the RTL ties low until then.
 - Every clock gate's test enable (SE) is tied to ``scan_en``, so in shift mode every gate is open and each flop behind one shifts with its chain. Synthesis leaves SE tied low, and the scan stage joins it to ``scan_en``.
 
@@ -342,7 +370,7 @@ Placement
 Global placement is timing driven, at a target density of 0.62, with the regions above.
 The placer raises the target to 0.63 to 0.69 where the free area is too small for 0.62.
 Scan stitching, the moves of the clock muxes and the removal of the regions follow.
-Every port then meets a buffer beside its pin, and the clock inputs and the constant test inputs (``scan_clk``, ``scan_en``, ``test_mode``), which the port buffering leaves out, get a BUFx12f each. The scan clock stage takes the one on ``scan_clk`` out again, so that port meets the core mux and a BUFx4 tap directly.
+Every port then meets a buffer beside its pin, and the clock inputs and the constant test inputs (``scan_clk``, ``scan_en``, ``test_mode``), which the port buffering leaves out, get a BUFx12f each.
 Repair leaves constant nets alone, so the case analysis on ``scan_en`` and ``test_mode`` is lifted for the repair at placement, which gives both their buffer trees, and later stages hold them constant again and keep the trees.
 Repair of slew and load and two passes of setup repair come before detailed placement, all at the slow corner with ideal clocks and the functional constraints.
 The first pass of setup repair takes a clock that starts far off as out of reach and stops early, and the second starts near the clock and sizes the weak repeaters left on the long buses.

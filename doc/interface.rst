@@ -581,7 +581,7 @@ Where a check reads only what the ports show, it holds the outcome and not the c
      - ``spa_tracker_tb`` (free-entry case), ``+test=hazards`` (offer sweep)
    * - every entry in use
      - The head waits for a retire, and nothing is lost.
-     - ``spa_tracker_tb`` and ``spa_request_engine_tb``, both at 128 entries, and ``+test=hazards`` (full tracker), which expects 128
+     - ``spa_tracker_tb`` and ``spa_request_engine_tb`` at 32 entries, and ``+test=hazards`` (tracker full, reached 50 times at 32 entries)
    * - a completion whose link tag is not in use, is used by a request of the other type, or came twice
      - Dropped with its data, its ``CMP`` credit returned, and the link protocol error bit of ``STATUS`` set.
      - ``spa_response_tb``
@@ -693,15 +693,13 @@ Where a check reads only what the ports show, it holds the outcome and not the c
      - The handshake closes the peer's port before either pointer clears, and the FIFO reopens once both sides are out of reset.
      - ``spa_async_fifo_tb``
 
-The top-level testbench is written for 128 tracker entries.
-``+test=hazards`` holds up to 128 requests at the expander, expects all of them to issue, and asks for an issue rate after a stall that only that many entries sustain, and ``+test=workload`` allows a drain time that 32 entries cannot meet at its expander latency.
-At the default size of 32 these two runs cannot pass as written, so the cases that they check were last checked at 128 entries, in the sign-off run of commit 8af5954.
+The top-level testbench takes the tracker size from one parameter, 32 by default, and every run passes at 32 and at 128 entries (the verification plan gives the runs).
+The issue rate after a stall, which review case R12 asks for, can be told only at 128 entries, since at 32 only 31 reads are timed after the stall.
 
 Cases that no bench item checks:
 
 - The request queue full, with 256 requests waiting behind a stalled head. No run holds more than about 130.
 - The response queue full while the host holds ``host_rsp_ready`` low. The slowest host of the benches takes every other beat.
-- Every tracker entry in use at the default size of 32. ``+test=hazards`` fills the tracker with 128 requests and expects all 128 at the expander, and the unit benches of the tracker and the request engine run at 128 entries.
 - Resets of two domains that overlap in mid-traffic, such as ``core_rst_n`` and ``emu_rst_n``, or two lane resets. The benches reset one domain at a time, apart from power-on.
 - At the top level, a completion that the partner may not send (no credit, a link tag not in use or of the other type, a reserved opcode). The partner model never sends one, so only ``spa_response_tb`` checks them.
 - At the top level, a write whose header moved just before a core reset. The testbench places core resets where the host shows no write, and only ``spa_host_if_tb`` checks that the rest of the write is dropped.

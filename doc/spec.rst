@@ -163,7 +163,8 @@ In one core cycle the head's line address is compared with every valid entry, an
 
 The entry offered to the head is chosen a cycle ahead and is kept until a request issues into it.
 Its successor is the lowest free entry with the offered one masked out, computed from the registered free vector in the cycle of the issue.
-With no free entry there is no offer and no issue.
+With no free entry there is no offer and no issue, and while no offer is held the lowest free entry is taken as the offer in every cycle, so the first retire after the tracker fills makes an offer one cycle later.
+Link tags run from 0 to ``TRACKER_ENTRIES`` - 1. A completion with a higher link tag names no entry in use, and the interface's rule for such a completion applies (it is dropped and flagged).
 The head's fields are written into the offered entry every cycle, so the decision sets only one valid bit and never gates the payload flops.
 A completion clears the valid bit of its entry directly, in the same cycle as an issue into another entry if need be.
 
@@ -185,7 +186,9 @@ The link carries 256 Gb/s, less 2/130 of sync headers and 2 ordered-set blocks i
 A read answer takes five slots (1.25 flits), so the link can return 331 lines per microsecond and the host stream sets the limit.
 By Little's law the tracker sustains ``TRACKER_ENTRIES`` divided by the round trip, which is the expander's latency plus about 40 ns in the block and on the lanes.
 At 1.0 us of expander latency 128 entries give about 123 lines per microsecond, so the stream stays near its limit of 125, and 32 entries give about 31.
-The goal is at least 110, measured by the bench's workload run.
+The block is built with 32 entries (see Size), and the goal is at least 27.5 read lines per microsecond, a quarter of the 110 that 128 entries are held to.
+The bench's workload run measures it with reads only, the expander answering each read after 0.9 to 1.1 us, and the host issuing and accepting at full rate.
+At the longest latency 32 entries give 32 / 1.14 us = 28.1, so the goal leaves the block about 60 ns of its own round trip; writes or hazards in the mix lower the rate, and the goal does not cover them.
 
 Response buffers
 ----------------
@@ -386,18 +389,46 @@ Size
 ----
 
 The tracker sets the size: about 56 payload flops, a 46-bit comparator and a share of the conflict OR per entry.
-The first synthesis, before clock gates were allowed, gave 122,796 cells at 128 entries, 105,852 at 64 and 97,415 at 32, so an entry costs about 265 synthesized cells, against the plan's 150 to 190.
-With clock gates inferred for register banks that share an enable, the hold mux of each stored bit goes, and 128 entries synthesize to 87,733 cells and place to 97,739; an entry then costs about 171 synthesized cells (76,776 cells at 64 entries).
+With clock gates on register banks of up to 32 bits, synthesis gives:
 
-No accepted value of the parameter comes near the estimate of 82,000 placed cells: 32 entries placed 117,913 cells before clock gating, and the block would place about 108,000 with no tracker at all.
-The excess lies in the register FIFOs of the lanes, the deskew unit, the transmitter and the host interface, and in the repeaters of the long buses of the strip.
-We keep 128 entries, because the goal of 110 read lines per microsecond needs about 115 at the bench's expander latency, and 32 would give about 31.
-The records of runs hold the figures and the runs that gave them.
+.. list-table:: Synthesis by tracker size
+   :header-rows: 1
+
+   * - ``TRACKER_ENTRIES``
+     - cells
+     - registers
+     - area with SRAMs (um2)
+   * - 32
+     - 69,272
+     - 27,413
+     - 28,157
+   * - 64
+     - 74,013
+     - 29,236
+     - 29,048
+   * - 128
+     - 84,393
+     - 32,884
+     - 30,978
+   * - 160
+     - 89,276
+     - 34,708
+     - 31,913
+
+An entry costs about 158 synthesized cells and 29 um2, so 32 entries take off about 15,000 cells, a sixth of the 128-entry block rather than the third that the requirements estimate.
+The rest of the block, about 64,000 synthesized cells, lies in the register FIFOs of the lanes, the deskew unit, the transmitter and the host interface.
+
+The requirements plan about 82,000 placed cells.
+At 128 entries the routed block had 112,012 placed cells (taps and fill left out), 37 % over, so ``TRACKER_ENTRIES`` is 32, the accepted value nearest the plan.
+By the ratio of placed to synthesized cells, 64 entries would place about 6,000 more cells than 32, and 160 about 25,000 more; 128 entries placed 112,012.
+128 and 160 stay buildable (``make TRACKER_ENTRIES=128``), in build folders of their own.
+The placed count at 32 entries, where its excess over 82,000 lies by unit and by cell class, and the cells that the flow adds between synthesis and routing are in the record of the 32-entry closure.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit e89aec5, whose request queue uses all three header SRAMs, at ``TRACKER_ENTRIES`` of 128.
+The RTL is frozen at commit 268a58d, which sets ``TRACKER_ENTRIES`` to 32 and is otherwise the RTL of the first freeze (commit e89aec5).
+The change after the first freeze has its reason in the 128-entry layout, whose placed count was 37 % above the planned size.
 From here an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
 
 .. list-table:: Frozen outline
@@ -406,15 +437,15 @@ From here an RTL change needs a reason from a report, a review or a failing test
    * - quantity
      - value
    * - die
-     - 572.56 x 95.58 um (54,725 um2), 5.99:1
+     - 544.32 x 90.72 um (49,381 um2), 6.00:1, within the specification's 51,500 um2
    * - core
-     - 570.40 x 93.42 um (53,287 um2), 1.08 um inside the die on every side
+     - 542.16 x 88.56 um (48,014 um2), 1.08 um inside the die on every side
    * - lane pitch
-     - 71.57 um
+     - 68.04 um
 
-The core is the synthesized cell area with clock gates (16,005 um2) and the SRAM area (15,891 um2) over the starting utilisation of 60%, that is 53,160 um2, taken up to whole rows and sites at 6:1.
-The synthesis of the frozen RTL gives 87,409 cells and 31,895 um2 with the SRAMs (commit e89aec5), so the core starts at 59.9%.
+The core is the synthesized cell area with clock gates (12,679 um2) and the SRAM area (15,891 um2) over the starting utilisation of 60 %, that is 47,617 um2, taken up to whole rows and sites at 6:1, so the core starts at 59.5 %.
 The outline section of the floorplan gives each step.
+The lane pitch is the die width over eight, and the PHY's lane pitch must match it (see the integration notes).
 
 Physical design
 ---------------
