@@ -155,7 +155,7 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
    * - T1
      - The reason for 32 entries does not hold by the specification's own ratio: with placed cells 1.114 times synthesized, 32 entries would place about 77,200 and 48 entries about 80,600, nearer 82,000.
      - serious
-     - None. The ratio came from the 128-entry layout; at 32 entries the designed flow places 86,000 to 87,000 cells (taps and fill left out), so 32 is the accepted value nearest the plan, and 48 is not an accepted size of the architecture. The specification's Size section gives the measured counts.
+     - None. The ratio came from the 128-entry layout; at 32 entries the closing flow run (commit 6e1be6d) places 83,120 cells (SRAMs, taps and fill left out), so 32 is the accepted value nearest the plan, and 48 is not an accepted size of the architecture. The specification's Size section gives the measured counts.
      - flow run of the 32-entry closure (``make cell-classes``)
    * - T2
      - The specification still gave 128 entries, a goal of 110 lines per microsecond and the first frozen outline of 54,725 um2, above the 51,500 um2 limit.

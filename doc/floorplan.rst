@@ -251,8 +251,8 @@ Power grid
      - block supply pins
 
 The vias from M6 to M7 are cut at a pitch of 0.078 um and those from M8 to M9 at 0.114 um, since the stock arrays break the cut spacing rules.
-The SRAMs draw 144 mW (16 x 6, 9 x 4 and 4 x 3 mW), about 2.6 W/mm2 over the strip, so the chip feeds the block over the full M8 and M9 mesh.
-Static drop has not been analysed yet.
+The SRAMs draw 144 mW (16 x 6, 9 x 4 and 4 x 3 mW), about 2.9 W/mm2 over the strip, so the chip feeds the block over the full M8 and M9 mesh.
+Sign-off's static drop analysis of the release run is in the README.
 
 Clock trees
 ~~~~~~~~~~~
@@ -323,8 +323,7 @@ These choices keep the builder's trees short and balanced:
 
 - The builder starts at the mux outputs. From the ports it would also buffer the short nets from each port to its mux.
 - Each root buffer is moved beside its mux once the tree is built. The builder puts it at the middle of its sinks, and the mux then drove that wire itself (65 ps on ``core_clk``, 39 ps after the move).
-- A clock gate drives its flops directly, with no tree behind it, so the builder balances the gate's delay against the free flops. Before the tree is built, a gate gets a copy for every cluster of at most 16 of its flops within 20 um (half perimeter), and each gate and copy moves to the centre of its cluster. Synthesis gives no gate more than six flops, and the flow run of commit 908f409 puts 273 copies beside the 4,915 gates.
-- Gates are sized by their flops before the tree (x1 up to four, x2 up to ten, x3 above), and the x1 gates become x2 after it. Both have the same clock pin load, so the tree keeps its balance, and the x1 gates had been the latest sinks of ``core_clk``.
+- A clock gate drives its flops directly, with no tree behind it. Synthesis puts up to 32 bits of a bank behind one gate, and the flow run of commit 6e1be6d puts 858 copies beside the 989 gates. Gates are SLVT and sized by their flops before the tree (x1 up to three, x2 up to eight, x3 up to twelve, x4 above).
 - A leaf buffer takes up to 40 registers within 24 um, so there are fewer leaf buffers and a leaf net stays inside its region.
 - The SRAM clock pins are taken off the tree while it is built. Each SRAM then gets a BUFx8 beside its clock pin, fed from the nearest tree buffer whose arrival lands within 10 ps of the mean arrival at the flops.
 
@@ -375,10 +374,6 @@ Repair leaves constant nets alone, so the case analysis on ``scan_en`` and ``tes
 Repair of slew and load and two passes of setup repair come before detailed placement, all at the slow corner with ideal clocks and the functional constraints.
 The first pass of setup repair takes a clock that starts far off as out of reach and stops early, and the second starts near the clock and sizes the weak repeaters left on the long buses.
 
-In the old order the nearest paths to the clock ran from the response lookup's tag register through the tracker to the response buffer (-38.5 ps).
-The same paths are still the nearest ``core_clk`` paths, now at +36.6 ps, followed by the tracker's compare (+39.9 ps).
-The nearest ``tx_clk`` ends lie inside the lanes' transmit stages, between bits of the scrambler register (+9.1 ps in lane 3), and gain with the tree and the repair after it (+21.1 ps).
-
 Routing
 ~~~~~~~
 
@@ -391,41 +386,30 @@ The detailed route repeats that global route, which the database does not keep, 
 It does not wait for a global route without overflow, and the route check holds the overflow, DRC and antenna counts to the list of pending misses.
 Hold is repaired with a 10 ps margin, after the tree and again on global route parasitics, because with 5 ps ``core_clk`` hold came out at -0.9 ps after routing.
 
-.. list-table:: Results by stage, 128 entries, with clock gates, setup at the slow corner, hold at both corners
+.. list-table:: Results by stage, flow run of commit 6e1be6d, setup at the slow corner, hold at both corners
    :header-rows: 1
 
    * - figure
-     - old order
-     - this order
-   * - cell area after placement
-     - 19,738 um2
-     - 19,832 um2
+     - value
+   * - placed cells and cell area after placement, taps left out
+     - 76,686, 15,300 um2
    * - utilisation after placement, cells, taps and SRAMs over the core
-     - 67.2 %
-     - 67.6 %
-   * - worst setup slack at placement, ``core_clk``
-     - -38.5 ps
-     - +36.6 ps
+     - 65.5 %
+   * - worst setup slack at placement, ``core_clk``, ``tx_clk``, ``emu_clk``
+     - +45.7 ps, +105.7 ps, +265.5 ps
    * - worst setup slack at placement, ``rx_clk0`` to ``rx_clk7``
-     - +165 to +225 ps
-     - +95.6 to +142.1 ps
-   * - worst setup slack at placement, ``tx_clk``, ``emu_clk``
-     - +116 ps, +243 ps
-     - +9.1 ps, +234.5 ps
+     - +96.8 to +225.9 ps
    * - overflowing gcells, first and second global route
-     - 149, not run
-     - 3, 1
+     - 1, 4
    * - worst setup slack on the last global route, ``core_clk``
-     - -145.8 ps
-     - +26.4 ps
-   * - worst setup and hold slack after routing, extracted
-     - not routed
-     - +32.0 ps, +5.4 ps (both ``core_clk``)
+     - -1.5 ps (one end)
+   * - worst setup and hold slack after routing, extracted, ``core_clk``
+     - +33.3 ps, +2.4 ps
+   * - placed cells after routing, taps and fill left out
+     - 83,120
    * - router DRC and antenna violations
-     - not routed
      - 0, 0
 
-The old order's figures are those of the first global routes, and this order's those of the flow run of the commit that introduced it.
 Every SRAM is clocked by ``core_clk`` and has typical views only, so the ``core_clk`` figures are estimates.
 After routing every clock meets setup and hold.
 

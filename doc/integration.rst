@@ -6,9 +6,8 @@ It is delivered as one hard block, ``kyoton_spa``, and the chip carries two copi
 Each copy is a 6:1 strip on the die edge, with its lane pins facing the PHY to the south and its host pins facing the transactor fabric to the north.
 The block is not signed off yet, and the README says what is open.
 
-We are rebuilding the block at 32 tracker entries on a new outline.
-Every layout figure in these notes comes from the routed 128-entry layout of commit 8af5954 and stands in the two tables marked so (pins, and measured figures at the end), which the 32-entry run replaces.
-The rules and budgets in the text hold for both sizes.
+The block is built with 32 tracker entries on a die of 544.32 x 90.72 um.
+The pins come from the routed layout of commit 6e1be6d, and the measured figures at the end from the release run that the release notes name.
 
 Placement
 ---------
@@ -27,7 +26,7 @@ The block does not reverse lanes, so the PHY beside a mirrored copy must number 
 
 The eight lane slots are of equal width, the die width over eight, and each slot holds its lane's receive pins, clock, reset and transmit pins.
 The PHY's lane pitch must therefore equal the block's lane pitch.
-The pitch is fixed with the outline, so the 32-entry outline brings a new pitch, which has to be agreed with the PHY before that outline is frozen.
+The pitch is fixed with the outline at RTL freeze: 68.04 um, and the PHY beside the block must place its lanes at that pitch.
 
 Signal pins lie on M5 tracks, which the block places 0.012 um plus a multiple of 0.048 um from its west edge.
 With the chip's M5 tracks at the same offset, an R0 copy must be placed at a multiple of 0.048 um in x.
@@ -40,7 +39,7 @@ Pins
 Every signal pin is on M5, 0.024 um wide and 0.6 um deep, and reaches the outline.
 Bus bits run from bit 0 at the west end in R0.
 
-.. list-table:: Pins, 128-entry layout of commit 8af5954 (x from the west edge, R0)
+.. list-table:: Pins, layout of commit 6e1be6d (x from the west edge, R0)
    :header-rows: 1
 
    * - edge
@@ -48,27 +47,27 @@ Bus bits run from bit 0 at the west end in R0.
      - pins
      - spacing
    * - north
-     - 2.1 to 72.9
+     - 2.2 to 94.3
      - ``host_req_valid``, ``host_req_ready``, ``host_req_sop``, ``host_req_data[255:0]``
      - mostly 0.24 or 0.288 um, some on neighbouring tracks (0.048 um)
    * - north
-     - 280.3 to 292.3
+     - 266.3 to 278.2
      - ``emu_clk``, ``emu_rst_n``, ``core_rst_n``, ``core_clk``, ``scan_clk``, ``test_mode``, ``scan_en``
      - about 2 um
    * - north
-     - 383.8 to 452.8
+     - 365.0 to 424.6
      - ``host_rsp_valid``, ``host_rsp_ready``, ``host_rsp_sop``, ``host_rsp_hdr[15:0]``, ``host_rsp_data[255:0]``
      - mostly 0.24 or 0.288 um, some on neighbouring tracks
    * - north
-     - 17.4 to 555.2
+     - 16.5 to 527.8
      - ``scan_in[k]`` and ``scan_out[k]`` above scan slice k
-     - 1 um within a pair, 35.8 um between slices
+     - 1 um within a pair, 34.0 um between slices
    * - south
-     - slot i, from 71.57 i
+     - slot i, from 68.04 i
      - ``rx_data<i>[31:0]`` over the west half, ``rx_clk<i>`` and ``rx_rst_n<i>`` just west of the middle, ``tx_data<i>[31:0]`` over the east half
-     - 0.96 um on ``rx_data``, 1.008 um on ``tx_data``
+     - 0.912 um on ``rx_data``, 0.96 um on ``tx_data``, some one track more or less
    * - south
-     - 285.8 to 286.8
+     - 271.7 to 272.7
      - ``tx_clk``, ``tx_rst_n``
      - 1 um
 
@@ -114,12 +113,12 @@ Clocks
      - chip test controller, shift and capture only
 
 Each clock enters through a clock mux at the root of its domain, which selects ``scan_clk`` when ``test_mode`` is 1, and its tree is built to the block's limits of 380 ps insertion and 60 ps skew.
-The measured figures give each clock's insertion from its pin, both as the latest arrival at any register and as the mean arrival from which the port budgets count, and show where the 128-entry layout missed the limits.
+The measured figures give each clock's insertion from its pin, both as the latest arrival at any register and as the mean arrival from which the port budgets count.
 
 The chip balances every clock so that the registers on both sides of a block pin see the same insertion, the 380 ps that the PHY and the transactor fabric share.
 The chip's own tree ahead of a block clock pin therefore takes 380 ps less the block's mean insertion of that clock.
 For ``core_clk`` and ``emu_clk`` this balances the block against the transactor fabric's tree, whose registers see 380 ps, and the measured figures give the chip's share ahead of each pin.
-The balance is made on the mean and not on the latest register, because the latest ``core_clk`` register of the 128-entry layout is over 380 ps by itself, which the README lists as open.
+The balance is made on the mean and not on the latest register, since the port budgets count from the mean.
 
 In shift and capture ``test_mode`` is 1 and ``scan_clk`` reaches every register of every domain.
 Each domain's scan branch carries a matched delay, so that in shift the whole block is one clock domain with the core's insertion.
@@ -183,7 +182,7 @@ The chip balances every clock to one insertion on both sides of the pin, so at t
 
 For a reset, T is that of its domain, while the timing model counts the insertion of the reset's own first synchronizer stage, which lies within the domain's skew of T.
 
-The block was signed off with every input driven by a BUFx4_ASAP7_75t_R and every output loaded with 5 fF.
+The block's sign-off drives every input with a BUFx4_ASAP7_75t_R and loads every output with 5 fF.
 The hand-off models and constraints carry no driver, so that the chip's own drivers count at the top, and a weaker driver or a heavier load takes time from these budgets.
 The hand-off constraints of each mode hold the same budgets against the reference register nearest the mean, and read alone at the chip's top level.
 

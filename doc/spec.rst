@@ -186,7 +186,7 @@ The link carries 256 Gb/s, less 2/130 of sync headers and 2 ordered-set blocks i
 A read answer takes five slots (1.25 flits), so the link can return 331 lines per microsecond and the host stream sets the limit.
 By Little's law the tracker sustains ``TRACKER_ENTRIES`` divided by the round trip, which is the expander's latency plus about 40 ns in the block and on the lanes.
 At 1.0 us of expander latency 128 entries give about 123 lines per microsecond, so the stream stays near its limit of 125, and 32 entries give about 31.
-The block is built with 32 entries (see Size), and the goal is at least 27.5 read lines per microsecond, a quarter of the 110 that 128 entries are held to.
+The block is built with 32 entries (see Size), and the goal is at least 27.5 read lines per microsecond, a quarter of the 110 that the 128-entry plan was held to.
 The bench's workload run measures it with reads only, the expander answering each read after 0.9 to 1.1 us, and the host issuing and accepting at full rate.
 At the longest latency 32 entries give 32 / 1.14 us = 28.1, so the goal leaves the block about 60 ns of its own round trip; writes or hazards in the mix lower the rate, and the goal does not cover them.
 

@@ -90,8 +90,9 @@ $(HANDOFF)/manifest.json: $(HANDOFF_FILES) $(addprefix $(HANDOFF_WORK)/,$(addsuf
 views: $(HANDOFF)/manifest.json
 
 # RELEASE NOTES
-# The release commit and the table of hand-off files come from the manifest.
-release-notes: $(HANDOFF)/manifest.json scripts/release_notes.py
-	python3 scripts/release_notes.py --manifest $< doc/release.rst
+# The release commit and the table of hand-off files come from the manifest, the figures and open
+# items from the release run's own section in doc/release_figures.inc.
+release-notes: $(HANDOFF)/manifest.json scripts/release_notes.py doc/release_figures.inc
+	python3 scripts/release_notes.py --manifest $< --figures doc/release_figures.inc doc/release.rst
 
 .PHONY: check-handoff-sdc-bad release-notes

@@ -85,11 +85,7 @@ The detailed router clears it (no marker after routing), so the route stage no l
 First detailed routes
 ---------------------
 
-The first detailed route stopped at once:
-
-.. code-block:: text
-
-   [ERROR DRT-0073] No access point for u_engine.u_queue.gen_sram\[1\].u_sram.u_macro/wd_in[23] (fakeram7_256x32). 3664 pins have none
+The first detailed route stopped at once: the router found no access point for any of the 3,664 SRAM pins (the first it named was ``wd_in[23]`` of the second request-header SRAM).
 
 The SRAMs had been placed at exact positions, so their M4 pins lay off the M4 tracks.
 Placed without ``-exact``, ``place_macro`` moves each SRAM by a few nanometres onto the tracks.

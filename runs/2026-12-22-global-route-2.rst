@@ -82,10 +82,9 @@ What is left is in the middle band, on M2 and M4:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 103 gcell edges exceed the adjusted capacity by 103 tracks; all have free tracks.
    overflowing gcells: 99
 
-The largest columns are at 427.5 um (28 tracks), 324.9 um (18), 368.2 um (8) and 476.5 um (7).
+The router counted 103 gcell edges over the adjusted capacity by one track each, all with free tracks beyond the reserve. The largest columns are at 427.5 um (28 tracks), 324.9 um (18), 368.2 um (8) and 476.5 um (7).
 
 Fix not adopted
 ---------------

@@ -42,9 +42,9 @@ With banks of up to 32 bits behind one gate, and the buffers behind a gate left 
    * - other logic
      - 43,815
      - 38,746
-   * - placed, taps and fill left out
-     - 112,041
-     - 83,149
+   * - placed, SRAMs, taps and fill left out
+     - 112,012
+     - 83,120
 
 The hold cells added by each repair, at 32 entries:
 
@@ -70,7 +70,7 @@ The hold cells added by each repair, at 32 entries:
 Most functional hold cells sit on the inputs of the SRAMs, whose views ask about 50 ps of hold at every corner; tracing the hold chains of the flow run of commit f524b53 found 832 ending on SRAM write-data pins, 3,035 on flop D pins and 1,057 on scan inputs.
 The delay cells (HBnxp67), which the platform bars everywhere, do the work of two or three buffers each, so hold repair now may use them.
 Stitching the flops of one clock gate one after another took the shift-mode hold buffers from 2,394 to 1,834 before the delay cells came in.
-The 1,149 placed cells over the planned 82,000 lie mostly in the repair and port buffers of the long buses and in the hold cells.
+The 1,120 placed cells over the planned 82,000 lie mostly in the repair and port buffers of the long buses and in the hold cells.
 By unit, the lanes with their deskew FIFOs (26,171 synthesized cells) and the transmitter (15,619) are the largest, the tracker now 5,987.
 
 Core clock trunk

@@ -5,6 +5,7 @@ import sys
 
 CLASSES = [
     ("filler and decap", lambda name, master: name.startswith("FILLER")),
+    ("SRAMs", lambda name, master: master.startswith("fakeram")),
     ("taps and end caps", lambda name, master: name.startswith(("TAP_", "PHY_EDGE_"))),
     ("core clock trunk", lambda name, master: name.startswith("clock_trunk_") and "_pad_" not in name),
     ("core clock trunk delay stages", lambda name, master: name.startswith("clock_trunk_pad_")),
@@ -46,11 +47,11 @@ def main():
             counts["other logic"] += 1
     if not sum(counts.values()):
         sys.exit(f"{sys.argv[1]}: no components")
-    placed = sum(count for label, count in counts.items() if label != "filler and decap")
+    placed = sum(count for label, count in counts.items() if label not in ("filler and decap", "SRAMs", "taps and end caps"))
     print(f"{'class':34s} {'cells':>8s}")
     for label, count in counts.items():
         print(f"{label:34s} {count:8d}")
-    print(f"{'placed, without filler and decap':34s} {placed:8d}")
+    print(f"{'placed, without SRAMs, taps and fill':34s} {placed:8d}")
     for path in sys.argv[2:]:
         found = [HOLD_LINE.match(line.strip()) for line in open(path)]
         found = [match for match in found if match]

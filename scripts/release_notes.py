@@ -105,10 +105,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output")
     parser.add_argument("--manifest", help="the hand-off's manifest.json; without it the fields stay to be filled")
+    parser.add_argument("--figures", help="the figures and open items of the release run, as a reStructuredText section")
     arguments = parser.parse_args()
     try:
         manifest = json.loads(Path(arguments.manifest).read_text()) if arguments.manifest else None
-        body = "\n".join([HEADER, commit_section(manifest), files_section(manifest), FIGURES.format(fill=FILL)])
+        figures = Path(arguments.figures).read_text() if arguments.figures else FIGURES.format(fill=FILL)
+        body = "\n".join([HEADER, commit_section(manifest), files_section(manifest), figures])
     except (OSError, ValueError, KeyError) as error:
         print(f"release notes not written: {error}")
         return 1
