@@ -271,6 +271,8 @@ proc count_cells {prefixes} {
 # Hold repair with the delay cells, which the platform's list of cells not to use bars (HBnxp67).
 # One delay cell stands for two or three buffers, so the inputs of the SRAMs, which need about
 # 50 ps of hold at every corner, get short chains in their channels. Setup repair never uses them.
+# A delay cell that repair puts far from its load drives the wire with a slow edge (490 ps on an
+# SRAM input 78 um away, against 320), so slew and load are repaired again after it, with buffers.
 proc repair_hold {margin mode} {
     global dont_use
     set before [count_cells hold]
@@ -278,6 +280,7 @@ proc repair_hold {margin mode} {
     repair_timing -hold -hold_margin $margin
     set_dont_use $dont_use
     puts "hold buffers, $mode: [expr {[count_cells hold] - $before}]"
+    repair_design
 }
 
 # LOADING

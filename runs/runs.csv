@@ -29,3 +29,9 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 2026-12-22-clock-insertion run j (commit 908f409),routed,+30.5,0.0,+4.1,3 gcells,0,
 2026-12-22-clock-insertion run k (commit 8af5954),routed,+25.9,0.0,+2.3,5 gcells,0,21138
 2026-12-22-signoff-8af5954 (commit 8af5954),sign-off,+32.8,0.0,+1.7 (FF),5 gcells,0,21138
+2026-12-23-closure-32 run c (32 entries),routed,+57.6,0.0,+9.2,3 gcells,0,16863
+2026-12-23-closure-32 run e (32 entries),routed,+34.1,0.0,+15.1,14 gcells,0,16692
+2026-12-23-closure-32 run f (32 entries),routed,+50.3,0.0,+17.2,7 gcells,0,16668
+2026-12-23-closure-32 run k (commit f524b53),routed,+67.3,0.0,+2.1,11 gcells,0,
+2026-12-23-closure-32 run l (commit 42ac3ec),routed,+52.3,0.0,+15.4,5 gcells,0,
+2026-12-23-closure-32 run m (commit 6e1be6d),routed,+33.3,0.0,+2.4,4 gcells,0,16197
