@@ -267,3 +267,24 @@ proc trim_gates {} {
     }
     puts [format "clock gates of the core clock: mean %.1f ps, %d of %d resized" $mean $changed [llength $gates]]
 }
+
+# Sign-off holds every clock pin's slew at the typical corner to 60 ps. A gate whose flops lie far
+# apart, or that the trim made weaker, drove its flops with up to 89 ps at SS after routing, so
+# every gate is strengthened, one step at a time, until its output's estimated edge at SS is within
+# the set slew.
+proc strengthen_gates {} {
+    global block gate_max_slew
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^ICGx([0-9]+)_(.*)$} $master -> strength rest] || $strength >= 5} continue
+            if {[get_property [get_pins [$inst getName]/GCLK] slew_max] <= $gate_max_slew} continue
+            $inst swapMaster [[ord::get_db] findMaster ICGx[expr {$strength + 1}]_$rest]
+            incr changed
+        }
+        puts "clock gates strengthened for slew, round $round: $changed"
+        if {!$changed} break
+    }
+}

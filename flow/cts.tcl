@@ -142,6 +142,7 @@ detailed_placement
 # TAPS BALANCED
 balance_trunk_taps
 trim_gates
+strengthen_gates
 detailed_placement
 
 # SRAM CLOCK PINS ON

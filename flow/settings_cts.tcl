@@ -55,4 +55,5 @@ set trunk_pad_rounds 4
 set trunk_tolerance 14.0              ;# ps between a tap's mean arrival and the latest tap's; a stage adds about 20
 set trunk_parts {2 16}                ;# buffers on each level of the trunk; the last are the taps
 set trunk_max_wire 200.0              ;# um of trunk wire that one buffer drives; a stage costs about 30 ps
+set gate_max_slew 40.0                ;# ps at SS on estimated wires, for 60 ps at TT after routing
 set gate_trim_window 20.0             ;# ps from the core clock's mean beyond which a gate is resized
