@@ -140,14 +140,17 @@ $branch_root setPlacementStatus PLACED
 # root drives a short net and each strong stage one equal share of the way. The strong stages'
 # nets run on M6 and M7 at twice the width and spacing, as the core trunk does. A branch longer
 # than scan_direct_way starts at the port buffer itself, past the tap and the branch root: the
-# end lanes' branches, from the root, reached their muxes 40 ps after the core's registers.
+# end lanes' branches, from the root, reached their muxes 40 ps after the core's registers. So
+# does a mux near the port (emu_clk, tx_clk), whose tree alone is nearly as deep as the core's: on
+# the tap's net the emu_clk registers came 25 ps after the core's, and hold between the two
+# missed by 7.6 ps at FF in shift and capture after routing.
 proc build_branch {mux transport pads} {
     global block branch_net tap_net source_net source_x source_y transport_master pad_master dbu
     global scan_direct_way trunk_layers
     set inst [$block findInst $mux]
     lassign [$inst getLocation] mux_x mux_y
     set way [expr {(abs($mux_x - $source_x) + abs($mux_y - $source_y)) / double($dbu)}]
-    set net [expr {$transport ? ($way > $scan_direct_way ? $source_net : $branch_net) : $tap_net}]
+    set net [expr {$transport && $way <= $scan_direct_way ? $branch_net : $source_net}]
     set prefix "scan_branch_[regsub -all {[^A-Za-z0-9]} $mux _]"
     for {set stage 0} {$stage < $transport + $pads} {incr stage} {
         set master [expr {$stage < $transport ? $transport_master : $pad_master}]
@@ -191,8 +194,8 @@ proc remove_branch {mux} {
 }
 
 # Each branch gets one strong stage for every scan_branch_span of way, and as many delay stages as
-# its registers' lead on the core's is worth, round by round. A mux nearer than one span (emu_clk)
-# hangs on the small buffer's net, since its tree alone is nearly as deep as the core's.
+# its registers' lead on the core's is worth, round by round. A mux nearer than one span (emu_clk,
+# tx_clk) has no strong stage.
 set branches {}
 dict for {mux entry} $latencies {
     if {$mux eq $core_mux} continue

@@ -37,7 +37,7 @@ set scan_branch_step 16.0             ;# ps, about one delay stage; a branch get
 set scan_core_lead 10.0               ;# ps; the core's routed scan arrivals came 12 ps before their estimate, the branches' within 2 ps
 set scan_branch_rounds 12
 set scan_branch_sample 400            ;# registers of each domain in the mean
-set shift_hold_margin 12.0            ;# ps; 5 ps left a scan hop 0.7 ps short at FF after routing, 8 ps left two ends of the host request FIFO 4.3 ps short in shift and capture, and 20 ps put a buffer on nearly every hop
+set shift_hold_margin 16.0            ;# ps; 5 ps left a scan hop 0.7 ps short at FF after routing, and 8 and 12 ps left ends of the host request FIFO 4.3 and 7.6 ps short in shift and capture
 
 # CORE CLOCK TRUNK
 set trunk_root_buffer BUFx24_ASAP7_75t_SL
