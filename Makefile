@@ -58,7 +58,8 @@ $(OUT)/place.inputs: $(OUT)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/sc
 $(OUT)/cts.inputs: $(OUT)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(CONSTRAINTS)
 $(OUT)/scan_clock.inputs: $(OUT)/cts.odb flow/scan_clock.tcl $(SETTINGS) $(CTS_SETTINGS) constraints/shift.sdc constraints/capture.sdc /opt/signoff/sdc.tcl
 $(OUT)/global_route.inputs: $(OUT)/scan_clock.odb flow/global_route.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
-$(OUT)/route.inputs: $(OUT)/global_route.odb flow/route.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
+$(OUT)/scan_hold.inputs: $(OUT)/global_route.odb flow/scan_hold.tcl $(SETTINGS) $(CTS_SETTINGS) constraints/shift.sdc constraints/capture.sdc /opt/signoff/sdc.tcl
+$(OUT)/route.inputs: $(OUT)/scan_hold.odb flow/route.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
 $(OUT)/final.inputs: $(OUT)/route.odb flow/final.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.inputs
@@ -71,6 +72,7 @@ $(OUT)/place.odb: $(OUT)/place.inputs
 $(OUT)/cts.odb: $(OUT)/cts.inputs
 $(OUT)/scan_clock.odb: $(OUT)/scan_clock.inputs
 $(OUT)/global_route.odb: $(OUT)/global_route.inputs
+$(OUT)/scan_hold.odb: $(OUT)/scan_hold.inputs
 $(OUT)/route.odb: $(OUT)/route.inputs
 $(OUT)/final.odb: $(OUT)/final.inputs
 

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings_cts.tcl
 source [file dirname [info script]]/settings_route.tcl
-load_design_corners $out/global_route.odb 1
+load_design_corners $out/scan_hold.odb 1
 set_thread_count $route_thread_count
 
 set block [ord::get_db_block]
