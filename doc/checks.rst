@@ -94,29 +94,28 @@ It finds each FIFO's ``wr_gray`` and ``rd_gray`` bits and the first stage of the
 A bus that is missing, has a bit without its partner or a gap in its bits, or joins two flops on one clock fails, and so does a bus that the list does not name.
 A bit whose delay is not positive or whose early arrival is later than its late one makes the report unreadable, which also fails.
 
-Results on the placed design
+Results on the routed design
 ----------------------------
 
-The figures below are from the placement at 128 entries with clock gates, before the clock tree, so the Gray bus figures rest on placement estimates and ideal clocks.
+The figures below are from the flow run of commit bda8e3f, the layout of release 1.0, on its extracted parasitics where timing counts.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-     - run time
    * - scan shift
-     - 16 chains of 2,054 or 2,055 flops and 41 lockup latches, each seen after exactly its length in 2,311 shift cycles, through 4,955 clock gates
-     - 8 s
-   * - four-state start
-     - every watched output known at every sample from the release on, also through each reset alone
-     - 1 s
+     - 16 chains of 1,713 or 1,714 flops and 39 lockup latches, each seen after exactly its length in 1,970 shift cycles
    * - SLVT share
-     - RVT 75.3 %, LVT 12.2 %, SLVT 12.5 % of 97,739 cells (CI run of commit f61046e)
-     - 1 s
+     - RVT 87.5 %, LVT 4.7 %, SLVT 7.9 % of 84,072 cells
    * - Gray buses
-     - worst delay 122.5 ps (lane 2's ``rd_gray``) and worst spread 14.3 ps (lane 0's ``wr_gray``), placement estimates (CI run of commit f61046e)
-     - 56 s
+     - 22 buses, worst delay 309.8 ps and worst spread 57.2 ps (lane 3's ``wr_gray``), routed parasitics
+   * - clock trees
+     - every clock within 380 ps and 60 ps in both modes, ``core_clk`` 302.2 to 344.9 ps, ``scan_clk`` in shift 314.9 to 371.4 ps
+   * - route
+     - 4 gcells of global route overflow, listed; 0 router markers, 0 antenna violations
+   * - floorplan
+     - pass: 59.5 % at the start, 65.3 % placed, 16 chains, pins on their sides, SRAMs R0 or MY
 
 What the checks leave out
 -------------------------
@@ -127,5 +126,5 @@ What the checks leave out
   Resets in the middle of traffic are the bench's runs.
 - The SLVT share counts cells, not area or leakage.
 - The Gray bus report covers the pointer buses only, not the FIFO data words or the single-bit synchronizers, which the constraints bound at 600 ps.
-  Until the first routed layout it rests on placement estimates, and its routed branch (SPEF or extraction, propagated clocks) has not yet run on this design.
+  It reads the routed SPEF with propagated clocks.
 - The bad input of the Gray bus check always runs on the placed layout, because a moved flop changes the placement estimate and not a routed SPEF.

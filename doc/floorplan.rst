@@ -338,7 +338,8 @@ The core's routed scan arrivals came about 12 ps before their estimate at this s
 After routing ``scan_clk`` reaches every register at 313 to 367 ps in shift, with 54 ps of skew, in the flow run of commit 6e1be6d.
 
 Hold is then repaired in shift mode and in capture mode, with a margin of 8 ps (20 ps more on the scan inputs), since in both one clock reaches every domain and the paths between domains are no longer asynchronous.
-Every hold repair may use the HBnxp67 delay cells, which nothing else uses, so one cell does the work of two or three buffers. The flow run of commit 6e1be6d puts in 945 hold cells in shift and 146 in capture, on scan hops, on the scan inputs and on paths between domains, and the Gray bus check holds those on the pointer buses to its limits.
+The shift and capture repairs run again after the repair on global routes, in a stage of their own, because that repair works in functional mode, where paths between domains are asynchronous, and it took out or sped up shift hold cells: a lane buffer's storage to its word register missed hold by 34.7 ps at FF in the whole sign-off run of commit 641e10d. The margin of both repairs is 16 ps.
+Every hold repair may use the HBnxp67 delay cells, which nothing else uses, so one cell does the work of two or three buffers, and slew and load are repaired again after each, since a delay cell far from its load drove an SRAM input with a 490 ps edge. The flow run of commit 6e1be6d puts in 945 hold cells in shift and 146 in capture, on scan hops, on the scan inputs and on paths between domains, and the Gray bus check holds those on the pointer buses to its limits.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

@@ -150,13 +150,71 @@ Core clock trunk
      - 302.5 to 345.0 (42.5)
      - 312.7 to 366.5 (53.7)
 
+   * - n
+     - slew repair after each hold repair, shift and capture hold margin 12 ps (commit b46707c)
+     - not kept
+     - 302.5 to 345.0 (42.5)
+     - not kept
+   * - o
+     - clock gates strengthened until their edge at SS is within 40 ps (commit 432d821)
+     - not kept
+     - 299.9 to 341.1 (41.2)
+     - 310.9 to 359.9 (49.0)
+   * - p
+     - emu_clk and tx_clk muxes on the scan clock's port buffer, shift and capture hold margin 16 ps (commit 641e10d)
+     - not kept
+     - 301.3 to 344.7 (43.4)
+     - 317.4 to 369.9 (52.5)
+   * - q
+     - shift and capture hold repaired again after the global route stage (commit bda8e3f); sign-off slack and electrical pass, setup +61.2 ps, hold +10.4 ps
+     - not kept
+     - 302.2 to 344.9 (42.7)
+     - 314.9 to 371.4 (56.6)
+
 The builder's own tree (a) zigzagged: its second buffer stood at the south edge, 87 um from its root, and every level cost about 50 ps.
 Every trunk stage costs 30 to 40 ps at SS whatever its wire, so the gains came from fewer stages (c to e), from leaves in place of the builder's three or four levels below a tap (f), and from balancing what the leaves leave uneven: free against gated registers, stragglers on x1 gates, and the register leaves of one dense tap on one delay stage (g to j).
 Sizing each leaf to its registers' mean was tried after f and dropped: resizing a leaf changed its tap's load, and the spread of leaf means grew from 48 to 63 ps in six rounds.
 The scan branches of the end lanes, six BUFx16f stages from the branch root, came 40 ps after the core; from the port buffer, with BUFx24 stages on the trunk's rule, they meet it (h).
 
-From run j on, the designed trunk held ``core_clk`` between 345 and 352 ps at its latest over three placements (j and k share one), against 381 to 436 ps for the builder.
+From run j on, the designed trunk held the latest ``core_clk`` arrival between 341 and 352 ps over seven runs and six placements (j and k share one), against 381 to 436 ps for the builder.
 The tree-stage estimate puts the trunk about 25 ps early, since it takes every clock wire as M5.
+
+Sign-off of run m
+-----------------
+
+The whole sign-off run of commit 2c88759 (the layout of run m) failed two items and passed every other that had ended when it was stopped:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 6 pins over; worst hold19571/Y 0.4902 ns (at most 0.32)
+   FAIL  slack        52 of 54 items passed
+         fail hold/shift/FF: -0.004307 ns, u_host.u_req_fifo.mem[1][18]$_DFFE_PP_/QN to u_host.req_data[18]$_DFFE_PP_/D; 2 of 57784 endpoints miss
+
+- The slew misses were delay cells that hold repair had put far from their loads (an SRAM write-data input 78 um away). Each hold repair is now followed by a slew repair with buffers (run n), which leaves 26 ps of slew slack at SS.
+- The two hold misses in shift and capture came from the 8 ps margin of those repairs; it is now 12 ps (run n).
+- Its figures also gave 64.4 ps of clock-pin slew at TT, against sign-off's 60 ps for ASAP7, on clock gates whose flops lie far apart; the run was stopped before its clock check, and the gates are now strengthened until their edge is within 40 ps at SS on estimated wires (run o). After routing the worst clock pin sees 57.8 ps at SS.
+
+The whole sign-off run of commit 432d821 (run o) then passed electrical and every other item that had ended, and failed hold in shift and capture at FF on three ends:
+
+.. code-block:: text
+
+   FAIL  slack        52 of 54 items passed
+         fail hold/shift/FF: -0.007633 ns, u_host.u_req_fifo.mem[1][240]$_DFFE_PP_/QN to u_host.req_data[240]$_DFFE_PP_/D; 3 of 57784 endpoints miss
+
+The host request FIFO is written on ``emu_clk`` and read on ``core_clk``; in shift both run on the scan clock, and the ``emu_clk`` registers came up to 25 ps after the core's, since their mux hung on the small tap behind the port buffer.
+Run p hangs the ``emu_clk`` and ``tx_clk`` muxes on the port buffer itself and repairs shift and capture hold to 16 ps, which takes the worst ``emu_clk`` arrival in shift to 369.9 ps against the core's 364.0 ps and adds 431 hold cells in shift.
+
+The whole sign-off run of commit 641e10d (run p) failed hold again in shift and capture, at TT and FF, on four other ends:
+
+.. code-block:: text
+
+   FAIL  slack        50 of 54 items passed
+         fail hold/shift/FF: -0.034653 ns, gen_lane[3].u_lane_rx.u_elastic_buffer.mem[3][31]$_DFFE_PP_/QN to gen_lane[3].u_lane_rx.word_data[31]$_DFF_P_/D; 4 of 57784 endpoints miss
+
+These ends had met hold at the scan clock stage.
+The repair on global routes that follows works in functional mode, where the lane buffer's storage and its core-side word register are in different domains, and on this path it took out or sped up the shift repair's cells (it removed 122 buffers and resized 3,169 cells in run p).
+Run q repairs shift and capture hold once more in a stage of its own after the global route stage (61 cells in shift).
 
 Global route overflow
 ---------------------

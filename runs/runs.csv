@@ -35,3 +35,8 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 2026-12-23-closure-32 run k (commit f524b53),routed,+67.3,0.0,+2.1,11 gcells,0,
 2026-12-23-closure-32 run l (commit 42ac3ec),routed,+52.3,0.0,+15.4,5 gcells,0,
 2026-12-23-closure-32 run m (commit 6e1be6d),routed,+33.3,0.0,+2.4,4 gcells,0,16197
+2026-12-23-closure-32 sign-off (commit 2c88759),sign-off (stopped),+37.9,0.0,-4.3 (FF shift),4 gcells,0,16197
+2026-12-23-closure-32 run o (commit 432d821),routed,+35.8,0.0,+17.5,4 gcells,0,
+2026-12-23-closure-32 sign-off (commit 432d821),sign-off (stopped),,,-7.6 (FF shift),4 gcells,0,
+2026-12-23-closure-32 run p (commit 641e10d),routed,+47.4,0.0,+21.6,4 gcells,0,16216
+2026-12-23-closure-32 run q (commit bda8e3f),routed; sign-off slack and electrical,+61.2,0.0,+10.4 (FF),4 gcells,0,16219
