@@ -238,60 +238,60 @@ The abstract reads port slack better than the block's own timing does (measured 
 Measured figures
 ----------------
 
-.. list-table:: Measured figures, 128-entry layout of commit 8af5954
+.. list-table:: Measured figures
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - die
-     - 572.56 x 95.58 um, lane pitch 71.57 um
+     - 544.32 x 90.72 um, lane pitch 68.04 um
      - specification, RTL freeze
    * - MY placement
-     - x 0.006 um above a multiple of 0.048 um
+     - x a multiple of 0.048 um plus the offset that the die width leaves
      - from the die width and the M5 tracks
    * - ``core_clk`` insertion, latest arrival
-     - 335.5 to 383.2 ps, skew 47.7 ps (listed)
-     - ``make check-clocks``, SS
+     - 302.2 to 344.9 ps, skew 42.7 ps
+     - ``make check-clocks``, SS, flow run of commit bda8e3f
    * - ``emu_clk`` insertion, latest arrival
-     - 292.8 to 331.7 ps, skew 38.9 ps
-     - ``make check-clocks``, SS
+     - 271.8 to 298.4 ps, skew 26.6 ps
+     - same
    * - ``tx_clk`` insertion, latest arrival
-     - 238.5 to 254.2 ps, skew 15.7 ps
-     - ``make check-clocks``, SS
+     - 226.1 to 244.4 ps, skew 18.3 ps
+     - same
    * - ``rx_clk0`` to ``rx_clk7`` insertion, latest arrival
-     - 151.0 to 168.4 ps, skew 14.6 ps at most
-     - ``make check-clocks``, SS
+     - 142.8 to 158.2 ps, skew 10.0 ps at most
+     - same
    * - ``scan_clk`` insertion in shift, latest arrival
-     - 322.0 to 392.9 ps, skew 70.9 ps (listed)
-     - ``make check-clocks``, SS
+     - 314.9 to 371.4 ps, skew 56.6 ps
+     - same
    * - mean insertion T, SS
-     - ``core_clk`` 314.0, ``emu_clk`` 278.9, ``tx_clk`` 218.2, ``rx_clk<i>`` 134.6 to 138.2, ``scan_clk`` 302.3 ps
-     - ``make views``, record of the hand-off read-back
+     - ``core_clk`` 291.5, ``emu_clk`` 248.2, ``tx_clk`` 208.1, ``rx_clk<i>`` about 125, ``scan_clk`` 305.5 ps
+     - ``make views``, commit 641e10d
    * - mean insertion T, FF
-     - ``core_clk`` 213.5, ``emu_clk`` 192.5, ``tx_clk`` 148.5, ``rx_clk<i>`` 85.7 to 89.0, ``scan_clk`` 204.7 ps
-     - ``make views``, record of the hand-off read-back
+     - ``core_clk`` 211.6, ``emu_clk`` 169.5, ``tx_clk`` 142.1, ``rx_clk<i>`` about 82, ``scan_clk`` 213.9 ps
+     - ``make views``, commit 641e10d
    * - chip's tree ahead of the pin, 380 ps less T at SS
-     - ``core_clk`` 66.0 ps, ``emu_clk`` 101.1 ps
+     - ``core_clk`` 88.5 ps, ``emu_clk`` 131.8 ps
      - from the mean insertion
    * - static IR drop of the block
-     - 1.36% (9.5 mV) on VDD, 1.22% on VSS
-     - sign-off of commit 8af5954
+     - 1.53 % (10.7 mV) on VDD
+     - sign-off of commit 2c88759
    * - static IR drop left to the chip's grid
-     - 1.64% on VDD, 1.78% on VSS
-     - 3% less the block's drop
+     - 1.47 % on VDD
+     - 3 % less the block's drop
    * - power, workload
-     - 300.7 mW, 253.4 mW of it in the SRAMs (estimate)
-     - sign-off of commit 8af5954
+     - 292.4 mW, 253.1 mW of it in the SRAMs (estimate)
+     - sign-off of commit 2c88759
    * - scan chains
-     - 16 of 2,055 to 2,056 flops
-     - ``make check-scan``
+     - 16 of 1,713 to 1,714 flops
+     - ``make check-scan``, commit bda8e3f
    * - chip-top read-back, worst port slack
-     - setup +199.3 ps (transmit lanes, SS), hold +22.6 ps (scan inputs in shift, FF)
-     - ``make check-chip-top``, record of the hand-off read-back
+     - setup +188.5 ps (transmit lanes, SS), hold +27.7 ps (lane receive, FF)
+     - ``make check-chip-top``, views of commit 2c88759
    * - abstract against the block's own port timing
-     - up to 65.5 ps better on setup, 62.5 ps on hold
-     - ``make check-chip-top``, record of the hand-off read-back
+     - up to 64.1 ps better
+     - ``make check-chip-top``, views of commit 2c88759
 
 The latest arrivals are at SS with the late derate and the port's BUFx4 driver.
 The mean insertion is midway between the early and late derates, with no driver ahead of the pin, as the port budgets count it.
