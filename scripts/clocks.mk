@@ -16,7 +16,7 @@ check-clocks: $(CLOCK_DB)
 	@$(call clock_report,$(CLOCK_DB),$(CLOCK_SPEF),,$(CLOCK_OUT))
 	@python3 scripts/check_clocks.py $(CLOCK_OUT)/clocks.txt
 
-# The weak root buffer raises the insertion of rx_clk3 alone, which is far inside the limit on a
+# The weak tree buffers raise the insertion of rx_clk3 alone, which is far inside the limit on a
 # healthy layout, so the verdict must name that clock.
 check-clocks-bad: $(CLOCK_DB)
 	@$(call clock_report,$(CLOCK_DB),$(CLOCK_SPEF),tests/cases/clock_weak_root.tcl,$(CLOCK_OUT)_bad)
