@@ -103,6 +103,8 @@ check-gray: $(CHECK_DEF)
 	@python3 scripts/check_gray_buses.py $(CHECK_OUT)/gray/bits.txt
 
 # The moved flop changes only the placement estimate, so this case always runs on the placed layout.
+# Its scan input also stretches the output net of the flop before it in its chain, which may launch
+# another bus, so the verdict must name the moved flop's bus, not that bus alone.
 check-gray-bad: $(PLACED_DEF)
 	@mkdir -p $(CHECK_OUT)/gray_bad
 	@sed -f tests/cases/gray_far_flop.sed $(PLACED_DEF) > $(CHECK_OUT)/gray_bad/layout.def
@@ -110,10 +112,10 @@ check-gray-bad: $(PLACED_DEF)
 	@$(call gray_buses,$(CHECK_OUT)/gray_bad/layout.def,0,,$(CHECK_OUT)/gray_bad)
 	@python3 scripts/check_gray_buses.py $(CHECK_OUT)/gray_bad/bits.txt > $(CHECK_OUT)/gray_bad/check.log 2>&1; status=$$?; \
 	cat $(CHECK_OUT)/gray_bad/check.log; \
-	if [ $$status -eq 1 ] && grep -q "^GRAY FAIL: 1 of 22 buses out of bounds or missing: u_host.u_rsp_fifo.wr_gray$$" $(CHECK_OUT)/gray_bad/check.log; then \
+	if [ $$status -eq 1 ] && grep -q "^GRAY FAIL: .* of 22 buses out of bounds or missing: .*u_host.u_rsp_fifo.wr_gray\\b" $(CHECK_OUT)/gray_bad/check.log; then \
 	    echo "check_gray_buses.py finds the bus of the moved flop, as it must"; \
 	else \
-	    echo "check_gray_buses.py gave $$status on tests/cases/gray_far_flop.sed, not its verdict on that bus alone"; false; \
+	    echo "check_gray_buses.py gave $$status on tests/cases/gray_far_flop.sed, not its verdict on that bus"; false; \
 	fi
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-slvt check-slvt-bad check-gray check-gray-bad
