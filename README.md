@@ -60,7 +60,7 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs, side by side where they are independent, with a tally at the end (the test command; the flow runs through detailed routing and the GDS); a clean checkout takes about 20 minutes on a free machine (19 min 19 s in a clean-checkout trial of the runner before the trunk work); a trial of commit 641e10d, run at the lowest priority beside a whole sign-off run, had not ended after 45 minutes |
+| `make test` | the checks that CI runs, side by side where they are independent, with a tally at the end (the test command; the flow runs through detailed routing and the GDS); a clean checkout takes about 20 minutes on a free machine (19 min 19 s in a clean-checkout trial of the runner before the trunk work); a clean-checkout trial of commit 641e10d, at the lowest priority beside a whole sign-off run, took 46 min 54 s, with 21 checks passed and the bad inputs of the clock and Gray checks failed; those two inputs were made to fit the 32-entry layout in the commits after it |
 | `make` | the flow from synthesis to the routed GDS, the pictures and the hand-off views in `build/flow/handoff/` (GDS, LEF, netlist, SPEF and timing models at SS and FF, constraints of each mode, each read back alone, and a manifest of checksums), of which the views take about five minutes |
 | `make check-chip-top` | two blocks at a small chip top, read from the hand-off's LEF and timing models at SS and FF and timed against the port budgets, beside the block's own timing of its ports (outside CI, about half a minute) |
 | `make release-notes` | the release notes with the release commit and the table of hand-off files from the manifest |
