@@ -1,5 +1,6 @@
 # CLOCKS
 create_clock -name core_clk -period 740.7 [get_ports core_clk]
+# The lane clocks may run 300 ppm above 1.0 GHz, so they are timed at that period.
 foreach lane {0 1 2 3 4 5 6 7} {
     create_clock -name rx_clk$lane -period 999.7 [get_ports rx_clk$lane]
 }

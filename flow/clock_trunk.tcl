@@ -1,10 +1,7 @@
-# Designed top of the core_clk tree. Sourced by the tree stage before the tree builder, which then
-# builds only below the taps.
-
-# The trunk runs along the strip on M6 and M7: the root buffer beside the clock mux feeds buffers
+# TRUNK
+# The tree builder builds only below the taps. The trunk runs along the strip on M6 and M7: the root buffer beside the clock mux feeds buffers
 # at the quarter points, each of those two at the eighth points, and each of those drives the four
-# taps of its eighth. Every tap is as far from the root
-# as any other and behind as many buffers, so the taps are balanced by construction. A tap takes
+# taps of its eighth. Every tap is as far from the root as any other and behind as many buffers, so the taps are balanced by construction. A tap takes
 # the sinks of its sixteenth of the strip, from the lane band to the SRAM band, and a wire longer
 # than the set span gets repeaters, equally on every branch of a level.
 set trunk_mux [$block findInst u_clk_mux_core.mux]

@@ -1,5 +1,4 @@
-# Chain ends at synchronizer first stages, after repair. Sourced by the placement stage.
-
+# CHAIN ENDS AT SYNCHRONIZERS
 # The stitching keeps a synchronizer's first stage off the end of its domain's run in a chain,
 # unless that stage is the only flop of its domain in the slice. Such a stage would feed a lockup
 # latch, so it trades places in the chains with the nearest flop of its domain that is followed by

@@ -1,6 +1,3 @@
-# Stitches the scan flops into chains by location after global placement. Sourced by the
-# placement stage, with its block and settings.
-
 set dbu [$block getDefUnits]
 set lockup_master [[ord::get_db] findMaster $lockup_cell]
 

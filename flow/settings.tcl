@@ -54,7 +54,19 @@ set core_top [expr {$core_bottom + $core_height}]
 # MACROS
 set stack_gap 0.27                    ;# one row between the two SRAMs of a replay stack
 set m4_pitch 0.048                    ;# SRAM pins lie on M4 tracks
-set north_band_depth [expr {2 * 21.6 + $stack_gap}]   ;# two replay SRAMs and the gap between them
+
+# Width and height of an SRAM, from the SIZE line of its LEF.
+proc macro_size {master} {
+    global platform
+    set lef [open $platform/lef/$master.lef]
+    set text [read $lef]
+    close $lef
+    if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+        error "no SIZE line in the LEF of $master"
+    }
+    return [list $width $height]
+}
+set north_band_depth [expr {2 * [lindex [macro_size fakeram7_128x64] 1] + $stack_gap}]   ;# two replay SRAMs and the gap between them
 set channel_width 10.8                ;# shared pin channel between two facing SRAMs
 set macro_halo 1.08                   ;# rows kept clear around every SRAM
 set macro_spacing 0.216               ;# between two SRAMs back to back; their edge shapes broke spacing rules at 0.02 um
@@ -141,8 +153,8 @@ proc snap_up {value step} {
 }
 # Width of a group of SRAMs and channels, by the SRAMs' LEF widths.
 proc group_width {group} {
-    global site_width channel_width macro_spacing
-    set sizes {write_data 16.72 request_header 8.36 response_data 16.72 response_header 8.36 replay 16.72}
+    global site_width channel_width macro_spacing macro_classes
+    set sizes [dict map {class entry} $macro_classes { lindex [macro_size [lindex $entry 0]] 0 }]
     set width 0
     set previous channel
     foreach entry $group {

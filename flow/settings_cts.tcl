@@ -18,7 +18,7 @@ set trunk_levels 2                    ;# nets from the root down this many buffe
 set trunk_min_span 40.0               ;# um; shorter nets near the root stay on the tree's own layers
 set gate_cluster_span 20.0            ;# um, half perimeter of the flops that one clock gate drives
 set gate_cluster_least 4             ;# fewest flops behind a gate copy
-set gate_cluster_size 16              ;# flops on one gate; larger groups behind an ICGx1 gave 63 ps of clock slew at TT
+set gate_cluster_size 16              ;# flops on one gate copy at most
 set gate_strengths {3 x1 8 x2 12 x3 16 x4} ;# largest group for each gate strength; 16 flops on an ICGx1 gave 66.8 ps at TT
 set gate_flavour SL                   ;# gates in SLVT, a few per cent of the cells, for a shorter gated branch
 set hold_margin 10.0                  ;# ps; at 5 ps core_clk hold came out at -0.9 ps after routing
