@@ -1,6 +1,8 @@
 Clock gates in place of the hold muxes
 ======================================
 
+The runs below were made on work in progress that commit bc8f896 landed, so none of them is of a committed tree.
+
 Synthesis now gates the clock of every register bank that shares an enable, with ``ICGx1_ASAP7_75t_R``.
 Before this, each of the 28,143 enable bits was a flop, an inverter and an ``AO32`` that held the old value.
 

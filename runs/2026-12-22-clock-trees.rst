@@ -1,6 +1,8 @@
 First clock trees
 =================
 
+The runs below were made on work in progress that commit bc8f896 landed, so none of them is of a committed tree.
+
 The trees were built on the placed design with clock gates, at the slow corner for setup and at both corners for hold, and judged by ``scripts/report_clocks.tcl`` against 380 ps of insertion and 60 ps of skew.
 Insertion is the latest arrival of the rising edge at a register or SRAM clock pin, from the clock port, with the late derate.
 Skew is the spread of those arrivals over the whole domain.

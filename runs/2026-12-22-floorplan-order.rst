@@ -1,6 +1,8 @@
 New unit order and the first routed layouts
 ===========================================
 
+The runs below were made on work in progress that commit 6b1fcb3 landed, on top of commit d3005ea.
+
 The second round of global routes ended with the overflow over the replay stacks and in the middle band from 325 to 480 um, carried mainly by the replay SRAM words and by the received flit, which crossed the transmit region on its way from the deskew unit to the response side.
 Region boundaries only moved that overflow between columns, so we changed the order of the units.
 

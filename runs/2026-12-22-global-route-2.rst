@@ -1,6 +1,8 @@
 Second global routes
 ====================
 
+The runs below were trial changes on top of commit 8df6e3f. None of them was landed.
+
 These runs follow the first global routes, whose run 5 left 149 overflowing gcells (166 tracks) on M2 to M7 after the clock trees.
 Each run started again from the first stage whose inputs changed and ended at the global route, with the same router settings (50 rounds, 30 % of M2 and M3 and 15 % of M4 to M7 kept back).
 None of them ended without overflow.

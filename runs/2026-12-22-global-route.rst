@@ -1,6 +1,8 @@
 First global routes
 ===================
 
+The runs below were made on work in progress that commit bc8f896 landed, so none of them is of a committed tree.
+
 The first global routes ran on the design after the clock trees, on M2 to M7, with up to 20 rounds against overflow.
 None of them ended without overflow, so no detailed route was started.
 

@@ -1,6 +1,8 @@
 Tracker path at 160 entries
 ===========================
 
+The run below was made on the tree of commit f61046e with the parameter changed on the command line.
+
 The design review's R9 asks for placed timing of the tracker's same-cycle compare and issue at the chosen size and at the top of the accepted range.
 We placed the block at ``TRACKER_ENTRIES=160`` (``make place TRACKER_ENTRIES=160``, its own build folder) with clock gates on, on the outline sized for 128 entries, at SS with scan flops and derates.
 

@@ -237,10 +237,18 @@ Global route overflow
    * - delay cells for hold (run m)
      - 4
      - as above
+   * - routability-driven global placement, on commit ed41773 (run r)
+     - 4 before repair, 6 after
+     - x = 244 to 277 um and 352 um, y = 37 to 46 um, under the pin edges of the response SRAMs; one inside the pin edge of the fifth response data SRAM
 
 Every overflowing edge is one track over, horizontal, in the middle band under the response group's first SRAMs, where the 544-bit flit enters the response side from the deskew unit.
 The middle band is 30.51 um high at 32 entries (113 rows), against 35.37 um at 128, since the lane and SRAM bands keep their heights in a smaller core.
 The detailed route leaves no marker.
+
+Run r asked the placer to spread cells where its own route estimate ran short.
+It did not help, and it cost timing and skew at the global route stage (``core_clk`` setup 23.0 against 36.7 ps, hold 11.6 against 23.9 ps, skew 59.0 against 47.5 ps), so it was not landed.
+Its overflowing gcells lie where the other runs put them, at the mouths of the response group's pin channels and at their SRAMs' pin edges, which the middle band's horizontal routes must reach.
+
 The overflow stays listed in ``signoff/pending`` with this cause.
 
 What was not done
