@@ -240,6 +240,9 @@ Global route overflow
    * - routability-driven global placement, on commit ed41773 (run r)
      - 4 before repair, 6 after
      - x = 244 to 277 um and 352 um, y = 37 to 46 um, under the pin edges of the response SRAMs; one inside the pin edge of the fifth response data SRAM
+   * - M6 straps at 10.8 um instead of 5.4 um, on commit ed41773 (run s)
+     - 2 before repair, 3 after
+     - x = 244, 276.5 and 325 um, y = 38 to 45 um, on M2 and M4 under the pin edges of the response SRAMs
 
 Every overflowing edge is one track over, horizontal, in the middle band under the response group's first SRAMs, where the 544-bit flit enters the response side from the deskew unit.
 The middle band is 30.51 um high at 32 entries (113 rows), against 35.37 um at 128, since the lane and SRAM bands keep their heights in a smaller core.
@@ -248,6 +251,11 @@ The detailed route leaves no marker.
 Run r asked the placer to spread cells where its own route estimate ran short.
 It did not help, and it cost timing and skew at the global route stage (``core_clk`` setup 23.0 against 36.7 ps, hold 11.6 against 23.9 ps, skew 59.0 against 47.5 ps), so it was not landed.
 Its overflowing gcells lie where the other runs put them, at the mouths of the response group's pin channels and at their SRAMs' pin edges, which the middle band's horizontal routes must reach.
+
+Run s halved the M6 straps of the core grid, since three of the four overflowing edges of run q were horizontal and one of them on M6, where each strap pair blocks about a tenth of the tracks.
+M6 then had no overflow, and setup at the global route stage rose from 36.7 to 54.0 ps, but three edges on M2 and M4 stayed, again just under the pin edges of the response SRAMs.
+The placed cells there are no denser than elsewhere along the top of the middle band (52 to 64 % in 5 um columns of the release layout), so the demand comes from the SRAM nets that converge on each pin channel, not from the cells beside it.
+The change was not landed, because it did not clear the overflow and the release had been built from run q's layout.
 
 The overflow stays listed in ``signoff/pending`` with this cause.
 

@@ -41,3 +41,5 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 2026-12-23-closure-32 run p (commit 641e10d),routed,+47.4,0.0,+21.6,4 gcells,0,16216
 2026-12-23-closure-32 run q (commit bda8e3f),routed; sign-off slack and electrical,+61.2,0.0,+10.4 (FF),4 gcells,0,16219
 2026-12-23-closure-32 run r (commit ed41773 with routability-driven placement; not landed),global route,+23.0,0.0,+11.6,6 gcells,,
+2026-12-23-release (commit ed41773),sign-off PASS,+61.2,0.0,+10.4 (FF),4 gcells,0,16219
+2026-12-23-closure-32 run s (commit ed41773 with M6 straps at 10.8 um; not landed),global route,+54.0,0.0,+14.5,3 gcells,,
