@@ -97,7 +97,7 @@ A bit whose delay is not positive or whose early arrival is later than its late 
 Results on the routed design
 ----------------------------
 
-The figures below are from the flow run of commit bda8e3f, the layout of release 1.0, on its extracted parasitics where timing counts.
+The figures below are from the release run of commit ed41773, on its extracted parasitics where timing counts.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ The figures below are from the flow run of commit bda8e3f, the layout of release
    * - SLVT share
      - RVT 87.5 %, LVT 4.7 %, SLVT 7.9 % of 84,072 cells
    * - Gray buses
-     - 22 buses, worst delay 309.8 ps and worst spread 57.2 ps (lane 3's ``wr_gray``), routed parasitics
+     - 22 buses, worst delay 309.8 ps and worst spread 56.8 ps (lane 3's ``wr_gray``), routed parasitics
    * - clock trees
      - every clock within 380 ps and 60 ps in both modes, ``core_clk`` 302.2 to 344.9 ps, ``scan_clk`` in shift 314.9 to 371.4 ps
    * - route

@@ -4,7 +4,7 @@ Integration notes
 Kyoton-SPA is the CXL.mem speed adapter between the emulated host on the transactor fabric and one x8 memory expander link of the PHY.
 It is delivered as one hard block, ``kyoton_spa``, and the chip carries two copies, one per expander port.
 Each copy is a 6:1 strip on the die edge, with its lane pins facing the PHY to the south and its host pins facing the transactor fabric to the north.
-The block is not signed off yet, and the README says what is open.
+Release 1.0 passed every check of the sign-off command, with one target still open, the global route overflow, as the README and the release notes say.
 
 The block is built with 32 tracker entries on a die of 544.32 x 90.72 um.
 The pins come from the routed layout of commit 6e1be6d, and the measured figures at the end from the release run that the release notes name.
@@ -252,7 +252,7 @@ Measured figures
      - from the die width and the M5 tracks
    * - ``core_clk`` insertion, latest arrival
      - 302.2 to 344.9 ps, skew 42.7 ps
-     - ``make check-clocks``, SS, flow run of commit bda8e3f
+     - ``make check-clocks``, SS, release run of commit ed41773
    * - ``emu_clk`` insertion, latest arrival
      - 271.8 to 298.4 ps, skew 26.6 ps
      - same
@@ -266,32 +266,32 @@ Measured figures
      - 314.9 to 371.4 ps, skew 56.6 ps
      - same
    * - mean insertion T, SS
-     - ``core_clk`` 291.5, ``emu_clk`` 248.2, ``tx_clk`` 208.1, ``rx_clk<i>`` about 125, ``scan_clk`` 305.5 ps
-     - ``make views``, commit 641e10d
+     - ``core_clk`` 291.6, ``emu_clk`` 248.2, ``tx_clk`` 208.3, ``rx_clk<i>`` 124.2 to 129.5, ``scan_clk`` 304.9 ps
+     - ``make views``, release run of commit ed41773
    * - mean insertion T, FF
-     - ``core_clk`` 211.6, ``emu_clk`` 169.5, ``tx_clk`` 142.1, ``rx_clk<i>`` about 82, ``scan_clk`` 213.9 ps
-     - ``make views``, commit 641e10d
+     - ``core_clk`` 211.6, ``emu_clk`` 169.5, ``tx_clk`` 142.3, ``rx_clk<i>`` 81.1 to 85.0, ``scan_clk`` 213.6 ps
+     - ``make views``, release run of commit ed41773
    * - chip's tree ahead of the pin, 380 ps less T at SS
-     - ``core_clk`` 88.5 ps, ``emu_clk`` 131.8 ps
+     - ``core_clk`` 88.4 ps, ``emu_clk`` 131.8 ps
      - from the mean insertion
    * - static IR drop of the block
      - 1.53 % (10.7 mV) on VDD
-     - sign-off of commit 2c88759
+     - sign-off, release run of commit ed41773
    * - static IR drop left to the chip's grid
      - 1.47 % on VDD
      - 3 % less the block's drop
    * - power, workload
      - 292.4 mW, 253.1 mW of it in the SRAMs (estimate)
-     - sign-off of commit 2c88759
+     - sign-off, release run of commit ed41773
    * - scan chains
      - 16 of 1,713 to 1,714 flops
-     - ``make check-scan``, commit bda8e3f
+     - ``make check-scan``, release run of commit ed41773
    * - chip-top read-back, worst port slack
-     - setup +188.5 ps (transmit lanes, SS), hold +27.7 ps (lane receive, FF)
-     - ``make check-chip-top``, views of commit 2c88759
+     - setup +187.5 ps (transmit lanes, SS), hold +17.4 ps (host requests, FF)
+     - ``make check-chip-top``, views of the release run of commit ed41773
    * - abstract against the block's own port timing
-     - up to 64.1 ps better
-     - ``make check-chip-top``, views of commit 2c88759
+     - up to 64.5 ps better
+     - ``make check-chip-top``, views of the release run of commit ed41773
 
 The latest arrivals are at SS with the late derate and the port's BUFx4 driver.
 The mean insertion is midway between the early and late derates, with no driver ahead of the pin, as the port budgets count it.

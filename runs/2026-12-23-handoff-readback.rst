@@ -2,7 +2,7 @@ Hand-off views and their read-back at a chip top
 ================================================
 
 The views are now written into one hand-off folder, with timing models of the functional and shift modes at SS and FF, standalone constraints of all three modes and a manifest.
-We developed and checked the step on the routed 128-entry database of commit 8af5954, before the 32-entry layout was routed; the release record gives the same read-back on the 32-entry release run (``final.odb``, SHA-256 ``23821d77...d738b7``).
+We developed and checked the step on the routed 128-entry database of commit 8af5954, before the 32-entry layout was routed; the record of the release run of commit ed41773 gives the same read-back on the views of the 32-entry release layout.
 
 What was run
 ------------
