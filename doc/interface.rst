@@ -284,6 +284,7 @@ Configuration registers
 
 The registers sit on the host side, in the ``emu_clk`` domain, and keep their values through a core reset.
 ``emu_rst_n`` sets them to their reset values.
+``LINK_ERRORS`` is the exception: its counters sit in the core and are cleared by ``core_rst_n``, and ``emu_rst_n`` leaves them as they are.
 A read or write of an index not listed, or a write to a read-only register, is answered with status 1 and value zero, and changes nothing.
 
 .. list-table::
@@ -319,10 +320,30 @@ A read or write of an index not listed, or a write to a read-only register, is a
      - RW
      - 16
      - bits 4:0, completion credits granted to the partner at link initialisation; 0 and values above 16 read back as written and act as 16
+   * - 0x0005
+     - ``LINK_ERRORS``
+     - RO
+     - 0 on ``core_rst_n``
+     - bits 15:0 received flits that failed their CRC, bits 31:16 replays started by the transmitter; each half stops at 0xFFFF
 
 Bits 12 and 10 to 0 of ``STATUS`` follow core signals through two-stage synchronizers, so they lag by up to three ``emu_clk`` cycles.
 ``host_error`` is cleared by ``emu_rst_n`` only, and the link protocol error by ``core_rst_n`` only.
 ``QUIET_CYCLES`` and ``CMP_CREDITS`` are sampled by the core at link initialisation, so a write takes effect at the next one.
+
+``LINK_ERRORS`` counts two link events in the core.
+Bits 15:0 add one for each received flit whose CRC check fails, including flits received during link initialisation.
+Flits dropped while the receive path is out of sync are not checked and are not counted.
+Bits 31:16 add one for each core cycle in which the transmitter starts a replay, either on a ``RETRY`` with a good CRC that names an unacknowledged flit or the next flit to be sent, or on the expiry of its 1024-cycle timer, whether or not a flit is then sent again.
+A ``RETRY`` and an expiry in the same cycle start one replay and count one.
+A ``RETRY`` received during link initialisation starts no replay and is not counted.
+The timer counts core cycles while flits are unacknowledged, and starts again from zero when a replay starts (not when it ends), when an acknowledge frees a flit, when no flit is unacknowledged, and during link initialisation.
+Each half stops at 0xFFFF and stays there until a core reset.
+
+A read of ``LINK_ERRORS`` answers with both halves as they stood together at one rising edge of ``core_clk`` after the request was taken and before its answer was sent, so the two halves never come from different edges.
+The answer therefore takes a round trip through the core and comes some ``emu_clk`` cycles later than other answers, and answers keep the order in which requests were taken.
+A read waits on ``host_req_ready`` like every request, so none can be taken while the core is in reset or before ``TAGS_VOID`` has been taken after it, and a read taken after that answers the count since the reset ended.
+A read taken before the host side closed for a core reset answers either the count from before the reset, as it stood at an edge after the read was taken, or zero.
+A write to ``LINK_ERRORS`` is answered with status 1 and value zero, as for every read-only register.
 
 Lanes
 -----
@@ -531,9 +552,10 @@ From then on no port takes a beat while the logic behind it is in reset, or whil
        After the reset the link initialises again and the quiet time runs.
        The first response is one ``TAGS_VOID``, and ``host_req_ready`` stays low until the host has taken it, so every request taken later belongs to the new session.
        Power-on counts as a core reset, so the first response after it is also ``TAGS_VOID``.
+       ``LINK_ERRORS`` is cleared.
        A configuration answer not yet taken at the reset is sent after ``TAGS_VOID``.
    * - ``emu_rst_n``
-     - ``host_req_ready`` and ``host_rsp_valid`` fall, and the registers take their reset values.
+     - ``host_req_ready`` and ``host_rsp_valid`` fall, and the registers take their reset values, apart from ``LINK_ERRORS``, which keeps its counts.
        The core drops any partial message, carries out every request that it had taken, and drops their answers.
        ``host_req_ready`` stays low until those requests have completed.
    * - ``tx_rst_n``
