@@ -52,7 +52,7 @@ check-scan-bad: $(CHECK_DB) scripts/export_netlist.tcl
 # FOUR-STATE START
 # The RTL's concurrent assertions are dropped here: their disable iff reads a reset that is still
 # unknown on the first core_clk edges from X, so they would fire before any reset has acted.
-xcheck = $(SIMULATE) -f rtl/files.f $(abspath $(MACRO_MODELS) tests/xcheck/xcheck_tb.sv) --top xcheck_tb \
+xcheck = $(SIMULATE) -f $(CHECK_FILE_LIST) $(abspath $(MACRO_MODELS) tests/xcheck/xcheck_tb.sv) --top xcheck_tb \
 	--timescale 1ns/1ps --no-assert --threads 3 --build-threads 3
 
 check-xprop:

@@ -4,9 +4,10 @@
 # left out of both sides. It refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real folder behind build/, with its inputs one folder below. Only
 # exit 0 passes; 2 (no answer) fails like 1.
-EQUIVALENCE_NETLIST := $(OUT)/final.v
-EQUIVALENCE_DIR = $(shell realpath -m $(OUT))/equivalence
-EQUIVALENCE_BAD_DIR = $(shell realpath -m $(OUT))/equivalence_bad
+EQUIVALENCE_NETLIST ?= $(OUT)/final.v
+EQUIVALENCE_HINTS ?= $(OUT)/hints
+EQUIVALENCE_DIR = $(shell realpath -m $(dir $(EQUIVALENCE_NETLIST)))/equivalence
+EQUIVALENCE_BAD_DIR = $(shell realpath -m $(dir $(EQUIVALENCE_NETLIST)))/equivalence_bad
 EQUIVALENCE_BAD_EDIT := tests/cases/equivalence_bad.sed
 EQUIVALENCE_BUDGET := 1800
 EQUIVALENCE_THREADS := 4
@@ -17,12 +18,12 @@ EQUIVALENCE_MACROS := $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_12
 define prove_equal
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(if $(3),sed -f $(3) $(2) > $(1)/edited.v,cp $(2) $(1)/edited.v)
-	python3 tools/equivalence_job.py --folder $(1) --netlist $(1)/edited.v --hints $(OUT)/hints \
+	python3 tools/equivalence_job.py --folder $(1) --netlist $(1)/edited.v --hints $(EQUIVALENCE_HINTS) \
 	    --budget $(EQUIVALENCE_BUDGET) --threads $(EQUIVALENCE_THREADS) --libraries $(EQUIVALENCE_LIBRARIES) $(EQUIVALENCE_MACROS)
 	rm $(1)/edited.v
 	$(SYNTHESIS) ref --top kyoton_spa --all-boxes --remove-port scan_out $(foreach parameter,$(PARAMETERS),-G $(parameter)) \
 	    $(foreach lib,$(EQUIVALENCE_MACROS),--lib $(lib)) -o $(1)/in/reference.v --findings $(1)/in/reference.findings \
-	    $(patsubst rtl/spa_clock_mux.sv,$(1)/spa_clock_mux_functional.sv,$(RTL_FILES)) > $(1)/reference.log 2>&1 \
+	    $(patsubst %rtl/spa_clock_mux.sv,$(1)/spa_clock_mux_functional.sv,$(CHECK_RTL_FILES)) > $(1)/reference.log 2>&1 \
 	    || (tail -5 $(1)/reference.log; false)
 	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; echo $$? > $(1)/exit_status
 endef
