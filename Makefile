@@ -10,6 +10,9 @@ PARAMETERS := TRACKER_ENTRIES=$(TRACKER_ENTRIES)
 
 FILE_LIST := rtl/files.f
 RTL_FILES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^+/d' $(FILE_LIST) 2>/dev/null)
+# The RTL that the checks compare with or simulate; the ECO's checks name its patched copy.
+CHECK_FILE_LIST ?= $(FILE_LIST)
+CHECK_RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^+/d' $(CHECK_FILE_LIST) 2>/dev/null)
 
 export FLOW_OUT := $(OUT)
 export SYNTH_NETLIST := $(OUT)/synth.v
@@ -100,8 +103,9 @@ runs/congestion.png: $(OUT)/global_route.odb flow/picture.tcl $(ROUTE_SETTINGS)
 	    $(VIEWER) flow/picture.tcl > $(OUT)/congestion_picture.log 2>&1
 
 # CHECKS
-check-floorplan: $(OUT)/place.odb
-	python3 scripts/check_floorplan.py $(OUT)/place.def $(SETTINGS)
+FLOORPLAN_DEF ?= $(OUT)/place.def
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) $(SETTINGS)
 
 # The check must reject a layout that breaks the floorplan, with its verdict (exit 1) and not a crash.
 check-floorplan-bad:
@@ -114,13 +118,15 @@ check-floorplan-bad:
 
 include tools/equivalence.mk
 include flow/views.mk
+include flow/eco.mk
 include scripts/chip_top.mk
 include scripts/clocks.mk
 
 # The routed flow's own results against signoff/pending: router DRC markers, antennas, and setup
 # and hold of every clock on extracted wires.
-check-route: $(OUT)/final.odb
-	python3 scripts/check_route.py --checks $(OUT)/final_checks.txt --timing $(OUT)/final_timing.txt
+ROUTE_RESULTS ?= $(OUT)
+check-route: $(ROUTE_RESULTS)/final.odb
+	python3 scripts/check_route.py --checks $(ROUTE_RESULTS)/final_checks.txt --timing $(ROUTE_RESULTS)/final_timing.txt
 
 check-route-bad:
 	@mkdir -p build

@@ -4,12 +4,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# UNIT_SOURCES names another copy of the sources, such as the ECO's patched one.
+sources=${UNIT_SOURCES:-.}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(tests/unit/*_tb.sv)
+  tests=("$sources"/tests/unit/*_tb.sv)
 fi
 
-build=build/unit
+build=${UNIT_BUILD:-build/unit}
 mkdir -p "$build"
 passed=0
 failed=0
@@ -20,7 +22,7 @@ for test in "${tests[@]}"; do
   rm -rf "$out"
   mkdir -p "$out"
   if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module "$name" \
-      -Mdir "$out/obj" -o sim rtl/*.sv tb/macros/*.v "$test" >"$out/build.log" 2>&1; then
+      -Mdir "$out/obj" -o sim "$sources"/rtl/*.sv tb/macros/*.v "$test" >"$out/build.log" 2>&1; then
     echo "FAIL $name: build (see $out/build.log)"
     failed=$((failed + 1))
     continue
