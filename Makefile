@@ -8,6 +8,13 @@ TRACKER_ENTRIES := 32
 OUT := build/flow$(if $(filter-out 32,$(TRACKER_ENTRIES)),_entries$(TRACKER_ENTRIES))
 PARAMETERS := TRACKER_ENTRIES=$(TRACKER_ENTRIES)
 
+# LAYOUT_FROM may name another folder that holds a routed layout (final.odb, final.def, final.gds),
+# such as the ECO's build/eco. The hand-off views, their read-back and the clock check then take its
+# files as they stand and write their results into it. The folder is named by its absolute path, so
+# that make never rebuilds its files by the flow's rules, even where it is build/flow itself.
+LAYOUT_FROM :=
+LAYOUT_FOLDER := $(if $(LAYOUT_FROM),$(abspath $(LAYOUT_FROM)),$(OUT))
+
 FILE_LIST := rtl/files.f
 RTL_FILES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^+/d' $(FILE_LIST) 2>/dev/null)
 

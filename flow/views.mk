@@ -1,12 +1,11 @@
 # HAND-OFF VIEWS
 # The hand-off of one routed layout, in one folder with its manifest. The layout views come from
 # one session; the timing views of each mode from a session that holds one corner's libraries
-# alone. VIEWS_FROM may name another folder with a routed final.odb and final.gds, whose views are
-# then written without running the flow. About five minutes.
-VIEWS_FROM := $(OUT)
-VIEWS_DATABASE := $(VIEWS_FROM)/final.odb
-HANDOFF := $(OUT)/handoff
-HANDOFF_WORK := $(OUT)/handoff_work
+# alone. The layout is the flow's, or that of the folder given by LAYOUT_FROM, whose views are then
+# written without running the flow. About five minutes.
+VIEWS_DATABASE := $(LAYOUT_FOLDER)/final.odb
+HANDOFF := $(LAYOUT_FOLDER)/handoff
+HANDOFF_WORK := $(LAYOUT_FOLDER)/handoff_work
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/kyoton_spa,.gds .lef .v _slow.spef _fast.spef \
 	_func_slow.lib _func_fast.lib _shift_slow.lib _shift_fast.lib _func.sdc _shift.sdc _capture.sdc _clocks.csv)
@@ -46,7 +45,7 @@ CLOCK_TABLES := $(addprefix $(HANDOFF_WORK)/,func_slow_clocks.csv func_fast_cloc
 $(HANDOFF)/kyoton_spa_clocks.csv: $(CLOCK_TABLES)
 	(echo "mode,corner,clock,mean_insertion_ps"; cat $^) > $@
 
-$(HANDOFF)/kyoton_spa.gds: $(VIEWS_FROM)/final.gds
+$(HANDOFF)/kyoton_spa.gds: $(LAYOUT_FOLDER)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 

@@ -24,11 +24,6 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer $clock_wire_layer
 
-# A test case under tests/cases edits the database in this session only.
-if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
-    source $::env(CLOCK_EDIT)
-}
-
 # PARASITICS
 # Routed wires without a SPEF are extracted here, once, and the file is read into each mode.
 set routed 0
@@ -48,6 +43,12 @@ if {$spef ne ""} {
     puts $report "parasitics extracted $database"
 } else {
     puts $report "parasitics estimated $database"
+}
+
+# A test case under tests/cases edits the database in this session only. The edit comes after
+# the extraction, since a cell swapped for another of other pin shapes leaves its wires open.
+if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
+    source $::env(CLOCK_EDIT)
 }
 
 proc load_parasitics {} {

@@ -1,10 +1,11 @@
 # CLOCK TREES
-# Insertion and skew of every clock in both modes, on the latest layout that has its trees. The
-# final stage's SPEF is read with the final database; a routed database without one is extracted
-# by the report itself.
-CLOCK_DB ?= $(firstword $(wildcard $(OUT)/final.odb $(OUT)/route.odb) $(OUT)/cts.odb)
-CLOCK_SPEF ?= $(if $(filter $(OUT)/final.odb,$(CLOCK_DB)),$(wildcard $(OUT)/final.spef))
-CLOCK_OUT := build/checks_own/clocks
+# Insertion and skew of every clock in each mode, on the latest layout that has its trees. The
+# final stage's SPEF is read with the flow's final database; a routed database without one is
+# extracted by the report itself. So is the layout of a folder given by LAYOUT_FROM, whose SPEF may
+# be older than its database.
+CLOCK_DB ?= $(if $(LAYOUT_FROM),$(LAYOUT_FOLDER)/final.odb,$(firstword $(wildcard $(OUT)/final.odb $(OUT)/route.odb) $(OUT)/cts.odb))
+CLOCK_SPEF ?= $(if $(LAYOUT_FROM),,$(if $(filter $(OUT)/final.odb,$(CLOCK_DB)),$(wildcard $(OUT)/final.spef)))
+CLOCK_OUT := $(if $(LAYOUT_FROM),$(LAYOUT_FOLDER)/checks/clocks,build/checks_own/clocks)
 
 # database, parasitics or nothing, test edit or nothing, output folder
 clock_report = mkdir -p $(4) && rm -f $(4)/clocks.txt && \
