@@ -111,7 +111,7 @@ The figures below are from the release run of commit ed41773, on its extracted p
    * - Gray buses
      - 22 buses, worst delay 309.8 ps and worst spread 56.8 ps (lane 3's ``wr_gray``), routed parasitics
    * - clock trees
-     - every clock within 380 ps and 60 ps in both modes, ``core_clk`` 302.2 to 344.9 ps, ``scan_clk`` in shift 314.9 to 371.4 ps
+     - every clock within 380 ps and 60 ps in the functional and shift modes, ``core_clk`` 302.2 to 344.9 ps, ``scan_clk`` in shift 314.9 to 371.4 ps; capture, run later on the same layout, gave the same ``scan_clk`` figures as shift
    * - route
      - 4 gcells of global route overflow, listed; 0 router markers, 0 antenna violations
    * - floorplan

@@ -10,6 +10,7 @@ MAX_SKEW_PS = 60.0          # within each clock
 CLOCKS = {
     "func": ["core_clk"] + [f"rx_clk{lane}" for lane in range(8)] + ["tx_clk", "emu_clk"],
     "shift": ["scan_clk"],
+    "capture": ["scan_clk"],
 }
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
@@ -80,8 +81,8 @@ def judge(entry):
 
 def row(mode, name, entry, result):
     if "max" not in entry:
-        return f"{mode:<6} {name:<20} {entry['registers']:>7} {entry['srams']:>5} {'-':>8} {'-':>8} {'-':>8}  {result}"
-    return (f"{mode:<6} {name:<20} {entry['registers']:>7} {entry['srams']:>5} {entry['min']:>8.1f} "
+        return f"{mode:<7} {name:<20} {entry['registers']:>7} {entry['srams']:>5} {'-':>8} {'-':>8} {'-':>8}  {result}"
+    return (f"{mode:<7} {name:<20} {entry['registers']:>7} {entry['srams']:>5} {entry['min']:>8.1f} "
             f"{entry['max']:>8.1f} {entry['skew']:>8.1f}  {result}")
 
 
@@ -95,13 +96,13 @@ def main():
         print(f"CLOCKS FAIL: {error}")
         return 2
 
-    print(f"{'mode':<6} {'clock':<20} {'flops':>7} {'srams':>5} {'min ps':>8} {'max ps':>8} {'skew ps':>8}  result")
+    print(f"{'mode':<7} {'clock':<20} {'flops':>7} {'srams':>5} {'min ps':>8} {'max ps':>8} {'skew ps':>8}  result")
     failures = []
     for mode, names in CLOCKS.items():
         for name in names:
             entry = clocks.get((mode, name))
             if entry is None:
-                print(f"{mode:<6} {name:<20} {'-':>7} {'-':>5} {'-':>8} {'-':>8} {'-':>8}  missing")
+                print(f"{mode:<7} {name:<20} {'-':>7} {'-':>5} {'-':>8} {'-':>8} {'-':>8}  missing")
                 failures.append(f"{mode}/{name} (missing)")
                 continue
             problems = judge(entry)

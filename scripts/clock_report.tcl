@@ -90,11 +90,12 @@ proc arrival_line {kind mode name pins} {
 }
 
 # MODES
-# The functional clock of each register is kept, so that shift mode can show each domain's
-# branch of scan_clk on a line of its own.
+# The functional clock of each register is kept, so that the test modes can show each domain's
+# branch of scan_clk on a line of its own. Capture reaches the registers through the same muxes as
+# shift, but its clock gates follow their enables instead of scan_en.
 set ::clock_tree_built 1
 set domains [dict create]
-foreach mode {func shift} {
+foreach mode {func shift capture} {
     set_mode $mode
     if {$mode ne "func"} {
         define_scene $mode -mode $mode -liberty $liberty_files

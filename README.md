@@ -34,7 +34,7 @@ Timing is on extracted wires, with scan flops, 5% derates and uncertainty; paths
 | outline | 6:1 strip, die at most 51,500 um2 | 544.32 x 90.72 um (49,381 um2), core 542.16 x 88.56 um, lane pitch 68.04 um | sign-off size and goals |
 | setup, every clock and mode | no negative slack | func: +61.2 ps SS, +220.8 ps TT, +278.6 ps FF; shift and capture: +2,096.5 ps at SS | sign-off slack |
 | hold, every mode | no negative slack, also at FF | func: +42.8 ps SS, +23.9 ps TT, +10.4 ps FF; shift and capture: +21.2 ps SS, +19.3 ps TT, +11.2 ps FF | sign-off slack |
-| clock insertion and skew | 380 ps and 60 ps in each domain | `core_clk` 302.2 to 344.9 ps (42.7 ps); `emu_clk` 271.8 to 298.4 ps; `tx_clk` 226.1 to 244.4 ps; `rx_clk*` 142.8 to 158.2 ps; `scan_clk` in shift 314.9 to 371.4 ps (56.6 ps); capture mode is not measured by the check (same clock paths as shift) | `make check-clocks` |
+| clock insertion and skew | 380 ps and 60 ps in each domain | `core_clk` 302.2 to 344.9 ps (42.7 ps); `emu_clk` 271.8 to 298.4 ps; `tx_clk` 226.1 to 244.4 ps; `rx_clk*` 142.8 to 158.2 ps; `scan_clk` in shift 314.9 to 371.4 ps (56.6 ps); capture, measured on the same layout after the release, the same as shift | `make check-clocks` |
 | clock slew, slew and load | sign-off limits | clock pins at most 41.1 ps at TT (limit 60); slew and load pass at every corner (19 of 19) | sign-off clocks, electrical |
 | global route overflow | none | **missed**: 4 gcells, one track over the adjusted capacity each (listed) | `make check-route` |
 | router markers, antennas | none | 0; the kit has no antenna rules | flow and sign-off routing |
@@ -55,7 +55,6 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 - Four mutants survive the top-level bench: the host request FIFO's `wr_open_next` inverted, the response buffer's `push_a_valid` stuck at 1, a lane's `word_valid` reset value inverted, and a lane buffer's `wr_stop_req` stuck at 1 in its clear. None changes what the ports show; unit benches catch the first, third and fourth on their internal signals, and the second is equivalent within the block (verification plan, mutants).
 - The issue rate after a stall (design review case R12) can be told only at 128 entries.
 - The hand-off's timing models read port paths up to 64.5 ps better than the block's own timing, so the chip should time the port paths flat or keep that margin (record of the release run).
-- The project's clock check does not run in capture mode; the sign-off command's mean arrivals of `scan_clk` agree between shift and capture within 0.1 ps.
 - The sign-off command records a `clock_skew_ns` figure of 73.7 ps without a limit, and its help does not say how it is measured; the specification's 60 ps is held per domain by the project's clock check.
 
 ## Using the repository
