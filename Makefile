@@ -94,6 +94,32 @@ $(OUT)/final.gds: $(OUT)/final.odb $(OUT)/final.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(OUT)/final.def $@ > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; false)
 	@tail -3 $(OUT)/gds.log
 
+# The GDS carries no dates, so writing the same layout again must give the same bytes.
+GDS_CHECK_OUT := $(if $(LAYOUT_FROM),$(LAYOUT_FOLDER)/checks/gds,build/checks_own/gds)
+check-gds-repeat: $(LAYOUT_FOLDER)/final.gds $(LAYOUT_FOLDER)/final.def scripts/merge_gds.py scripts/compare_gds.py
+	@mkdir -p $(GDS_CHECK_OUT)
+	@$(PYTHON_EXE) scripts/merge_gds.py $(LAYOUT_FOLDER)/final.def $(GDS_CHECK_OUT)/again.gds > $(GDS_CHECK_OUT)/again.log 2>&1 || \
+	    (tail -20 $(GDS_CHECK_OUT)/again.log; false)
+	@python3 scripts/compare_gds.py --bytes $(LAYOUT_FOLDER)/final.gds $(GDS_CHECK_OUT)/again.gds
+
+# The comparison sets the dates aside and nothing else: a small layout must match its dated copy,
+# and fail against a copy with one box moved by one database unit, and against its dated copy when
+# the bytes must match.
+check-gds-compare-bad:
+	@mkdir -p build/checks_own/gds_pair
+	@$(PYTHON_EXE) tests/cases/gds_pair.py build/checks_own/gds_pair
+	@cd build/checks_own/gds_pair && \
+	python3 $(CURDIR)/scripts/compare_gds.py undated.gds dated.gds > dated.log 2>&1; dated=$$?; \
+	python3 $(CURDIR)/scripts/compare_gds.py undated.gds moved.gds > moved.log 2>&1; moved=$$?; \
+	python3 $(CURDIR)/scripts/compare_gds.py --bytes undated.gds dated.gds > bytes.log 2>&1; bytes=$$?; \
+	tail -qn 1 dated.log moved.log bytes.log; \
+	if [ $$dated -eq 0 ] && [ $$moved -eq 1 ] && grep -q "^GDS COMPARE FAIL: record XY " moved.log && \
+	        [ $$bytes -eq 1 ] && grep -q "^GDS COMPARE FAIL: .* but for the dates" bytes.log; then \
+	    echo "compare_gds.py sets the dates aside and finds the moved box of tests/cases/gds_pair.py, as it must"; \
+	else \
+	    echo "compare_gds.py gave $$dated, $$moved and $$bytes on the layouts of tests/cases/gds_pair.py, not 0, 1 and 1"; false; \
+	fi
+
 # PICTURES
 runs/placement.png: $(OUT)/place.odb flow/picture.tcl
 	PICTURE=$(abspath $@) PICTURE_DEF=$(OUT)/place.def QT_QPA_PLATFORM=offscreen $(VIEWER) flow/picture.tcl > $(OUT)/picture.log 2>&1
@@ -151,7 +177,7 @@ early: $(OUT)/place.odb
 
 # TARGETS
 .PHONY: synth floorplan place cts global-route route final gds picture congestion check-floorplan check-floorplan-bad \
-	check-route check-route-bad early flow-ci views all cell-classes
+	check-route check-route-bad early flow-ci views all cell-classes check-gds-repeat check-gds-compare-bad
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/pdn.odb
 place: $(OUT)/place.odb

@@ -94,6 +94,15 @@ It finds each FIFO's ``wr_gray`` and ``rd_gray`` bits and the first stage of the
 A bus that is missing, has a bit without its partner or a gap in its bits, or joins two flops on one clock fails, and so does a bus that the list does not name.
 A bit whose delay is not positive or whose early arrival is later than its late one makes the report unreadable, which also fails.
 
+Repeatable GDS
+--------------
+
+The GDS is written without dates in its library and cell headers, so a layout always gives the same bytes.
+``make check-gds-repeat`` writes the GDS of the routed layout a second time and ``scripts/compare_gds.py --bytes`` holds the two to each other byte for byte.
+Without ``--bytes`` the script compares two GDS files record by record with the dates of every ``BGNLIB`` and ``BGNSTR`` record set aside, which is how the release notes tell what the dated GDS of release 1.0 matches.
+Its bad input, ``tests/cases/gds_pair.py``, writes a small layout without dates, a dated copy and a copy with one box moved by one database unit.
+``make check-gds-compare-bad`` passes only when the dated copy matches with the dates set aside, fails with ``--bytes``, and the moved copy fails.
+
 Results on the routed design
 ----------------------------
 

@@ -54,7 +54,11 @@ def main(def_path, gds_path):
     if errors:
         return 1
 
-    merged.write(gds_path)
+    # The library and cell headers get no dates, so that the same layout always gives the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    merged.write(gds_path, save_options)
     print(f"{gds_path}: {sum(1 for _ in merged.each_cell())} cells, top {TOP}")
     return 0
 
