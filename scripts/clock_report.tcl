@@ -24,11 +24,6 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer $clock_wire_layer
 
-# A test case under tests/cases edits the database in this session only.
-if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
-    source $::env(CLOCK_EDIT)
-}
-
 # PARASITICS
 # Routed wires without a SPEF are extracted here, once, and the file is read into each mode.
 set routed 0
@@ -48,6 +43,12 @@ if {$spef ne ""} {
     puts $report "parasitics extracted $database"
 } else {
     puts $report "parasitics estimated $database"
+}
+
+# A test case under tests/cases edits the database in this session only. The edit comes after
+# the extraction, since a cell swapped for another of other pin shapes leaves its wires open.
+if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
+    source $::env(CLOCK_EDIT)
 }
 
 proc load_parasitics {} {
@@ -89,11 +90,12 @@ proc arrival_line {kind mode name pins} {
 }
 
 # MODES
-# The functional clock of each register is kept, so that shift mode can show each domain's
-# branch of scan_clk on a line of its own.
+# The functional clock of each register is kept, so that the test modes can show each domain's
+# branch of scan_clk on a line of its own. Capture reaches the registers through the same muxes as
+# shift, but its clock gates follow their enables instead of scan_en.
 set ::clock_tree_built 1
 set domains [dict create]
-foreach mode {func shift} {
+foreach mode {func shift capture} {
     set_mode $mode
     if {$mode ne "func"} {
         define_scene $mode -mode $mode -liberty $liberty_files
