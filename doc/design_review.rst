@@ -6,6 +6,7 @@ They worked concrete cases through it and reported faults that they could show.
 A second review of the plan, by reading alone, added cases S1 to S4.
 The change of unit order in the floorplan (the response group beside the deskew unit, the replay stacks at the east end) was reviewed the same way by a reader who had no part in it, on a trial layout; its cases are F1 to F8.
 The change to 32 tracker entries, the outline derived from it and the designed ``core_clk`` trunk with its scan branches were reviewed the same way, with only the requirements, the specification and the floorplan document; its cases are T1 to T10.
+The change request for release 1.1 (the ``LINK_ERRORS`` counters, built as an ECO on the routed 1.0 database) was reviewed once before it was filed, with cases L1 to L5, and twice more before it was built by readers who had only the requirements, the interface, the specification and the ECO plan, with cases E1 to E10.
 Bench runs are named by their ``+test=`` argument, as listed in the verification plan, and run at the default 32 tracker entries unless a row says otherwise.
 
 .. list-table::
@@ -202,3 +203,78 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
      - minor
      - The specification defines the workload as reads only at full host rate, with the stated expander latency; the goal covers nothing else.
      - ``workload`` (30.0 read lines per microsecond)
+   * - L1
+     - Counters kept in the emu domain would follow the register reset rule: three bad flits read 0 after ``emu_rst_n`` and 3 after ``core_rst_n``, and a CRC drop every 3.3 core cycles cannot be counted in ``emu_clk``.
+     - serious
+     - Counters in the core, cleared by ``core_rst_n`` and kept by ``emu_rst_n``; the interface names the exception in both places where it states the register rule.
+     - ``reset_core``, ``reset_emu`` (reads of ``LINK_ERRORS`` around each reset)
+   * - L2
+     - No read can be taken during a core reset or before ``TAGS_VOID``, and a read taken just before the host side closes spans edges before and in the reset, so a test expecting one value fails a correct design.
+     - serious
+     - The interface allows the count from before the reset or the count since it ended for such a read, and a read presented in the reset waits on ``host_req_ready``.
+     - ``reset_core`` (read held through the reset, read in the first ready cycle)
+   * - L3
+     - The replay count had no exact value for a ``RETRY`` that resends nothing, a ``RETRY`` in the cycle of a timer expiry, or a timer restarted at the start or end of a replay.
+     - serious
+     - One count for each cycle in which a replay starts; the interface states that the timer restarts when a replay starts.
+     - ``replay`` (partner ``RETRY`` and withheld acknowledges); ``spa_link_errors_tb``
+   * - L4
+     - A counter that wraps at 0xFFFF needs 65,535 events to show, far more than the top-level bench makes.
+     - serious
+     - The counter's unit bench saturates both halves and is an extra bench of the mutant check.
+     - ``spa_link_errors_tb``; mutant check of the ECO configuration
+   * - L5
+     - The 1.0 GDS carries the time it was written, so no rebuild reproduces its checksum.
+     - serious
+     - The GDS is written without dates from 1.1 on; the release notes say what the 1.0 GDS matches with its dates set aside.
+     - GDS repeat check in CI; release notes
+   * - E1
+     - A core reset in mid-read that cleared the core side of the handshake would serve the held request again and reload the snapshot while the emu side samples it, mixing bits of two values.
+     - serious
+     - Neither synchronizer nor ``request_seen`` has a reset, so the handshake runs through a core reset; the specification says so.
+     - ``reset_core`` (reads around the reset)
+   * - E2
+     - Read as written, a stale acknowledge could answer a read taken right after another with the first read's snapshot.
+     - serious
+     - The answer is loaded only while the registers hold their own request, which is raised only after the acknowledge has fallen; the specification states it.
+     - ``config`` and ``replay`` (back-to-back reads during error bursts)
+   * - E3
+     - An ECO that compares only register inputs misses a changed clock gate enable, an output port or a macro input.
+     - serious
+     - The RTL comparison takes each register with its enable as written, and also compares output ports, memory writes and macro inputs; any change there other than at registers stops the plan.
+     - ECO plan; equivalence of the routed ECO netlist with the patched RTL
+   * - E4
+     - A random comparison of two synthesized netlists proves nothing about the edited database.
+     - serious
+     - Random states only cross-check the RTL comparison; the routed ECO netlist is proved equal to the patched RTL by the equivalence check and by the sign-off command.
+     - ``make eco-check-equivalence``; sign-off ``equiv`` and ``rtl``
+   * - E5
+     - Hanging 75 new flops on the nearest leaf would put most of them on one or two leaf nets and move those leaves' delay by tens of picoseconds.
+     - serious
+     - At most three new sinks go on one leaf net, and new clock gates hang on nets that feed other gates, so each sits at the depth that the tree builder balanced for its kind.
+     - clock check of the ECO layout in func, shift and capture
+   * - E6
+     - The ECO plan's scan rule contradicted itself: equal chains need hops across the strip, and the chain of the slice adds all new flops to one or two chains.
+     - minor
+     - A new flop joins the shortest chain among the links within 60 um of it; every scan input is bounded at 600 ps in functional mode, so hops stay short and the spread is stated.
+     - scan shift check of the ECO layout; ECO record (chain lengths)
+   * - E7
+     - The specification did not say which new flops have a reset; a reset snapshot could be sampled mid-change.
+     - minor
+     - The snapshot and ``request_seen`` have no reset; the event flops and counters are cleared by the core reset.
+     - specification; ``reset_core``
+   * - E8
+     - Answers were said to keep the order of requests, which contradicts free order of memory answers.
+     - minor
+     - Configuration answers keep their order; memory answers stay free.
+     - interface
+   * - E9
+     - A read could not be taken while the core is in reset, as written, although ``host_req_ready`` falls only some emu cycles after the core enters reset.
+     - minor
+     - The interface counts the closed window from the fall of ``host_req_ready`` to ``TAGS_VOID``.
+     - interface; ``reset_core``
+   * - E10
+     - After a very short core reset, a read taken before the host side closed can answer a count from after the reset.
+     - minor
+     - The interface allows the count since the reset ended as well.
+     - interface; ``reset_core``

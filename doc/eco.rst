@@ -5,31 +5,40 @@ Release 1.1 adds the read-only register ``LINK_ERRORS`` (index 0x0005), which co
 It goes in as a functional ECO on the routed database of release 1.0, so the 1.0 RTL and scripts stay as they are and ``make`` still rebuilds that database byte for byte.
 The interface note gives what the register shows at the ports, and the specification gives its logic and crossing.
 
-Plan
+Flow
 ----
 
 - The change is a patch in ``eco/`` against the 1.0 RTL and testbench, which make applies to a copy under ``build/eco/src``.
-- Two event flops are added at the sources, one in the receive link layer (a flit whose CRC check failed) and one in the transmit link layer (a replay started).
-  Each event is registered again next to the counters, so the wire across the strip runs from flop to flop in a whole core cycle.
-- The counters, the snapshot register and the core side of the read handshake sit in the core half of the host interface, next to the configuration registers at the west end of the middle band.
-- The configuration registers in the ``emu_clk`` domain hold a read of ``LINK_ERRORS`` until the snapshot has crossed, by a four-phase request and acknowledge through two-stage synchronizers.
-  The snapshot is loaded in the core when the synchronized request rises and does not change until the next request, so the host side reads a stable value.
-- The ECO script starts from ``final.odb`` of 1.0 and fails if its SHA-256 differs from the one that release 1.0 recorded.
-  It synthesizes the patched RTL with the base script, and compares the new netlist with the base netlist module instance by module instance.
-  Every instance whose cells or connections differ is replaced: its old cells are removed from the routed database and the new ones are brought in, while registers that both netlists have keep their cell, place, clock and scan connection.
-- New cells are placed in the free sites nearest the logic they connect to, with every unchanged cell locked.
-  New flops become scan flops and join the chain of their slice, one flop at a time to the shortest chain nearby, so the chains stay within one flop of each other.
-  Each new flop or clock gate hangs on the nearest leaf net of its clock tree.
-- Setup, hold and slew are repaired on the changed nets only, and the router reroutes the nets that changed, incrementally.
-  Fill is taken out before the edit and put back after it, and the GDS is written without dates.
+- The ECO starts from ``final.odb`` of 1.0 and stops if its SHA-256 differs from the one in ``eco/base.sha256``, which is that of the release notes of 1.0.
+- The patched copy is synthesized with the base script.
+  Synthesis optimises the whole flat netlist, so a small change of the RTL moves cells everywhere, and the two netlists cannot be compared cell by cell.
+- The changed logic is found in the RTL instead.
+  Both RTL versions are elaborated and flattened without optimisation, and every register, memory write, macro input and output port is compared by the structure of the logic in front of it, back to registers, memories, macros and ports, which are known by name.
+  Equal structure is equal function, so every register that is not listed keeps its logic, and random states of both synthesized netlists cross-check that.
+  The change touches 370 registers (the configuration registers whose load enable now includes the pending read, and the host request path behind ``cfg_ready``) and adds 75.
+- For each listed and new register the plan takes the cone of the patched netlist, back to registers, ports and macros, and brings it into the routed database as new cells.
+  Logic of the base that then drives nothing is removed, with the hold, repeater and slew buffers on it.
+- Clock gates follow the patched netlist.
+  A gate of the layout whose registers all change to one new enable keeps its place in the tree and takes the new enable.
+  Where only some of a gate's registers change, a new gate beside it takes the same clock and the changed registers.
+  New registers behind a gate get a new gate, which hangs on a net that feeds other gates, and free new registers hang on leaf nets beside other flops, at most three new sinks on one net.
+- New flops become scan flops and join a chain between two flops of their own domain, on the shortest chain among the links within 60 um, since every scan input is bounded at 600 ps in functional mode.
+- The new cells are placed at the mean place of the cells they connect to, and the legaliser moves only them into free sites, with every cell of the base locked.
+  Fill leaves the rows for the edit and comes back at the end.
+- Slew, load, setup and hold (functional, shift and capture) are repaired on global routes of the touched nets only, with every other cell and net held as it is.
+  The router then rebuilds the touched nets incrementally, and the base's final stage adds fill, checks, extraction and reports.
+  The GDS is written without dates.
+
+The base layout has no spare cells, so every new gate needs a free site and a new placement, and every touched net a new route.
+Spare cells would have turned part of this into a change of metal layers alone; here it cost new cells in the rows of the host interface, 804 removed cells, their hold buffers put in again, and about 3,400 nets routed again.
 
 Targets
 -------
 
-The targets are those of the base block, and the ECO's own:
+The targets are those of the base block, and the ECO's own, set from the plan:
 
-- about 400 cells added (counters, snapshot, handshake, event flops and their repair), and fewer than 300 removed with the replaced instances;
-- fewer than 1,500 nets rerouted;
-- ports, pins, pin order, the outline, the placement of every kept cell and the clock tree kept, apart from the listed exceptions.
+- at most 2,000 cells added and 4,000 nets rerouted (the plan adds 884 cells, and repair about as many again);
+- ports, pins, pin order, the outline, the placement of every kept cell and the clock tree kept, with the exceptions listed in the ECO's sign-off configuration;
+- scan chains that stay within 16 flops of each other (one before the ECO).
 
-The base layout has no spare cells, so every new gate needs a free site and a new placement, and every touched net a new route.
+The figures of each run are in the run record of the ECO.

@@ -332,7 +332,8 @@ Bits 12 and 10 to 0 of ``STATUS`` follow core signals through two-stage synchron
 
 ``LINK_ERRORS`` counts two link events in the core.
 Bits 15:0 add one for each received flit whose CRC check fails, including flits received during link initialisation.
-Flits dropped while the receive path is out of sync are not checked and are not counted.
+No flit is checked or counted while the receive path is out of sync.
+A flit still being framed or checked when the path loses sync is dropped unchecked and is not counted either.
 Bits 31:16 add one for each core cycle in which the transmitter starts a replay, either on a ``RETRY`` with a good CRC that names an unacknowledged flit or the next flit to be sent, or on the expiry of its 1024-cycle timer, whether or not a flit is then sent again.
 A ``RETRY`` and an expiry in the same cycle start one replay and count one.
 A ``RETRY`` received during link initialisation starts no replay and is not counted.
@@ -340,9 +341,9 @@ The timer counts core cycles while flits are unacknowledged, and starts again fr
 Each half stops at 0xFFFF and stays there until a core reset.
 
 A read of ``LINK_ERRORS`` answers with both halves as they stood together at one rising edge of ``core_clk`` after the request was taken and before its answer was sent, so the two halves never come from different edges.
-The answer therefore takes a round trip through the core and comes some ``emu_clk`` cycles later than other answers, and answers keep the order in which requests were taken.
-A read waits on ``host_req_ready`` like every request, so none can be taken while the core is in reset or before ``TAGS_VOID`` has been taken after it, and a read taken after that answers the count since the reset ended.
-A read taken before the host side closed for a core reset answers either the count from before the reset, as it stood at an edge after the read was taken, or zero.
+The answer therefore takes a round trip through the core and comes some ``emu_clk`` cycles later than other answers, and configuration answers keep the order in which their requests were taken.
+A read waits on ``host_req_ready`` like every request, so none can be taken from the fall of ``host_req_ready`` at a core reset until ``TAGS_VOID`` has been taken after it, and a read taken after that answers the count since the reset ended.
+A read taken before the host side closed for a core reset answers the count from before the reset, as it stood at an edge after the read was taken, or the count since the reset ended, which is zero unless link errors have already come after it.
 A write to ``LINK_ERRORS`` is answered with status 1 and value zero, as for every read-only register.
 
 Lanes

@@ -55,7 +55,7 @@ These retire the tracker entry, store read data by host tag, queue the answer, a
    * - host interface
      - ``u_host``
      - ``emu_clk``, ``core_clk``
-     - host framing, configuration registers, host request and response FIFOs, ``TAGS_VOID``, drain after a host reset
+     - host framing, configuration registers, host request and response FIFOs, ``TAGS_VOID``, drain after a host reset, link error counters
 
 Clocks and modes
 ----------------
@@ -235,6 +235,58 @@ Link layer sizes
      - 16 headers
      - equal to the ``CMP`` credits granted
 
+Link error counters
+-------------------
+
+``LINK_ERRORS`` (Kyoton-SPA interface, section "Configuration registers") counts two link events in the core.
+Each comes from a flop at its source, reset by the core reset:
+
+- ``crc_failed`` in the receive link layer (``u_deskew.u_link``) is high for one cycle after a checked flit fails its CRC, in every link state.
+  Its term is ``check_valid & ~flush & ~check_good``, where ``flush`` is the cycle of a loss of sync, which also empties the framer and the CRC stages.
+- ``replay_started`` in the transmit link layer (``u_tx.u_link``) is high for one cycle after a cycle in which a replay starts, on an accepted ``RETRY`` or on the expiry of the replay timer.
+  Both in one cycle give one pulse, and the same two terms restart the timer.
+
+Both events run as plain wires to ``u_host.u_link_errors`` in the core half of the host interface, which registers them again (``crc_failed_q``, ``replay_started_q``).
+The wires from the link layers to the west end of the middle band therefore run from flop to flop in a whole core cycle.
+Each event adds one to its 16-bit counter (``crc_count``, ``replay_count``), which stops at 0xFFFF.
+The counters are cleared by the core reset only, and an emu reset leaves them as they are.
+
+Reading the counters
+~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers sit in the ``emu_clk`` domain, so a read of ``LINK_ERRORS`` fetches a snapshot of both counters through a four-phase handshake:
+
+1. The registers take the ``CFG_RD``, load the answer header with status 0 and set ``link_errors_pending``.
+   ``cfg_ready`` stays low while it is set, so no later configuration request is taken before this answer.
+2. Once the synchronized acknowledge is low, the registers raise ``link_errors_request``.
+3. The core takes the request through a two-stage synchronizer (``request_sync``).
+   In the cycle in which ``request_sync`` is high and ``request_seen`` is still low, ``snapshot`` is loaded with ``{replay_count, crc_count}``, and ``request_seen`` follows ``request_sync`` one cycle later.
+4. ``request_seen`` is the acknowledge and reaches the registers through a second two-stage synchronizer.
+   While they hold the request and the synchronized acknowledge is high, the registers load the answer data from ``snapshot``, raise ``answer_valid``, and clear the request and ``link_errors_pending``.
+   A stale acknowledge from the last read cannot answer a new one, because the new request is raised only after the acknowledge has fallen.
+5. ``request_seen`` falls after the request, and the next read raises its request only once the acknowledge has fallen.
+
+At the nominal clocks the answer is ready four ``emu_clk`` cycles later than the answer to any other read.
+
+The snapshot is loaded only on a rising edge of ``request_sync``, which needs the request to fall and rise again.
+The registers load it while they still hold the request, at least two ``emu_clk`` edges after ``request_seen`` rose together with the snapshot, so it has been stable for at least one ``emu_clk`` cycle when it is loaded.
+The 32 bits therefore need no bound on their spread, and the 600 ps bound between ``core_clk`` and ``emu_clk`` covers them.
+
+A core reset in mid-read does not stop the handshake, because neither synchronizer nor ``request_seen`` has a reset.
+The snapshot then holds the counts from before the reset, or zero if it is taken in the reset or after it.
+After a core reset neither counter can move before the receive path has regained sync on a ``SKP`` ordered set, which takes far longer than the crossing, so a snapshot taken after the reset is zero.
+The answer waits in the registers and is sent after ``TAGS_VOID``, like any configuration answer at a core reset.
+
+An emu reset in mid-read clears ``link_errors_pending``, the request and the answer, and the core drops ``request_seen`` within three core cycles of the request falling.
+The host side cannot take a request again until both host FIFOs have reopened, which takes far longer than the acknowledge takes to fall.
+The next read therefore starts a fresh handshake with a new snapshot.
+
+``request_seen`` and ``snapshot`` have no reset, while the event flops and both counters are cleared by the core reset.
+A core reset that cleared it while the request was still high would let the core load the snapshot again while the registers, having seen the acknowledge, may be loading the old one, so the answer could mix bits of both.
+It follows ``request_sync``, which the emu reset clears through the request, so it is defined three core cycles after the emu reset.
+
+In synthesis ``u_host.u_link_errors`` and its two synchronizers take 212 cells, and the change adds 75 registers in all.
+
 Lanes and FIFOs
 ---------------
 
@@ -290,7 +342,7 @@ The receive-path unit test measures 6.35 to 8.08 core cycles from lane pin to de
 Crossings
 ---------
 
-Every crossing is one of three kinds: an asynchronous FIFO with Gray pointers, a two-stage synchronizer of a static or slow signal, or a reset synchronizer.
+Every crossing is one of four kinds: an asynchronous FIFO with Gray pointers, a two-stage synchronizer of a static or slow signal, a reset synchronizer, or a register read only while a synchronized acknowledge shows it stable.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +368,15 @@ Every crossing is one of three kinds: an asynchronous FIFO with Gray pointers, a
    * - ``QUIET_CYCLES``, ``CMP_CREDITS``
      - ``emu_clk``, ``core_clk``
      - two-stage synchronizer, static: sampled only at link initialisation
+   * - ``LINK_ERRORS`` request (``u_host.u_registers.link_errors_request``)
+     - ``emu_clk``, ``core_clk``
+     - two-stage synchronizer of a level, four-phase handshake
+   * - ``LINK_ERRORS`` acknowledge (``u_host.u_link_errors.request_seen``)
+     - ``core_clk``, ``emu_clk``
+     - two-stage synchronizer of a level, four-phase handshake
+   * - ``LINK_ERRORS`` snapshot (``u_host.u_link_errors.snapshot``)
+     - ``core_clk``, ``emu_clk``
+     - 32-bit register, loaded into the answer only while the synchronized acknowledge is high
    * - reset pins
      - pin, each domain
      - reset synchronizer
