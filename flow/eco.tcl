@@ -110,6 +110,8 @@ puts "ECO: [llength $added] cells added, $removed removed, [dict size $touched] 
 # PLACEMENT OF THE NEW CELLS
 # Every cell of the base layout is locked, so the legaliser moves only the new ones into the
 # nearest free sites.
+# A base cell that the legaliser still moves (one site, once) goes back to its place, and the
+# new cells are legalised again around it.
 proc legalise_new {} {
     set locked {}
     foreach inst [$::block getInsts] {
@@ -119,9 +121,27 @@ proc legalise_new {} {
         }
     }
     detailed_placement
+    set restored 0
+    foreach inst $locked {
+        set name [$inst getName]
+        if {[dict exists $::base_places $name] && [$inst getLocation] ne [dict get $::base_places $name]} {
+            $inst setPlacementStatus PLACED
+            $inst setLocation {*}[dict get $::base_places $name]
+            $inst setPlacementStatus LOCKED
+            incr restored
+        }
+    }
+    if {$restored > 0} {
+        puts "ECO: $restored base cells put back in their places"
+        detailed_placement
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
+set base_places [dict create]
+foreach inst [$block getInsts] {
+    dict set base_places [$inst getName] [$inst getLocation]
 }
 set new_cells [dict create]
 foreach inst $added {

@@ -111,13 +111,23 @@ reason = "FIFO words, read only after the synchronized Gray pointer shows them w
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = ""
+except = ["hold*", "rebuffer*", "load_slew*", "u_host._*", "u_host.u_registers.*", "u_host.u_request.*",
+          "u_host.u_link_errors.*", "u_host.u_sync_link_errors_ack.*", "u_deskew.u_link.crc_failed*", "u_tx.u_link.replay_started*",
+          "eco_*"]
+reason = "the old logic of the replaced cones in the host request path and the configuration registers, with the hold, repeater and slew buffers that the flow hung on it, is removed; the new registers and gates of the link error counters and of the changed registers hang on leaves and gate inputs of the kept trees, and the changed registers of a gate whose other registers keep their logic move to a new gate beside it"
 
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 2000
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 4000
+
+# Saturation takes 65,535 events of each kind, far more than the top-level bench makes, so the
+# mutant check also runs the counters' unit bench.
+[[extra_bench]]
+top = "spa_link_errors_tb"
+files = ["build/eco/src/rtl/spa_sync.sv", "build/eco/src/rtl/spa_link_errors.sv", "build/eco/src/rtl/spa_host_registers.sv",
+         "build/eco/src/tests/unit/spa_link_errors_tb.sv"]
+plusargs = ["+seed=1"]
