@@ -138,7 +138,10 @@ Port budgets
 ------------
 
 Each port budget counts from the mean arrival of its clock at the block's registers.
-The chip balances every clock to one insertion on both sides of the pin, so at the block's pins, with the clock at its pin taken as time zero, each budget moves by the block's mean insertion T of its clock at that corner.
+The block's constraints hold it against the register nearest that mean, which takes its early arrival E or its late arrival L, with the 5 % derates, as each check needs.
+The chip balances every clock to one insertion on both sides of the pin, so at the block's pins, with the clock at its pin taken as time zero, each budget moves by L where a late clock inside the block costs time and by E where an early one does.
+A reset's bound ends at its first synchronizer stage, and the timing model counts that stage's early arrival R into its check of the pin.
+``kyoton_spa_clocks.csv`` gives T, E and L of each clock and R of each reset, in each mode and corner.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -150,27 +153,27 @@ The chip balances every clock to one insertion on both sides of the pin, so at t
    * - ``rx_data<i>``
      - ``rx_clk<i>``
      - input delay 450 ps max, 0 min
-     - 450 + T max, T min
+     - 450 + L max, E min
    * - ``tx_data<i>``
      - ``tx_clk``
      - output delay 500 ps max, 0 min
-     - 500 - T max, -T min
+     - 500 - E max, -L min
    * - ``host_req_*``, ``host_rsp_*``
      - ``emu_clk``
      - input and output delay 1,600 ps max, 0 min
-     - 1,600 + T and 1,600 - T max, T and -T min
+     - inputs 1,600 + L max, E min; outputs 1,600 - E max, -L min
    * - ``core_rst_n``, ``emu_rst_n``, ``tx_rst_n``, ``rx_rst_n<i>``
      - the domain's own
      - 600 ps from the pin to the first synchronizer stage, all of it inside the block, and no hold check
-     - 600 - T
+     - 600 - R, with the clock's latency set aside
    * - ``scan_in`` in shift
      - ``scan_clk``
      - input delay 1,000 ps max, 0 min
-     - 1,000 + T max, T min
+     - 1,000 + L max, E min
    * - every output in shift
      - ``scan_clk``
      - output delay 1,000 ps max, 0 min
-     - 1,000 - T max, -T min
+     - 1,000 - E max, -L min
    * - ``scan_in`` in functional mode
      - ``core_clk``
      - 100 ps from the clock edge at the pin
@@ -179,8 +182,6 @@ The chip balances every clock to one insertion on both sides of the pin, so at t
      - none
      - false path
      - false path
-
-For a reset, T is that of its domain, while the timing model counts the insertion of the reset's own first synchronizer stage, which lies within the domain's skew of T.
 
 The block's sign-off drives every input with a BUFx4_ASAP7_75t_R and loads every output with 5 fF.
 The hand-off models and constraints carry no driver, so that the chip's own drivers count at the top, and a weaker driver or a heavier load takes time from these budgets.
@@ -229,11 +230,14 @@ The release notes list the files of the release.
 - The timing models leave out exceptions that end at or pass through pins inside the block, so the functional model cannot carry the bounds on the scan inputs, which end at SI pins.
 - Capture has constraints but no timing model, so it is timed flat.
 - The SPEF of both corners comes from the kit's one set of extraction rules.
-- ``kyoton_spa_clocks.csv`` gives the mean insertion T of each clock in each mode and corner.
+- The timing models carry the 5 % derates on every arc, like the block's own timing, and every output is launched by a register.
+- ``kyoton_spa_clocks.csv`` gives the arrivals T, E, L and R of the port budgets, counted from the block's pin with the edge of a BUFx4_ASAP7_75t_R but without its delay, which the chip times itself.
 
 The views have been read back at a small chip top with two copies, in a fresh session for each mode and corner (``make check-chip-top``), and each mode's constraints have been read alone on the netlist and SPEF.
 The record of the hand-off read-back gives the results.
-The abstract reads port slack better than the block's own timing does (measured figures), so the port paths should be signed off flat, with the netlist, SPEF and constraints, or with that much margin.
+With the budgets placed as above, no port group of either copy reads more than 0.6 ps better than the block's own timing, in func and shift at SS and FF, and ``make check-chip-top`` fails any group that reads more than 2 ps better.
+The outputs read 1.6 to 35.8 ps worse than in the block, which takes credit for the clock path that the launching register shares with its reference register, and a timing model cannot carry that credit.
+The record of the timing models that read better than the block gives the figures.
 
 Measured figures
 ----------------
@@ -266,13 +270,13 @@ Measured figures
      - 314.9 to 371.4 ps, skew 56.6 ps
      - same
    * - mean insertion T, SS
-     - ``core_clk`` 291.6, ``emu_clk`` 248.2, ``tx_clk`` 208.3, ``rx_clk<i>`` 124.2 to 129.5, ``scan_clk`` 304.9 ps
-     - ``make views``, release run of commit ed41773
+     - ``core_clk`` 295.8, ``emu_clk`` 252.5, ``tx_clk`` 212.5, ``rx_clk<i>`` 128.4 to 133.8, ``scan_clk`` 309.0 ps
+     - ``make views``, release layout, after the correction of the timing models
    * - mean insertion T, FF
-     - ``core_clk`` 211.6, ``emu_clk`` 169.5, ``tx_clk`` 142.3, ``rx_clk<i>`` 81.1 to 85.0, ``scan_clk`` 213.6 ps
-     - ``make views``, release run of commit ed41773
+     - ``core_clk`` 213.2, ``emu_clk`` 171.2, ``tx_clk`` 143.9, ``rx_clk<i>`` 82.7 to 86.6, ``scan_clk`` 215.1 ps
+     - same
    * - chip's tree ahead of the pin, 380 ps less T at SS
-     - ``core_clk`` 88.4 ps, ``emu_clk`` 131.8 ps
+     - ``core_clk`` 84.2 ps, ``emu_clk`` 127.5 ps
      - from the mean insertion
    * - static IR drop of the block
      - 1.53 % (10.7 mV) on VDD
@@ -287,12 +291,12 @@ Measured figures
      - 16 of 1,713 to 1,714 flops
      - ``make check-scan``, release run of commit ed41773
    * - chip-top read-back, worst port slack
-     - setup +187.5 ps (transmit lanes, SS), hold +17.4 ps (host requests, FF)
-     - ``make check-chip-top``, views of the release run of commit ed41773
-   * - abstract against the block's own port timing
-     - up to 64.5 ps better
-     - ``make check-chip-top``, views of the release run of commit ed41773
+     - setup +153.8 ps (transmit lanes, SS), hold +9.3 ps (host requests, FF)
+     - ``make check-chip-top``, release layout, after the correction of the timing models
+   * - models against the block's own port timing
+     - at most 0.6 ps better (tolerance 2 ps); 64.5 ps better with the views of release 1.0
+     - same
 
 The latest arrivals are at SS with the late derate and the port's BUFx4 driver.
-The mean insertion is midway between the early and late derates, with no driver ahead of the pin, as the port budgets count it.
+The mean insertion is midway between the early and late derates, counted from the pin with the edge of a BUFx4 but without its delay.
 The latest arrivals of ``core_clk`` include the SRAM clock pins, whose views are typical only, and are estimates.

@@ -10,7 +10,7 @@ HANDOFF_WORK := $(LAYOUT_FOLDER)/handoff_work
 HANDOFF_FILES := $(addprefix $(HANDOFF)/kyoton_spa,.gds .lef .v _slow.spef _fast.spef \
 	_func_slow.lib _func_fast.lib _shift_slow.lib _shift_fast.lib _func.sdc _shift.sdc _capture.sdc _clocks.csv)
 HANDOFF_MODES := func shift capture
-VIEWS_INPUTS := $(VIEWS_DATABASE) flow/views.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
+VIEWS_INPUTS := $(VIEWS_DATABASE) flow/views.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS) $(TIMING_MODEL_FINISH)
 
 # mode (layout, func, shift or capture), corner (slow, fast, or none for the layout views)
 write_views = mkdir -p $(HANDOFF) $(HANDOFF_WORK) && \
@@ -22,19 +22,27 @@ $(HANDOFF)/kyoton_spa.lef $(HANDOFF)/kyoton_spa.v &: $(VIEWS_DATABASE) flow/view
 	$(call write_views,layout,none)
 
 # The functional session of each corner also extracts that corner's SPEF, which the test modes read.
+# Each timing model is finished with the mode's written constraints, which also name the registers
+# whose arrivals the fast sessions report.
 $(HANDOFF)/kyoton_spa_slow.spef $(HANDOFF)/kyoton_spa_func_slow.lib $(HANDOFF)/kyoton_spa_func.sdc \
 $(HANDOFF_WORK)/func_slow_clocks.csv $(HANDOFF_WORK)/func_writer_check.txt &: $(VIEWS_INPUTS)
 	$(call write_views,func,slow)
+	$(call finish_timing_model,$(HANDOFF)/kyoton_spa_func_slow.lib,$(HANDOFF)/kyoton_spa_func.sdc)
 
-$(HANDOFF)/kyoton_spa_fast.spef $(HANDOFF)/kyoton_spa_func_fast.lib $(HANDOFF_WORK)/func_fast_clocks.csv &: $(VIEWS_INPUTS)
+$(HANDOFF)/kyoton_spa_fast.spef $(HANDOFF)/kyoton_spa_func_fast.lib $(HANDOFF_WORK)/func_fast_clocks.csv &: $(VIEWS_INPUTS) \
+		$(HANDOFF)/kyoton_spa_func.sdc
 	$(call write_views,func,fast)
+	$(call finish_timing_model,$(HANDOFF)/kyoton_spa_func_fast.lib,$(HANDOFF)/kyoton_spa_func.sdc)
 
 $(HANDOFF)/kyoton_spa_shift_slow.lib $(HANDOFF)/kyoton_spa_shift.sdc \
 $(HANDOFF_WORK)/shift_slow_clocks.csv $(HANDOFF_WORK)/shift_writer_check.txt &: $(VIEWS_INPUTS) $(HANDOFF)/kyoton_spa_slow.spef
 	$(call write_views,shift,slow)
+	$(call finish_timing_model,$(HANDOFF)/kyoton_spa_shift_slow.lib,$(HANDOFF)/kyoton_spa_shift.sdc)
 
-$(HANDOFF)/kyoton_spa_shift_fast.lib $(HANDOFF_WORK)/shift_fast_clocks.csv &: $(VIEWS_INPUTS) $(HANDOFF)/kyoton_spa_fast.spef
+$(HANDOFF)/kyoton_spa_shift_fast.lib $(HANDOFF_WORK)/shift_fast_clocks.csv &: $(VIEWS_INPUTS) $(HANDOFF)/kyoton_spa_fast.spef \
+		$(HANDOFF)/kyoton_spa_shift.sdc
 	$(call write_views,shift,fast)
+	$(call finish_timing_model,$(HANDOFF)/kyoton_spa_shift_fast.lib,$(HANDOFF)/kyoton_spa_shift.sdc)
 
 $(HANDOFF)/kyoton_spa_capture.sdc $(HANDOFF_WORK)/capture_slow_clocks.csv $(HANDOFF_WORK)/capture_writer_check.txt &: \
 		$(VIEWS_INPUTS) $(HANDOFF)/kyoton_spa_slow.spef
@@ -43,7 +51,7 @@ $(HANDOFF)/kyoton_spa_capture.sdc $(HANDOFF_WORK)/capture_slow_clocks.csv $(HAND
 CLOCK_TABLES := $(addprefix $(HANDOFF_WORK)/,func_slow_clocks.csv func_fast_clocks.csv shift_slow_clocks.csv \
 	shift_fast_clocks.csv capture_slow_clocks.csv)
 $(HANDOFF)/kyoton_spa_clocks.csv: $(CLOCK_TABLES)
-	(echo "mode,corner,clock,mean_insertion_ps"; cat $^) > $@
+	(echo "mode,corner,clock,sinks,mean_ps,early_ps,late_ps"; cat $^) > $@
 
 $(HANDOFF)/kyoton_spa.gds: $(LAYOUT_FOLDER)/final.gds
 	@mkdir -p $(HANDOFF)

@@ -6,6 +6,13 @@ import sys
 from pathlib import Path
 
 INSTANCES = ["u_port0", "u_port1"]
+
+# How much better than the block's own timing a port group of either instance may read at the top.
+# The residue is numerical: the models' tables are interpolated between their slew and load points,
+# the top's clock pins see the edge of one driver that serves both blocks, not of one per block,
+# and the hand-off rounds the clock arrivals to 0.1 ps. It came to at most 0.6 ps on the release
+# layout, where the views of release 1.0 had read up to 64.5 ps better.
+MODEL_TOLERANCE_PS = 2.0
 GROUPS = {
     "func": {
         "host_request_in": ["max", "min"],
@@ -107,7 +114,7 @@ def main():
     failures = []
     notes = []
     timed = 0
-    top_worst = {}
+    top_slacks = {}
     worst = {"max": None, "min": None}
     for report in arguments.reports:
         try:
@@ -146,8 +153,7 @@ def main():
                         print(f"{session:12} {instance:8} {group:18} {label:5} no path")
                         continue
                     timed += 1
-                    key = (mode, corner, group, check)
-                    top_worst[key] = min(slack, top_worst.get(key, slack))
+                    top_slacks.setdefault((mode, corner, group, check), {})[instance] = slack
                     print(f"{session:12} {instance:8} {group:18} {label:5} {slack:9.2f} ps  {start} -> {end}")
                     if worst[check] is None or slack < worst[check][0]:
                         worst[check] = (slack, f"{session} {instance} {group}")
@@ -158,7 +164,7 @@ def main():
         for instance, group, check in extra:
             notes.append(f"{session}: {instance} {group} {check} is not a group of this mode")
 
-    # The abstract against the block's own timing of the same port groups.
+    # Each instance's models against the block's own timing of the same port groups.
     largest = None
     if arguments.block:
         try:
@@ -168,19 +174,27 @@ def main():
         except (OSError, ValueError) as error:
             print(f"CHIP TOP FAIL: {error}")
             return 2
-        print(f"{'mode corner':12} {'group':18} {'check':5} {'top':>9} {'block':>9} {'top - block':>12}")
-        for key in sorted(top_worst):
+        print(f"{'mode corner':12} {'group':18} {'check':5} " + " ".join(f"{name:>9}" for name in INSTANCES)
+              + f" {'block':>9} {'better by':>10}")
+        for key in sorted(top_slacks):
             mode, corner, group, check = key
             label = "setup" if check == "max" else "hold"
             if key not in block or block[key] is None:
                 failures.append(f"{mode} {corner}: block {group} {label}: no constrained path in the block's own timing")
                 continue
-            difference = top_worst[key] - block[key]
-            print(f"{mode + ' ' + corner:12} {group:18} {label:5} {top_worst[key]:9.2f} {block[key]:9.2f} {difference:12.2f}")
+            slacks = top_slacks[key]
+            better = {instance: slack - block[key] for instance, slack in slacks.items()}
+            print(f"{mode + ' ' + corner:12} {group:18} {label:5} "
+                  + " ".join(f"{slacks[name]:9.2f}" if name in slacks else f"{'-':>9}" for name in INSTANCES)
+                  + f" {block[key]:9.2f} {max(better.values()):10.2f}")
             if block[key] < 0:
                 failures.append(f"{mode} {corner}: block {group} {label}: misses by {-block[key]:.2f} ps in the block's own timing")
-            if largest is None or difference > largest[0]:
-                largest = (difference, f"{mode} {corner} {group} {label}")
+            for instance, difference in sorted(better.items()):
+                if difference > MODEL_TOLERANCE_PS:
+                    failures.append(f"{mode} {corner}: {instance} {group} {label}: reads {difference:.2f} ps better than "
+                                    f"the block's own timing, over the tolerance of {MODEL_TOLERANCE_PS:.1f} ps")
+                if largest is None or difference > largest[0]:
+                    largest = (difference, f"{mode} {corner} {instance} {group} {label}")
 
     for note in notes:
         print(f"note: {note}")
@@ -192,7 +206,8 @@ def main():
     summary = ", ".join(f"worst {'setup' if check == 'max' else 'hold'} {value[0]:.2f} ps ({value[1]})"
                         for check, value in worst.items() if value)
     if largest is not None:
-        summary += f"; the abstract reads at most {largest[0]:.2f} ps better than the block ({largest[1]})"
+        summary += (f"; no model reads more than {largest[0]:.2f} ps better than the block ({largest[1]}), "
+                    f"tolerance {MODEL_TOLERANCE_PS:.1f} ps")
     print(f"CHIP TOP PASS: {timed} paths in {len(arguments.reports)} sessions, {summary}")
     return 0
 

@@ -14,9 +14,9 @@ CHIP_TOP_INPUTS := $(CHIP_TOP_VIEWS) tests/cases/chip_top.v scripts/chip_top_tim
 # which a timing model cannot carry. Shift mode times them.
 CHIP_TOP_UNTIMED := --untimed 'func:u_port*/scan_in*'
 
-# mode, corner, constraints, output folder
+# mode, corner, constraints, output folder, test edit or nothing
 chip_top_timing = mkdir -p $(4) && \
-	TOP_HANDOFF=$(HANDOFF) TOP_MODE=$(1) TOP_CORNER=$(2) TOP_SDC=$(3) TOP_REPORT=$(4)/$(1)_$(2).txt \
+	TOP_HANDOFF=$(HANDOFF) TOP_MODE=$(1) TOP_CORNER=$(2) TOP_SDC=$(3) TOP_REPORT=$(4)/$(1)_$(2).txt TOP_EDIT=$(5) \
 	    $(LAYOUT) scripts/chip_top_timing.tcl > $(4)/$(1)_$(2).log 2>&1 || \
 	    { tail -20 $(4)/$(1)_$(2).log; false; }
 
@@ -61,4 +61,23 @@ check-chip-top-bad: $(CHIP_TOP_INPUTS) tests/cases/chip_top_func.sdc tests/cases
 	    echo "check_chip_top.py gave $$status on the top of tests/cases/chip_top_bad.sed, not its rejection"; false; \
 	fi
 
-.PHONY: check-chip-top check-chip-top-bad
+# The check must reject a model that reads better than the block's own timing: the second block's
+# arcs are made 5% faster at the top, so its output groups must fail in setup, while the first block's
+# stay within the tolerance.
+check-chip-top-model-bad: $(CHIP_TOP_INPUTS) tests/cases/chip_top_func.sdc tests/cases/chip_top_fast_model.tcl \
+		scripts/block_port_timing.tcl $(HANDOFF)/kyoton_spa.v $(HANDOFF)/kyoton_spa_slow.spef $(HANDOFF)/kyoton_spa_func.sdc
+	@rm -rf $(CHIP_TOP_OUT)_model_bad
+	@$(call chip_top_timing,func,slow,tests/cases/chip_top_func.sdc,$(CHIP_TOP_OUT)_model_bad,tests/cases/chip_top_fast_model.tcl)
+	@$(call block_port_timing,func,slow,$(CHIP_TOP_OUT)_model_bad)
+	@python3 scripts/check_chip_top.py $(CHIP_TOP_UNTIMED) $(CHIP_TOP_OUT)_model_bad/func_slow.txt \
+	    --block $(CHIP_TOP_OUT)_model_bad/block_func_slow.txt > $(CHIP_TOP_OUT)_model_bad/check.log 2>&1; status=$$?; \
+	grep -v "^func slow " $(CHIP_TOP_OUT)_model_bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^fail: func slow: u_port1 transmit_lane_out setup: reads .* better than" \
+	        $(CHIP_TOP_OUT)_model_bad/check.log && \
+	    ! grep -q "^fail: func slow: u_port0 " $(CHIP_TOP_OUT)_model_bad/check.log; then \
+	    echo "check_chip_top.py rejects the faster model of tests/cases/chip_top_fast_model.tcl, as it must"; \
+	else \
+	    echo "check_chip_top.py gave $$status with tests/cases/chip_top_fast_model.tcl, not its rejection of u_port1 alone"; false; \
+	fi
+
+.PHONY: check-chip-top check-chip-top-bad check-chip-top-model-bad

@@ -65,19 +65,34 @@ foreach pin $lib_bits {
 }
 puts $report "pins lef [llength $lef_pins] liberty [llength $lib_bits]"
 
-# BLOCK INSERTION
-# Mean arrival of each clock at the block's registers, in this mode and corner, from the hand-off.
-array set ::block_insertion {}
+# BLOCK ARRIVALS
+# In this mode and corner, from the hand-off: the mean, early and late arrival of each clock at the
+# block's registers (the last two at the register that its port budgets count from), and the early
+# arrival at each reset's first synchronizer stage.
+array set ::block_clock {}
+array set ::block_reset {}
 set clocks_file [open $handoff/${design}_clocks.csv]
-foreach line [split [read $clocks_file] \n] {
-    lassign [split $line ,] row_mode row_corner clock insertion
-    if {$row_mode eq $mode && $row_corner eq $corner} {
-        set ::block_insertion($clock) $insertion
+foreach line [lrange [split [string trim [read $clocks_file]] \n] 1 end] {
+    lassign [split $line ,] row_mode row_corner clock sinks mean early late
+    if {$row_mode ne $mode || $row_corner ne $corner} {
+        continue
+    }
+    if {$sinks eq "registers"} {
+        set ::block_clock($clock,mean) $mean
+        set ::block_clock($clock,early) $early
+        set ::block_clock($clock,late) $late
+    } else {
+        set ::block_reset($sinks) $early
     }
 }
 close $clocks_file
 
 read_sdc $sdc
+
+# A test case under tests/cases may change the top in this session only.
+if {[info exists ::env(TOP_EDIT)] && $::env(TOP_EDIT) ne ""} {
+    source $::env(TOP_EDIT)
+}
 
 # CONSTRAINT CHECK
 check_setup -verbose > [file rootname $report_path]_check.txt

@@ -17,8 +17,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 # SCAN PORTS
-# The tester strobes every output against scan_clk; only the scan outputs carry data.
-set_input_delay -clock scan_clk -max [expr {1000.0 + $::block_insertion(scan_clk)}] [get_ports port*_scan_in*]
-set_input_delay -clock scan_clk -min $::block_insertion(scan_clk) [get_ports port*_scan_in*]
-set_output_delay -clock scan_clk -max [expr {1000.0 - $::block_insertion(scan_clk)}] [all_outputs]
-set_output_delay -clock scan_clk -min [expr {-$::block_insertion(scan_clk)}] [all_outputs]
+# The tester strobes every output against scan_clk; only the scan outputs carry data. Each budget
+# counts from the clock's arrival at its own block's pin, with the late or early arrival of the
+# block's register nearest the mean, as in the functional mode.
+foreach port {0 1} {
+    set pin [list -clock scan_clk -reference_pin [get_pins u_port$port/scan_clk]]
+    set inputs [get_ports port${port}_scan_in*]
+    set outputs [get_ports -filter "direction == output" port${port}_*]
+    set_input_delay {*}$pin -max [expr {1000.0 + $::block_clock(scan_clk,late)}] $inputs
+    set_input_delay {*}$pin -min $::block_clock(scan_clk,early) $inputs
+    set_output_delay {*}$pin -max [expr {1000.0 - $::block_clock(scan_clk,early)}] $outputs
+    set_output_delay {*}$pin -min [expr {-$::block_clock(scan_clk,late)}] $outputs
+}

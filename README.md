@@ -45,7 +45,7 @@ Timing is on extracted wires, with scan flops, 5% derates and uncertainty; paths
 | Gray pointer buses | spread 100 ps, launch to first synchronizer 600 ps | worst 309.8 ps delay and 56.8 ps spread (lane 3's `wr_gray`), 22 buses, routed parasitics | `make check-gray` |
 | scan chains | 16, balanced | 16 of 1,713 to 1,714 flops, all shift | `make check-scan` |
 | equivalence with the RTL | proved | routed netlist proved equal (clock muxes in functional mode, scan outputs left out) | sign-off equiv, `make check-equivalence` |
-| hand-off read back at a chip top | every port group within its budget | 68 paths in func and shift at SS and FF pass, worst setup +187.5 ps, worst hold +17.4 ps; the timing models read up to 64.5 ps better than the block | `make check-chip-top` |
+| hand-off read back at a chip top | every port group within its budget, and no model better than the block's own timing | 68 paths in func and shift at SS and FF pass, worst setup +153.8 ps, worst hold +9.3 ps; no model reads more than 0.6 ps better than the block (tolerance 2 ps), after the correction of the views on the release layout; the views of release 1.0 read up to 64.5 ps better | `make check-chip-top` |
 
 What is open stands in `signoff/pending` and in the records under `runs/`.
 
@@ -54,7 +54,6 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 - The global route ends with 4 gcells one track over its adjusted capacity, horizontal, in the middle band under the response data SRAMs and just inside the pin edges of two of them, after five attempts (record: closure at 32 tracker entries). The detailed route leaves no marker.
 - Four mutants survive the top-level bench: the host request FIFO's `wr_open_next` inverted, the response buffer's `push_a_valid` stuck at 1, a lane's `word_valid` reset value inverted, and a lane buffer's `wr_stop_req` stuck at 1 in its clear. None changes what the ports show; unit benches catch the first, third and fourth on their internal signals, and the second is equivalent within the block (verification plan, mutants).
 - The issue rate after a stall (design review case R12) can be told only at 128 entries.
-- The hand-off's timing models read port paths up to 64.5 ps better than the block's own timing, so the chip should time the port paths flat or keep that margin (record of the release run).
 - The sign-off command records a `clock_skew_ns` figure of 73.7 ps without a limit, and its help does not say how it is measured; the specification's 60 ps is held per domain by the project's clock check.
 
 ## Using the repository
@@ -63,7 +62,7 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 |---|---|
 | `make test` | the checks that CI runs, side by side where they are independent, with a tally at the end (the test command; the flow runs through detailed routing and the GDS); the CI of commit b8993af passed on a clean checkout in 19 min 33 s, and a clean-checkout trial of commit a4b5b3e with an empty environment passed all 23 checks in 19 min 27 s |
 | `make` | the flow from synthesis to the routed GDS, the pictures and the hand-off views in `build/flow/handoff/` (GDS, LEF, netlist, SPEF and timing models at SS and FF, constraints of each mode, each read back alone, and a manifest of checksums), of which the views take about five minutes |
-| `make check-chip-top` | two blocks at a small chip top, read from the hand-off's LEF and timing models at SS and FF and timed against the port budgets, beside the block's own timing of its ports (outside CI, about half a minute) |
+| `make check-chip-top` | two blocks at a small chip top, read from the hand-off's LEF and timing models at SS and FF and timed against the port budgets, and held to the block's own timing of its ports within 2 ps (outside CI, about half a minute); `check-chip-top-bad` and `check-chip-top-model-bad` show it rejecting a top without budgets and a model that reads faster |
 | `make views LAYOUT_FROM=build/eco` | the hand-off views of a routed layout in another folder (`final.odb`, `final.def`, `final.gds`), taken as it stands and written into its `handoff/` without running the flow; `check-chip-top`, `check-handoff-sdc-bad`, `check-clocks`, `check-clocks-bad` and `release-notes` take the same variable |
 | `make check-gds-repeat` | writes the GDS of the routed layout a second time and holds it to the first byte for byte, since the GDS carries no dates (CI) |
 | `make release-notes` | the release notes with the release commit and the table of hand-off files from the manifest |
