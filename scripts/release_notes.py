@@ -19,7 +19,8 @@ CONTENTS = {
     "kyoton_spa_func.sdc": "constraints, functional mode",
     "kyoton_spa_shift.sdc": "constraints, scan shift",
     "kyoton_spa_capture.sdc": "constraints, scan capture",
-    "kyoton_spa_clocks.csv": "mean insertion of each clock by mode and corner, from which the port budgets count",
+    "kyoton_spa_clocks.csv": "clock arrivals of the port budgets by mode and corner: mean insertion, early and late arrival "
+                             "of the reference register, and each reset's first synchronizer stage",
 }
 
 RELEASE_PARAMETERS = {"TRACKER_ENTRIES": "32"}
