@@ -7,7 +7,7 @@ Each copy is a 6:1 strip on the die edge, with its lane pins facing the PHY to t
 Release 1.0 passed every check of the sign-off command, with one target still open, the global route overflow, as the README and the release notes say.
 
 The block is built with 32 tracker entries on a die of 544.32 x 90.72 um.
-The pins come from the routed layout of commit 6e1be6d, and the measured figures at the end from the release run that the release notes name.
+The pin table, the outline's figures and the clock arrivals of the port budgets are generated from a routed layout and its hand-off by ``make integration-notes`` (``make integration-notes LAYOUT_FROM=build/eco`` for the layout of another folder), and the measured figures at the end come from the release run that the release notes name.
 
 Placement
 ---------
@@ -28,50 +28,14 @@ The eight lane slots are of equal width, the die width over eight, and each slot
 The PHY's lane pitch must therefore equal the block's lane pitch.
 The pitch is fixed with the outline at RTL freeze: 68.04 um, and the PHY beside the block must place its lanes at that pitch.
 
-Signal pins lie on M5 tracks, which the block places 0.012 um plus a multiple of 0.048 um from its west edge.
-With the chip's M5 tracks at the same offset, an R0 copy must be placed at a multiple of 0.048 um in x.
-An MY copy at x puts a pin at x + W - c, where W is the block's width and c the pin's position in the block, so x + W must lie 0.024 um above a multiple of 0.048 um.
-The measured figures give the resulting offset for the present width.
+Signal pins lie on M5 tracks at a fixed offset from the block's west edge, and a copy must be placed so that the chip's M5 tracks meet them.
+An MY copy at x puts a pin at x + W - c, where W is the block's width and c the pin's position in the block, so its grid in x depends on the width as well as the offset.
+The pins section gives both grids for the present layout.
 
 Pins
 ----
 
-Every signal pin is on M5, 0.024 um wide and 0.6 um deep, and reaches the outline.
-Bus bits run from bit 0 at the west end in R0.
-
-.. list-table:: Pins, layout of commit 6e1be6d (x from the west edge, R0)
-   :header-rows: 1
-
-   * - edge
-     - x (um)
-     - pins
-     - spacing
-   * - north
-     - 2.2 to 94.3
-     - ``host_req_valid``, ``host_req_ready``, ``host_req_sop``, ``host_req_data[255:0]``
-     - mostly 0.24 or 0.288 um, some on neighbouring tracks (0.048 um)
-   * - north
-     - 266.3 to 278.2
-     - ``emu_clk``, ``emu_rst_n``, ``core_rst_n``, ``core_clk``, ``scan_clk``, ``test_mode``, ``scan_en``
-     - about 2 um
-   * - north
-     - 365.0 to 424.6
-     - ``host_rsp_valid``, ``host_rsp_ready``, ``host_rsp_sop``, ``host_rsp_hdr[15:0]``, ``host_rsp_data[255:0]``
-     - mostly 0.24 or 0.288 um, some on neighbouring tracks
-   * - north
-     - 16.5 to 527.8
-     - ``scan_in[k]`` and ``scan_out[k]`` above scan slice k
-     - 1 um within a pair, 34.0 um between slices
-   * - south
-     - slot i, from 68.04 i
-     - ``rx_data<i>[31:0]`` over the west half, ``rx_clk<i>`` and ``rx_rst_n<i>`` just west of the middle, ``tx_data<i>[31:0]`` over the east half
-     - 0.912 um on ``rx_data``, 0.96 um on ``tx_data``, some one track more or less
-   * - south
-     - 271.7 to 272.7
-     - ``tx_clk``, ``tx_rst_n``
-     - 1 um
-
-The pin counts are 1,103 signal pins and the two supply pins ``VDD`` and ``VSS``.
+.. include:: integration_pins.inc
 
 Keep-outs and routing
 ---------------------
@@ -113,11 +77,11 @@ Clocks
      - chip test controller, shift and capture only
 
 Each clock enters through a clock mux at the root of its domain, which selects ``scan_clk`` when ``test_mode`` is 1, and its tree is built to the block's limits of 380 ps insertion and 60 ps skew.
-The measured figures give each clock's insertion from its pin, both as the latest arrival at any register and as the mean arrival from which the port budgets count.
+The measured figures give each clock's latest arrival at any register, and the clock arrivals under port budgets give the mean arrival from which the port budgets count.
 
 The chip balances every clock so that the registers on both sides of a block pin see the same insertion, the 380 ps that the PHY and the transactor fabric share.
 The chip's own tree ahead of a block clock pin therefore takes 380 ps less the block's mean insertion of that clock.
-For ``core_clk`` and ``emu_clk`` this balances the block against the transactor fabric's tree, whose registers see 380 ps, and the measured figures give the chip's share ahead of each pin.
+For ``core_clk`` and ``emu_clk`` this balances the block against the transactor fabric's tree, whose registers see 380 ps, and the clock arrivals give the chip's share ahead of each pin.
 The balance is made on the mean and not on the latest register, since the port budgets count from the mean.
 
 In shift and capture ``test_mode`` is 1 and ``scan_clk`` reaches every register of every domain.
@@ -141,7 +105,11 @@ Each port budget counts from the mean arrival of its clock at the block's regist
 The block's constraints hold it against the register nearest that mean, which takes its early arrival E or its late arrival L, with the 5 % derates, as each check needs.
 The chip balances every clock to one insertion on both sides of the pin, so at the block's pins, with the clock at its pin taken as time zero, each budget moves by L where a late clock inside the block costs time and by E where an early one does.
 A reset's bound ends at its first synchronizer stage, and the timing model counts that stage's early arrival R into its check of the pin.
-``kyoton_spa_clocks.csv`` gives T, E and L of each clock and R of each reset, in each mode and corner.
+``kyoton_spa_clocks.csv`` gives T, E and L of each clock and R of each reset, in each mode and corner, counted from the block's pin with the edge of a BUFx4_ASAP7_75t_R but without its delay.
+T lies midway between the early and late derates.
+
+.. include:: integration_arrivals.inc
+
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -248,12 +216,6 @@ Measured figures
    * - figure
      - value
      - source
-   * - die
-     - 544.32 x 90.72 um, lane pitch 68.04 um
-     - specification, RTL freeze
-   * - MY placement
-     - x a multiple of 0.048 um plus the offset that the die width leaves
-     - from the die width and the M5 tracks
    * - ``core_clk`` insertion, latest arrival
      - 302.2 to 344.9 ps, skew 42.7 ps
      - ``make check-clocks``, SS, release run of commit ed41773
@@ -269,15 +231,6 @@ Measured figures
    * - ``scan_clk`` insertion in shift, latest arrival
      - 314.9 to 371.4 ps, skew 56.6 ps
      - same
-   * - mean insertion T, SS
-     - ``core_clk`` 295.8, ``emu_clk`` 252.5, ``tx_clk`` 212.5, ``rx_clk<i>`` 128.4 to 133.8, ``scan_clk`` 309.0 ps
-     - ``make views``, release layout, after the correction of the timing models
-   * - mean insertion T, FF
-     - ``core_clk`` 213.2, ``emu_clk`` 171.2, ``tx_clk`` 143.9, ``rx_clk<i>`` 82.7 to 86.6, ``scan_clk`` 215.1 ps
-     - same
-   * - chip's tree ahead of the pin, 380 ps less T at SS
-     - ``core_clk`` 84.2 ps, ``emu_clk`` 127.5 ps
-     - from the mean insertion
    * - static IR drop of the block
      - 1.53 % (10.7 mV) on VDD
      - sign-off, release run of commit ed41773
@@ -298,5 +251,4 @@ Measured figures
      - same
 
 The latest arrivals are at SS with the late derate and the port's BUFx4 driver.
-The mean insertion is midway between the early and late derates, counted from the pin with the edge of a BUFx4 but without its delay.
 The latest arrivals of ``core_clk`` include the SRAM clock pins, whose views are typical only, and are estimates.

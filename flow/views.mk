@@ -103,3 +103,12 @@ release-notes: $(HANDOFF)/manifest.json scripts/release_notes.py doc/release_fig
 	python3 scripts/release_notes.py --manifest $< --figures doc/release_figures.inc doc/release.rst
 
 .PHONY: check-handoff-sdc-bad release-notes
+
+# INTEGRATION NOTES
+# The pin table and outline of the integration notes, and the clock arrivals of the port budgets,
+# from the routed layout and its hand-off.
+integration-notes: $(LAYOUT_FOLDER)/final.def $(HANDOFF)/manifest.json scripts/integration_layout.py
+	python3 scripts/integration_layout.py $< doc/integration_pins.inc --clocks $(HANDOFF)/kyoton_spa_clocks.csv \
+	    --arrivals-output doc/integration_arrivals.inc --manifest $(HANDOFF)/manifest.json
+
+.PHONY: integration-notes

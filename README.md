@@ -65,6 +65,7 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 | `make check-chip-top` | two blocks at a small chip top, read from the hand-off's LEF and timing models at SS and FF and timed against the port budgets, and held to the block's own timing of its ports within 2 ps (outside CI, about half a minute); `check-chip-top-bad` and `check-chip-top-model-bad` show it rejecting a top without budgets and a model that reads faster |
 | `make views LAYOUT_FROM=build/eco` | the hand-off views of a routed layout in another folder (`final.odb`, `final.def`, `final.gds`), taken as it stands and written into its `handoff/` without running the flow; `check-chip-top`, `check-handoff-sdc-bad`, `check-clocks`, `check-clocks-bad` and `release-notes` take the same variable |
 | `make check-gds-repeat` | writes the GDS of the routed layout a second time and holds it to the first byte for byte, since the GDS carries no dates (CI) |
+| `make integration-notes` | the pin table, outline figures and clock arrivals of the integration notes, generated from the routed layout and its hand-off (`LAYOUT_FROM=build/eco` for the ECO's layout) |
 | `make release-notes` | the release notes with the release commit and the table of hand-off files from the manifest |
 | `make model` | the two Murphi models and their broken variants (outside CI; needs the `rumur` package) |
 | `make signoff` | the flow, the views, every check of the sign-off command and the project's own checks on the routed layout (outside CI, 74 minutes for the release run); `RECORD=--record` renews `runs/signoff.csv`, which the sign-off command writes |
