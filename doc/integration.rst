@@ -7,7 +7,7 @@ Each copy is a 6:1 strip on the die edge, with its lane pins facing the PHY to t
 Release 1.0 passed every check of the sign-off command, with one target still open, the global route overflow, as the README and the release notes say.
 
 The block is built with 32 tracker entries on a die of 544.32 x 90.72 um.
-The pins come from the routed layout of commit 6e1be6d, and the measured figures at the end from the release run that the release notes name.
+The pin table, the outline's figures and the clock arrivals of the port budgets are generated from a routed layout and its hand-off by ``make integration-notes`` (``make integration-notes LAYOUT_FROM=build/eco`` for the layout of another folder), and the measured figures at the end come from the release run that the release notes name.
 
 Placement
 ---------
@@ -28,50 +28,14 @@ The eight lane slots are of equal width, the die width over eight, and each slot
 The PHY's lane pitch must therefore equal the block's lane pitch.
 The pitch is fixed with the outline at RTL freeze: 68.04 um, and the PHY beside the block must place its lanes at that pitch.
 
-Signal pins lie on M5 tracks, which the block places 0.012 um plus a multiple of 0.048 um from its west edge.
-With the chip's M5 tracks at the same offset, an R0 copy must be placed at a multiple of 0.048 um in x.
-An MY copy at x puts a pin at x + W - c, where W is the block's width and c the pin's position in the block, so x + W must lie 0.024 um above a multiple of 0.048 um.
-The measured figures give the resulting offset for the present width.
+Signal pins lie on M5 tracks at a fixed offset from the block's west edge, and a copy must be placed so that the chip's M5 tracks meet them.
+An MY copy at x puts a pin at x + W - c, where W is the block's width and c the pin's position in the block, so its grid in x depends on the width as well as the offset.
+The pins section gives both grids for the present layout.
 
 Pins
 ----
 
-Every signal pin is on M5, 0.024 um wide and 0.6 um deep, and reaches the outline.
-Bus bits run from bit 0 at the west end in R0.
-
-.. list-table:: Pins, layout of commit 6e1be6d (x from the west edge, R0)
-   :header-rows: 1
-
-   * - edge
-     - x (um)
-     - pins
-     - spacing
-   * - north
-     - 2.2 to 94.3
-     - ``host_req_valid``, ``host_req_ready``, ``host_req_sop``, ``host_req_data[255:0]``
-     - mostly 0.24 or 0.288 um, some on neighbouring tracks (0.048 um)
-   * - north
-     - 266.3 to 278.2
-     - ``emu_clk``, ``emu_rst_n``, ``core_rst_n``, ``core_clk``, ``scan_clk``, ``test_mode``, ``scan_en``
-     - about 2 um
-   * - north
-     - 365.0 to 424.6
-     - ``host_rsp_valid``, ``host_rsp_ready``, ``host_rsp_sop``, ``host_rsp_hdr[15:0]``, ``host_rsp_data[255:0]``
-     - mostly 0.24 or 0.288 um, some on neighbouring tracks
-   * - north
-     - 16.5 to 527.8
-     - ``scan_in[k]`` and ``scan_out[k]`` above scan slice k
-     - 1 um within a pair, 34.0 um between slices
-   * - south
-     - slot i, from 68.04 i
-     - ``rx_data<i>[31:0]`` over the west half, ``rx_clk<i>`` and ``rx_rst_n<i>`` just west of the middle, ``tx_data<i>[31:0]`` over the east half
-     - 0.912 um on ``rx_data``, 0.96 um on ``tx_data``, some one track more or less
-   * - south
-     - 271.7 to 272.7
-     - ``tx_clk``, ``tx_rst_n``
-     - 1 um
-
-The pin counts are 1,103 signal pins and the two supply pins ``VDD`` and ``VSS``.
+.. include:: integration_pins.inc
 
 Keep-outs and routing
 ---------------------
@@ -113,11 +77,11 @@ Clocks
      - chip test controller, shift and capture only
 
 Each clock enters through a clock mux at the root of its domain, which selects ``scan_clk`` when ``test_mode`` is 1, and its tree is built to the block's limits of 380 ps insertion and 60 ps skew.
-The measured figures give each clock's insertion from its pin, both as the latest arrival at any register and as the mean arrival from which the port budgets count.
+The measured figures give each clock's latest arrival at any register, and the clock arrivals under port budgets give the mean arrival from which the port budgets count.
 
 The chip balances every clock so that the registers on both sides of a block pin see the same insertion, the 380 ps that the PHY and the transactor fabric share.
 The chip's own tree ahead of a block clock pin therefore takes 380 ps less the block's mean insertion of that clock.
-For ``core_clk`` and ``emu_clk`` this balances the block against the transactor fabric's tree, whose registers see 380 ps, and the measured figures give the chip's share ahead of each pin.
+For ``core_clk`` and ``emu_clk`` this balances the block against the transactor fabric's tree, whose registers see 380 ps, and the clock arrivals give the chip's share ahead of each pin.
 The balance is made on the mean and not on the latest register, since the port budgets count from the mean.
 
 In shift and capture ``test_mode`` is 1 and ``scan_clk`` reaches every register of every domain.
@@ -138,7 +102,14 @@ Port budgets
 ------------
 
 Each port budget counts from the mean arrival of its clock at the block's registers.
-The chip balances every clock to one insertion on both sides of the pin, so at the block's pins, with the clock at its pin taken as time zero, each budget moves by the block's mean insertion T of its clock at that corner.
+The block's constraints hold it against the register nearest that mean, which takes its early arrival E or its late arrival L, with the 5 % derates, as each check needs.
+The chip balances every clock to one insertion on both sides of the pin, so at the block's pins, with the clock at its pin taken as time zero, each budget moves by L where a late clock inside the block costs time and by E where an early one does.
+A reset's bound ends at its first synchronizer stage, and the timing model counts that stage's early arrival R into its check of the pin.
+``kyoton_spa_clocks.csv`` gives T, E and L of each clock and R of each reset, in each mode and corner, counted from the block's pin with the edge of a BUFx4_ASAP7_75t_R but without its delay.
+T lies midway between the early and late derates.
+
+.. include:: integration_arrivals.inc
+
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -150,27 +121,27 @@ The chip balances every clock to one insertion on both sides of the pin, so at t
    * - ``rx_data<i>``
      - ``rx_clk<i>``
      - input delay 450 ps max, 0 min
-     - 450 + T max, T min
+     - 450 + L max, E min
    * - ``tx_data<i>``
      - ``tx_clk``
      - output delay 500 ps max, 0 min
-     - 500 - T max, -T min
+     - 500 - E max, -L min
    * - ``host_req_*``, ``host_rsp_*``
      - ``emu_clk``
      - input and output delay 1,600 ps max, 0 min
-     - 1,600 + T and 1,600 - T max, T and -T min
+     - inputs 1,600 + L max, E min; outputs 1,600 - E max, -L min
    * - ``core_rst_n``, ``emu_rst_n``, ``tx_rst_n``, ``rx_rst_n<i>``
      - the domain's own
      - 600 ps from the pin to the first synchronizer stage, all of it inside the block, and no hold check
-     - 600 - T
+     - 600 - R, with the clock's latency set aside
    * - ``scan_in`` in shift
      - ``scan_clk``
      - input delay 1,000 ps max, 0 min
-     - 1,000 + T max, T min
+     - 1,000 + L max, E min
    * - every output in shift
      - ``scan_clk``
      - output delay 1,000 ps max, 0 min
-     - 1,000 - T max, -T min
+     - 1,000 - E max, -L min
    * - ``scan_in`` in functional mode
      - ``core_clk``
      - 100 ps from the clock edge at the pin
@@ -179,8 +150,6 @@ The chip balances every clock to one insertion on both sides of the pin, so at t
      - none
      - false path
      - false path
-
-For a reset, T is that of its domain, while the timing model counts the insertion of the reset's own first synchronizer stage, which lies within the domain's skew of T.
 
 The block's sign-off drives every input with a BUFx4_ASAP7_75t_R and loads every output with 5 fF.
 The hand-off models and constraints carry no driver, so that the chip's own drivers count at the top, and a weaker driver or a heavier load takes time from these budgets.
@@ -229,11 +198,14 @@ The release notes list the files of the release.
 - The timing models leave out exceptions that end at or pass through pins inside the block, so the functional model cannot carry the bounds on the scan inputs, which end at SI pins.
 - Capture has constraints but no timing model, so it is timed flat.
 - The SPEF of both corners comes from the kit's one set of extraction rules.
-- ``kyoton_spa_clocks.csv`` gives the mean insertion T of each clock in each mode and corner.
+- The timing models carry the 5 % derates on every arc, like the block's own timing, and every output is launched by a register.
+- ``kyoton_spa_clocks.csv`` gives the arrivals T, E, L and R of the port budgets, counted from the block's pin with the edge of a BUFx4_ASAP7_75t_R but without its delay, which the chip times itself.
 
 The views have been read back at a small chip top with two copies, in a fresh session for each mode and corner (``make check-chip-top``), and each mode's constraints have been read alone on the netlist and SPEF.
 The record of the hand-off read-back gives the results.
-The abstract reads port slack better than the block's own timing does (measured figures), so the port paths should be signed off flat, with the netlist, SPEF and constraints, or with that much margin.
+With the budgets placed as above, no port group of either copy reads more than 0.6 ps better than the block's own timing, in func and shift at SS and FF, and ``make check-chip-top`` fails any group that reads more than 2 ps better.
+The outputs read 1.6 to 35.8 ps worse than in the block, which takes credit for the clock path that the launching register shares with its reference register, and a timing model cannot carry that credit.
+The record of the timing models that read better than the block gives the figures.
 
 Measured figures
 ----------------
@@ -244,12 +216,6 @@ Measured figures
    * - figure
      - value
      - source
-   * - die
-     - 544.32 x 90.72 um, lane pitch 68.04 um
-     - specification, RTL freeze
-   * - MY placement
-     - x a multiple of 0.048 um plus the offset that the die width leaves
-     - from the die width and the M5 tracks
    * - ``core_clk`` insertion, latest arrival
      - 302.2 to 344.9 ps, skew 42.7 ps
      - ``make check-clocks``, SS, release run of commit ed41773
@@ -265,15 +231,6 @@ Measured figures
    * - ``scan_clk`` insertion in shift, latest arrival
      - 314.9 to 371.4 ps, skew 56.6 ps
      - same
-   * - mean insertion T, SS
-     - ``core_clk`` 291.6, ``emu_clk`` 248.2, ``tx_clk`` 208.3, ``rx_clk<i>`` 124.2 to 129.5, ``scan_clk`` 304.9 ps
-     - ``make views``, release run of commit ed41773
-   * - mean insertion T, FF
-     - ``core_clk`` 211.6, ``emu_clk`` 169.5, ``tx_clk`` 142.3, ``rx_clk<i>`` 81.1 to 85.0, ``scan_clk`` 213.6 ps
-     - ``make views``, release run of commit ed41773
-   * - chip's tree ahead of the pin, 380 ps less T at SS
-     - ``core_clk`` 88.4 ps, ``emu_clk`` 131.8 ps
-     - from the mean insertion
    * - static IR drop of the block
      - 1.53 % (10.7 mV) on VDD
      - sign-off, release run of commit ed41773
@@ -287,12 +244,11 @@ Measured figures
      - 16 of 1,713 to 1,714 flops
      - ``make check-scan``, release run of commit ed41773
    * - chip-top read-back, worst port slack
-     - setup +187.5 ps (transmit lanes, SS), hold +17.4 ps (host requests, FF)
-     - ``make check-chip-top``, views of the release run of commit ed41773
-   * - abstract against the block's own port timing
-     - up to 64.5 ps better
-     - ``make check-chip-top``, views of the release run of commit ed41773
+     - setup +153.8 ps (transmit lanes, SS), hold +9.3 ps (host requests, FF)
+     - ``make check-chip-top``, release layout, after the correction of the timing models
+   * - models against the block's own port timing
+     - at most 0.6 ps better (tolerance 2 ps); 64.5 ps better with the views of release 1.0
+     - same
 
 The latest arrivals are at SS with the late derate and the port's BUFx4 driver.
-The mean insertion is midway between the early and late derates, with no driver ahead of the pin, as the port budgets count it.
 The latest arrivals of ``core_clk`` include the SRAM clock pins, whose views are typical only, and are estimates.
