@@ -289,6 +289,7 @@ def main():
     parser.add_argument("--scan-pairs", required=True, help="plain flop and scan twin, pairs separated by spaces")
     parser.add_argument("--changes", required=True, help="registers whose RTL logic differs, from rtl_changes.py")
     parser.add_argument("--scan-reach", type=float, default=60.0, help="um from a new flop to the links it may join")
+    parser.add_argument("--gate-sinks", type=int, default=12, help="most registers behind one new clock gate")
     parser.add_argument("--leaf-sinks", type=int, default=3, help="most new sinks on one clock leaf net")
     parser.add_argument("--words", type=int, default=2048, help="random states in the cross-check")
     parser.add_argument("--edits", required=True, help="Tcl edit list to write")
@@ -531,6 +532,7 @@ def main():
         new_gates.append((f"eco_gate_{len(new_gates)}", None, clock_root(new, names[0]),
                           bring(new.insts[gate][1]["ENA"]), names))
     leaf_wanted = [name for name in by_new_gate.get(None, [])]
+
     # Output nets of the copied cells and the new registers.
     new_nets = set()
     for copy, (cell, pins) in copies.items():
@@ -781,6 +783,16 @@ def main():
         emit(gate, "ENA", source)
     for name, clock in moves:
         out.write(f"eco_connect {{{name}}} CLK {{{clock}}}\n")
+    # A new gate drives at most a dozen registers, the nearest together, like the gate copies that
+    # the tree step makes; one gate on 32 spread registers came 12 ps later than any other sink.
+    split = []
+    for gate, clock, domain, source, names in new_gates:
+        ordered = sorted(names, key=lambda name: (position.get(name) or places[name])[0])
+        count = -(-len(ordered) // args.gate_sinks)
+        for index in range(count):
+            part = ordered[index * len(ordered) // count:(index + 1) * len(ordered) // count]
+            split.append((f"eco_gate_{len(split)}", clock, domain, source, part))
+    new_gates = split
     for gate, clock, domain, source, names in new_gates:
         points = [position.get(name) or places[name] for name in names]
         point = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
