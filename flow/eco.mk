@@ -129,3 +129,8 @@ eco-mutants: $(ECO)/design.json
 
 eco-unit: $(ECO)/design.json
 	UNIT_SOURCES=$(ECO_SRC) UNIT_BUILD=build/eco_unit scripts/run_unit_tests.sh
+
+# PICTURE
+# The ECO's routed layout, cells coloured by unit, for the README.
+runs/layout_eco.png: $(ECO)/final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO)/final.def $@

@@ -101,7 +101,9 @@ def main(def_path, settings_path):
 
     # UTILISATION
     macros = {name: entry for name, entry in components.items() if entry[0] in settings["macro_masters"]}
-    cell_area = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for name, entry in components.items() if name not in macros and entry[0] in sizes)
+    # Fill and decap go into the rows only after routing, so a routed DEF is counted without them, as at placement.
+    cell_area = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for name, entry in components.items()
+                    if name not in macros and entry[0] in sizes and not entry[0].startswith(("FILLER", "DECAP")))
     macro_area = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for entry in macros.values())
     unknown = sorted({entry[0] for entry in components.values() if entry[0] not in sizes})
     check.expect(not unknown, "utilisation", f"no LEF size for {', '.join(unknown[:5])}")
