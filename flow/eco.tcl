@@ -51,11 +51,17 @@ proc eco_remove {name} {
     incr ::removed
 }
 
+# New names keep their brackets escaped, as the netlist reader stores them, so that the Verilog,
+# DEF and SPEF writers all print one name.
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc eco_net {name} {
     if {[dict exists $::nets $name]} {
         error "ECO: net $name exists already"
     }
-    dict set ::nets $name [odb::dbNet_create $::block $name]
+    dict set ::nets $name [odb::dbNet_create $::block [escaped $name]]
 }
 
 proc eco_add {name master x y} {
@@ -63,7 +69,7 @@ proc eco_add {name master x y} {
     if {$cell eq "NULL"} {
         error "ECO: no cell type $master"
     }
-    set inst [odb::dbInst_create $::block $cell $name]
+    set inst [odb::dbInst_create $::block $cell [escaped $name]]
     if {$inst eq "NULL"} {
         error "ECO: cannot create $name"
     }

@@ -4,21 +4,22 @@ Kyoton-SPA is the CXL.mem speed adapter of an emulator interface chip.
 It takes CXL.mem requests from an emulated host on a 256-bit stream at 250 MHz and reissues them at full rate to a memory expander over an x8, 32 GT/s link, which completes them out of order.
 An ordering tracker of 32 entries keeps a read from passing an older write to its line, and tag-indexed buffers return the answers at the host's pace.
 The block is one flat level, `kyoton_spa`, in ASAP7 at 1.35 GHz at the SS corner, with 29 SRAMs, on a 6:1 strip between the PHY and the transactor fabric.
-Release 1.0 is built from commit ed41773 (tag `v1.0`); the release notes give its hand-off files with their checksums.
+Release 1.0 is built from commit ed41773 (tag `v1.0`); the release notes give its hand-off files with their checksums, and `git checkout v1.0 && make` rebuilds its database byte for byte.
+Release 1.1 adds the read-only register `LINK_ERRORS` (link error counters) as a functional ECO on that database: the patch in `eco/` goes onto a copy of the sources, and `make eco` edits the routed 1.0 database into the ECO's layout (the ECO plan in `doc/eco.rst`).
+`make` on this commit still builds the 1.0 database first, and the ECO stops if its checksum differs from release 1.0's.
 
-![Released layout after the clock trees (commit ed41773), cells coloured by unit: SRAMs grey along the north edge; host interface purple, request side blue, tracker yellow, deskew orange, response side green, transmitter red, lane slots teal along the south edge](runs/layout.png)
+![Layout of the ECO (commit f2d6740), cells coloured by unit: SRAMs grey along the north edge; host interface purple, request side blue, tracker yellow, deskew orange, response side green, transmitter red, lane slots teal along the south edge](runs/layout_eco.png)
 
-**Status: not signed off in full.** The release run, `make signoff` on a clean checkout of commit ed41773, gave SIGNOFF PASS from the sign-off command with all 28 of its checks passing, and the project's own checks passed (record: release run of commit ed41773).
-The sign-off command's release bars (`--release`), run afterwards on the same clone, also gave SIGNOFF PASS.
-One target of the specification is still missed: the global route ends with 4 gcells one track over its adjusted capacity.
-It stands in `signoff/pending` after five recorded attempts, so the project's route check passes it only as a listed miss; the release bars passed with that row listed, since it is one of the project's items, not one of the command's.
+**Status: release 1.1 is not signed off, and is not tagged.** The whole run of the ECO, `make signoff` on a clean checkout of commit f2d6740, rebuilt the 1.0 database unchanged and the ECO's layout, and the sign-off command passed the ECO's own checks (`frozen`, crossings, routing, LVS) but failed five items that stand in `signoff/pending` (parasitics, hold in shift and capture at FF, equiv, and power and IR, which could not read the parasitics), and its bench, coverage and mutant runs failed on a bench fault that commit 60d8a50 corrects (record: link error counters ECO).
+The release bars (`--release`) were not run on the ECO.
+Release 1.0 stays the signed-off release: SIGNOFF PASS in its release run, with the global route overflow listed.
 
 The RTL is frozen at commit 268a58d, with `TRACKER_ENTRIES` of 32 (see RTL freeze in the specification).
 The block has one level, so there is no hierarchy for flat timing to cross.
 
 ## Targets and results
 
-Every figure comes from the release run of commit ed41773 (record: release run of commit ed41773): the sign-off command's figures, the project's checks on the routed layout, and the hand-off's read-back at a chip top. The two exceptions are the lane latency, which a unit bench measures in CI, and the starting utilisation, which was set at RTL freeze.
+The table is release 1.0's. Every figure comes from the release run of commit ed41773 (record: release run of commit ed41773): the sign-off command's figures, the project's checks on the routed layout, and the hand-off's read-back at a chip top. The two exceptions are the lane latency, which a unit bench measures in CI, and the starting utilisation, which was set at RTL freeze.
 Timing is on extracted wires, with scan flops, 5% derates and uncertainty; paths and clock arrivals at the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | check |
@@ -51,6 +52,10 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 
 ## Open items
 
+- Release 1.1 (ECO): the sign-off command's parasitics check reads 228 nets of the ECO with no or partial parasitics, although its routing check and LVS find every such net routed and whole; the cause is not traced yet (record: link error counters ECO).
+- Release 1.1 (ECO): hold in shift and capture at FF misses by 2.5 ps on 4 endpoints, on a new scan hop from `u_host.u_link_errors.crc_count[6]`; the ECO's hold repair ran on global-route estimates, which read it as met.
+- Release 1.1 (ECO): the equivalence of the ECO's routed netlist with the patched RTL is undecided by the project's check (eqcheck exit 2); the sign-off command's equiv and rtl checks stand in.
+- Release 1.1 (ECO): the scan chains hold 1,713 to 1,729 flops, since new flops join chains within 60 um to keep scan hops inside the functional 600 ps bound.
 - The global route ends with 4 gcells one track over its adjusted capacity, horizontal, in the middle band under the response data SRAMs and just inside the pin edges of two of them, after five attempts (record: closure at 32 tracker entries). The detailed route leaves no marker.
 - Four mutants survive the top-level bench: the host request FIFO's `wr_open_next` inverted, the response buffer's `push_a_valid` stuck at 1, a lane's `word_valid` reset value inverted, and a lane buffer's `wr_stop_req` stuck at 1 in its clear. None changes what the ports show; unit benches catch the first, third and fourth on their internal signals, and the second is equivalent within the block (verification plan, mutants).
 - The issue rate after a stall (design review case R12) can be told only at 128 entries.
@@ -68,11 +73,14 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 | `make integration-notes` | the pin table, outline figures and clock arrivals of the integration notes, generated from the routed layout and its hand-off (`LAYOUT_FROM=build/eco` for the ECO's layout) |
 | `make release-notes` | the release notes with the release commit and the table of hand-off files from the manifest |
 | `make model` | the two Murphi models and their broken variants (outside CI; needs the `rumur` package) |
-| `make signoff` | the flow, the views, every check of the sign-off command and the project's own checks on the routed layout (outside CI, 74 minutes for the release run); `RECORD=--record` renews `runs/signoff.csv`, which the sign-off command writes |
+| `make eco` | the ECO of release 1.1 after the base flow: patched copy of the sources in `build/eco/src`, RTL comparison, synthesis, plan, edit of the routed 1.0 database, repair, incremental route, final stage and GDS in `build/eco` (about 13 minutes in all from a clean checkout) |
+| `make eco-checks` | the project's checks on the ECO's layout and patched RTL: route, clocks in func, shift and capture, scan shift, four-state start, SLVT, Gray buses, equivalence, floorplan |
+| `make signoff` | the base flow and the ECO, the hand-off views of the ECO's layout, every check of the sign-off command on the ECO's configuration (`signoff/kyoton_spa_eco.toml`) and the project's checks on the ECO's layout (outside CI); `RECORD=--record` renews `runs/signoff.csv` |
+| `make release` | the sign-off command's release bars on the ECO's configuration |
 | `make cell-classes` | the routed layout's placed cells by class, with the hold cells that each mode's repair added |
 
 The project needs the machine's sign-off command, `signoff`, which is the project's sign-off: only its verdict SIGNOFF PASS signs the block off.
-Synthesis, layout, simulation and equivalence use the tools listed in [tools/README.rst](tools/README.rst); Verilator runs the benches, Python 3 the checks, and OpenROAD draws the pictures.
+Synthesis, layout, simulation and equivalence use the tools listed in [tools/README.rst](tools/README.rst); Verilator runs the benches, Python 3 the checks, Yosys elaborates both RTL versions for the ECO's comparison, and OpenROAD draws the pictures.
 `build/` holds every result and is never committed.
 
 ## Contents
