@@ -76,7 +76,7 @@ Setup and hold are the sign-off command's, on extracted wires.
      - +59.8 ps
    * - hold, worst of every mode and corner
      - +10.4 ps (func, FF)
-     - -2.5 ps (shift and capture, FF, 4 endpoints; listed)
+     - -2.5 ps (shift and capture, FF) in the whole run, on pins without parasitics; +3.4 ps once the names were escaped
    * - synthesized cells, cell area
      - 69,255
      - 69,516 (patched synthesis); 16,329 um2 placed
@@ -112,8 +112,8 @@ The sign-off command's verdict on the whole run of commit f2d6740 was SIGNOFF FA
            fail registers: u_host.u_request.clockgate$_5, u_host.u_request.clockgate$_8
 
 - The bench, coverage and mutant errors were the bench's: it printed a figure with two numbers and used forks that the coverage build drops. Commit 60d8a50 carries the corrected bench, and ``signoff run --only lock,design,bench,coverage`` and ``--only mutants,gatesim`` on it passed (bench 26 of 26, mutants 93.3 % of all and 85 % in control by the top-level bench, gate simulation 24 of 24).
-- Power and IR could not run because the ECO created its new nets and cells with raw brackets in their names, while the netlist reader stores them escaped; the writers then printed one name two ways. The ECO script now escapes them, and the parasitics misses are the same nets and pins. FIX_RESULT
-- The hold miss is a new scan hop; the ECO's hold repair in shift ran on global-route estimates, which read it as met.
+- Power and IR could not run because the ECO created its new nets and cells with raw brackets in their names, while the netlist reader stores them escaped; the writers then printed one name two ways. The ECO script now escapes them (commit 2b91d7e). On its layout, ``signoff run --only parasitics,power,ir,slack,routing`` passed parasitics, slack (every mode and corner: setup +59.8 ps, hold +3.4 ps), routing, power (292.5 mW, estimate) and IR drop: the 228 nets and the hold miss had both come from pins that the extraction could not name, not from the wires.
+- The hold miss was on a new scan hop whose pins had no parasitics; it went with the names.
 - ``equiv`` pairs registers by name with the patched synthesis. The ECO keeps two gates of the base on the registers behind them that do not change, and the patched synthesis gives those names to gates of other registers. ``rtl``, against the patched RTL, passes.
 
 The project's checks on the same layout (``make eco-checks``): route passes with its listed overflow, clocks pass in func, shift and capture, scan shift passes on all 16 chains, the four-state start, SLVT (7.9 %) and Gray buses (22 of 22) pass; the floorplan check fails only on the chain spread, and eqcheck gives no answer (exit 2) on the routed netlist against the patched RTL, with and without the patched synthesis's hints; both stand in ``signoff/pending``.
@@ -121,8 +121,7 @@ The project's checks on the same layout (``make eco-checks``): route passes with
 Still open
 ----------
 
-- Release 1.1 is not signed off and not tagged, and the release bars were not run. The next whole run must be on a commit with the corrected bench and the escaped names.
-- The hold miss in shift and capture needs a hold repair on extracted wires after the route.
+- Release 1.1 is not signed off and not tagged, and the release bars were not run. The next whole run must be on a commit with the corrected bench and the escaped names; only the checks named above were run on that layout.
 - The ``equiv`` pairing of the two kept gates, and eqcheck's missing answer on the ECO netlist, need a proof in two steps (the patched RTL against the patched synthesis, then that against the ECO netlist) or gates renamed by the plan.
 - One mutant of the new logic survives the top-level bench: ``~flush`` stuck at 1 in ``crc_failed``; no run fails a flit's CRC in the cycle that sync is lost.
 - The chains spread by 16 flops.
