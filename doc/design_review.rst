@@ -221,8 +221,8 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
    * - L4
      - A counter that wraps at 0xFFFF needs 65,535 events to show, far more than the top-level bench makes.
      - serious
-     - The counter's unit bench saturates both halves and is an extra bench of the mutant check.
-     - ``spa_link_errors_tb``; mutant check of the ECO configuration
+     - The counter's unit bench saturates both halves. It is an extra bench of the ECO configuration, but the mutant check mutates only the flattened top, which the unit bench does not instantiate, so it catches no mutant there; a top-level run that saturates both halves is still open.
+     - ``spa_link_errors_tb`` (saturation, not mutants); open for the mutant check
    * - L5
      - The 1.0 GDS carries the time it was written, so no rebuild reproduces its checksum.
      - serious
