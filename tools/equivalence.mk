@@ -50,3 +50,53 @@ check-equivalence-bad: $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_BAD_EDIT)
 	else \
 	    echo "eqcheck gave exit $$status on the edited netlist, not its rejection (log in $(EQUIVALENCE_BAD_DIR))"; false; \
 	fi
+
+# TWO-STEP PROOF OF AN ECO
+# An ECO's netlist mixes the base's synthesis with cones of the patched synthesis, so eqcheck
+# finds no hint that pairs it with the patched RTL. The proof then runs in two steps: the patched
+# synthesis against the patched RTL, with the synthesis's hints, and the routed netlist against
+# the patched synthesis, two gate netlists whose registers carry the same names.
+EQUIVALENCE_GOLDEN ?= $(OUT)/synth.v
+EQUIVALENCE_STEPS_DIR = $(shell realpath -m $(dir $(EQUIVALENCE_NETLIST)))/equivalence_steps
+
+# folder, golden netlist, candidate netlist
+define prove_netlists_equal
+	rm -rf $(1) && mkdir -p $(1)/in
+	python3 tools/equivalence_job.py --folder $(1) --netlist $(3) --golden $(2) \
+	    --budget $(EQUIVALENCE_BUDGET) --threads $(EQUIVALENCE_THREADS) --libraries $(EQUIVALENCE_LIBRARIES) $(EQUIVALENCE_MACROS)
+	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; echo $$? > $(1)/exit_status
+endef
+
+# folder, what is proved
+define equivalence_verdict
+	@grep -i "verdict" $(1)/eqcheck.log | tail -1
+	@status=$$(cat $(1)/exit_status); \
+	if [ "$$status" = 0 ]; then \
+	    echo "$(2): proved equal"; \
+	else \
+	    echo "eqcheck exit $$status: $(2) not proved equal (log in $(1))"; false; \
+	fi
+endef
+
+.PHONY: check-equivalence-synthesis check-equivalence-netlists check-equivalence-netlists-bad
+
+check-equivalence-synthesis: $(EQUIVALENCE_GOLDEN)
+	$(call prove_equal,$(EQUIVALENCE_STEPS_DIR)/synthesis,$(EQUIVALENCE_GOLDEN),)
+	$(call equivalence_verdict,$(EQUIVALENCE_STEPS_DIR)/synthesis,$(EQUIVALENCE_GOLDEN) against the RTL)
+
+check-equivalence-netlists: $(EQUIVALENCE_GOLDEN) $(EQUIVALENCE_NETLIST)
+	$(call prove_netlists_equal,$(EQUIVALENCE_STEPS_DIR)/netlists,$(EQUIVALENCE_GOLDEN),$(EQUIVALENCE_NETLIST))
+	$(call equivalence_verdict,$(EQUIVALENCE_STEPS_DIR)/netlists,$(EQUIVALENCE_NETLIST) against $(EQUIVALENCE_GOLDEN))
+
+# The netlist step must reject a routed netlist with one gate changed, by its verdict (exit 1).
+check-equivalence-netlists-bad: $(EQUIVALENCE_GOLDEN) $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_BAD_EDIT)
+	mkdir -p $(EQUIVALENCE_STEPS_DIR)
+	sed -f $(EQUIVALENCE_BAD_EDIT) $(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_STEPS_DIR)/edited.v
+	$(call prove_netlists_equal,$(EQUIVALENCE_STEPS_DIR)/netlists_bad,$(EQUIVALENCE_GOLDEN),$(EQUIVALENCE_STEPS_DIR)/edited.v)
+	@grep -i "verdict" $(EQUIVALENCE_STEPS_DIR)/netlists_bad/eqcheck.log | tail -1
+	@status=$$(cat $(EQUIVALENCE_STEPS_DIR)/netlists_bad/exit_status); \
+	if [ "$$status" = 1 ]; then \
+	    echo "eqcheck rejects the netlist edited by $(EQUIVALENCE_BAD_EDIT) against $(EQUIVALENCE_GOLDEN), as it must"; \
+	else \
+	    echo "eqcheck gave exit $$status on the edited netlist, not its rejection (log in $(EQUIVALENCE_STEPS_DIR)/netlists_bad)"; false; \
+	fi

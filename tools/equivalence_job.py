@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--folder", required=True, help="real folder the check runs in")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--hints", help="folder of hints from synthesis")
+    parser.add_argument("--golden", help="a gate netlist to compare with, in place of the RTL")
     parser.add_argument("--libraries", nargs="+", required=True)
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
@@ -101,6 +102,11 @@ def main():
         text = set_muxes_functional(strip_scan_outputs(source.read()))
     with open(os.path.join(inputs, "netlist.v"), "w") as target:
         target.write(text)
+    if arguments.golden:
+        with open(arguments.golden) as source:
+            golden = set_muxes_functional(strip_scan_outputs(source.read()))
+        with open(os.path.join(inputs, "golden.v"), "w") as target:
+            target.write(golden)
     with open(os.path.join(folder, "spa_clock_mux_functional.sv"), "w") as target:
         target.write(FUNCTIONAL_MUX)
     hints = []
@@ -118,16 +124,20 @@ def main():
         libraries += found
 
     quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
+    # Two gate netlists read their cells, the SRAMs' too, from the libraries alone.
+    if arguments.golden:
+        inputs_read = ["  - 'in/golden.v'", "  - 'in/netlist.v'"]
+    else:
+        inputs_read = ["  - ['in/reference.v', 'in/reference.v.boxes']", "  - ['in/netlist.v', 'in/reference.v.boxes']"]
     job = [
         "input_paths:",
-        "  - ['in/reference.v', 'in/reference.v.boxes']",
-        "  - ['in/netlist.v', 'in/reference.v.boxes']",
+        *inputs_read,
         f"verilog_design1_top: '{design['top']}'",
         f"verilog_design2_top: '{design['top']}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
         "golden_x: dont_care",
-        "coarse_cells: true",
+        f"coarse_cells: {'false' if arguments.golden else 'true'}",
         f"clock: {quoted(clocks)}",
         "constants: {" + ", ".join(f"{name}: {value}" for name, value in CONSTANTS.items()) + "}",
         "control_rule: off",
