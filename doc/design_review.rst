@@ -246,8 +246,8 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
    * - E4
      - A random comparison of two synthesized netlists proves nothing about the edited database.
      - serious
-     - Random states only cross-check the RTL comparison; the routed ECO netlist is proved equal to the patched RTL by the equivalence check and by the sign-off command.
-     - ``make eco-check-equivalence``; sign-off ``equiv`` and ``rtl``
+     - Random states only cross-check the RTL comparison. The routed ECO netlist is proved equal to the patched RTL in two steps, the patched synthesis against the patched RTL and the routed netlist against the patched synthesis, and by the sign-off command.
+     - ``make eco-check-equivalence-synthesis`` and ``eco-check-equivalence-netlists``; sign-off ``equiv`` and ``rtl``
    * - E5
      - Hanging 75 new flops on the nearest leaf would put most of them on one or two leaf nets and move those leaves' delay by tens of picoseconds.
      - serious

@@ -28,6 +28,11 @@ Flow
 - Slew, load, setup and hold (functional, shift and capture) are repaired on global routes of the touched nets only, with every other cell and net held as it is.
   The router then rebuilds the touched nets incrementally, and the base's final stage adds fill, checks, extraction and reports.
   The GDS is written without dates.
+- The sign-off command pairs the routed netlist with the patched synthesis by name.
+  The ECO keeps or rewires some gates of the base under their old names, while the patched synthesis gives five of those names to gates of other registers (two in the host request path and three in the host registers).
+  Those five are renamed in the copy of the patched synthesis that sign-off reads (``synth_checked.v``), with a ``_patched`` ending, and the renaming is listed in ``build/eco/synth_names.txt``.
+- Our own equivalence check proves the routed netlist equal to the patched RTL in two steps, since no hint of the patched synthesis describes the edited layout as a whole: the patched synthesis against the patched RTL, with that synthesis's hints, and the routed netlist against the patched synthesis, whose registers carry the same names.
+  A routed netlist with one gate changed fails the second step.
 
 The base layout has no spare cells, so every new gate needs a free site and a new placement, and every touched net a new route.
 Spare cells would have turned part of this into a change of metal layers alone; here it cost new cells in the rows of the host interface, 804 removed cells, their hold buffers put in again, and about 3,400 nets routed again.

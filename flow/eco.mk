@@ -83,6 +83,14 @@ $(ECO)/final.odb: $(ECO)/final.inputs
 	$(ECO_ENV) $(call lay_out,flow/final.tcl) > $(ECO)/final.log 2>&1 || (tail -20 $(ECO)/final.log; false)
 $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb
 
+# NAMES FOR THE EQUIVALENCE CHECK
+# The sign-off command pairs the ECO's routed netlist with the patched synthesis by name. A gate
+# of the base that the ECO kept, or rewired onto other registers, can carry the name that the
+# patched synthesis gives to another gate, so that gate is renamed in the copy that is checked.
+$(ECO)/synth_names.inputs: $(ECO)/synth.v $(ECO)/final.v scripts/eco_synth_names.py
+$(ECO)/synth_checked.v: $(ECO)/synth_names.inputs
+	python3 scripts/eco_synth_names.py $(ECO)/synth.v $(ECO)/final.v $@ --report $(ECO)/synth_names.txt
+
 $(ECO)/final.gds: $(ECO)/final.odb $(ECO)/final.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(ECO)/final.def $@ > $(ECO)/gds.log 2>&1 || (tail -20 $(ECO)/gds.log; false)
 	@tail -3 $(ECO)/gds.log
@@ -91,26 +99,27 @@ $(ECO)/final.gds: $(ECO)/final.odb $(ECO)/final.def scripts/merge_gds.py
 eco-synth: $(ECO)/synth.v
 eco-plan: $(ECO)/edits.tcl
 eco-route: $(ECO)/route.odb
-eco: $(ECO)/final.gds
+eco: $(ECO)/final.gds $(ECO)/synth_checked.v
 # CI's ECO: the base flow, then the ECO through detailed routing, fill and its GDS.
 eco-ci: flow-ci eco
 
 # PROJECT CHECKS ON THE ECO'S LAYOUT
 # The base's own checks, pointed at the ECO's layout, its patched sources and its synthesis.
-ECO_CHECKS := check-route check-clocks check-scan check-slvt check-gray check-equivalence check-floorplan
+ECO_CHECKS := check-route check-clocks check-scan check-slvt check-gray check-equivalence-synthesis \
+	check-equivalence-netlists check-floorplan
 ECO_CHECK_VARIABLES := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_eco ROUTE_RESULTS=$(ECO) \
 	CLOCK_DB=$(ECO)/final.odb CLOCK_SPEF=$(ECO)/final.spef CLOCK_OUT=build/checks_eco/clocks \
-	EQUIVALENCE_NETLIST=$(ECO)/final.v EQUIVALENCE_HINTS=$(ECO)/hints CHECK_FILE_LIST=$(ECO)/files.f \
+	EQUIVALENCE_NETLIST=$(ECO)/final.v EQUIVALENCE_GOLDEN=$(ECO)/synth_checked.v EQUIVALENCE_HINTS=$(ECO)/hints CHECK_FILE_LIST=$(ECO)/files.f \
 	FLOORPLAN_DEF=$(ECO)/final.def PLACED_DEF=$(OUT)/place.def
 
-.PHONY: eco-checks eco-check-xprop $(addprefix eco-,$(ECO_CHECKS))
+.PHONY: eco-checks eco-check-xprop $(addprefix eco-,$(ECO_CHECKS) check-equivalence-netlists-bad)
 eco-checks: $(ECO)/final.gds
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) check-xprop $(ECO_CHECK_VARIABLES)
 
 eco-check-xprop: $(ECO)/design.json
 	$(MAKE) --no-print-directory check-xprop $(ECO_CHECK_VARIABLES)
 
-$(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO)/final.gds
+$(addprefix eco-,$(ECO_CHECKS) check-equivalence-netlists-bad): eco-%: $(ECO)/final.gds $(ECO)/synth_checked.v
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARIABLES)
 
 # FUNCTION OF THE PATCHED RTL

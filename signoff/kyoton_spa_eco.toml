@@ -4,7 +4,7 @@ design = "build/eco/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/synth.v"
+synth = "build/eco/synth_checked.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
