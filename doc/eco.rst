@@ -23,6 +23,9 @@ Flow
   Where only some of a gate's registers change, a new gate beside it takes the same clock and the changed registers.
   New registers behind a gate get a new gate, which hangs on a net that feeds other gates, and free new registers hang on leaf nets beside other flops, at most three new sinks on one net.
 - New flops become scan flops and join a chain between two flops of their own domain, on the shortest chain among the links within 60 um, since every scan input is bounded at 600 ps in functional mode.
+- The new flops land mostly over the host interface, so they lengthen the chains at the west end.
+  The chains lie side by side along the strip in the order of their numbers, and each pair of neighbours then exchanges a stretch of flops at two places where they pass within 15 um, so that every chain ends with the same count.
+  At each place two flops of one domain swap their scan inputs, and each scan input still reaches its own scan output.
 - The new cells are placed at the mean place of the cells they connect to, and the legaliser moves only them into free sites, with every cell of the base locked.
   Fill leaves the rows for the edit and comes back at the end.
 - Slew, load, setup and hold (functional, shift and capture) are repaired on global routes of the touched nets only, with every other cell and net held as it is.
@@ -44,6 +47,6 @@ The targets are those of the base block, and the ECO's own, set from the plan:
 
 - at most 2,000 cells added and 4,000 nets rerouted (the plan adds 884 cells, and repair about as many again);
 - ports, pins, pin order, the outline, the placement of every kept cell and the clock tree kept, with the exceptions listed in the ECO's sign-off configuration;
-- scan chains that stay within 16 flops of each other (one before the ECO).
+- scan chains as even as before the ECO (at most one flop apart).
 
 The figures of each run are in the run record of the ECO.

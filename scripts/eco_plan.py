@@ -733,6 +733,7 @@ def main():
         for pin, source in sorted(pins.items()):
             emit(copy, pin, source)
     used = set()
+    inserted = {}
     leaf_load = collections.Counter()
 
     # A new flop hangs on a leaf net beside flops, and a new gate on a net that feeds other gates,
@@ -774,9 +775,96 @@ def main():
             distance, follower = min((option for option in options if option[0] <= reach),
                                      key=lambda option: (lengths[chain_of[option[1]]], option[0]))
             used.add(follower)
+            inserted[follower] = name
             lengths[chain_of[follower]] += 1
             out.write(f"eco_connect {{{name}}} SI {{{layout.insts[follower][1]['SI']}}}\n")
             out.write(f"eco_connect {{{follower}}} SI {{{output_net}}}\n")
+
+    # CHAIN BALANCE
+    # The new flops lengthen the chains over the host interface. Chains lie side by side along the
+    # strip in the order of their numbers, so each pair of neighbours exchanges a stretch of flops
+    # at two places where they pass close by. At each place two flops of one domain swap their scan
+    # inputs, which costs two short hops, and the chain from each scan input still ends at its own
+    # scan output.
+    sequences = {}
+    for name, (kind, source) in previous.items():
+        if kind != "PORT":
+            continue
+        chain = int(re.search(r"\[(\d+)\]", source).group(1))
+        sequence, current = [], name
+        while current is not None:
+            if current in inserted:
+                sequence.append(inserted[current])
+            sequence.append(current)
+            current = following.get(current)
+        sequences[chain] = sequence
+    target = sum(lengths.values()) // len(lengths)
+    extra = sum(lengths.values()) - target * len(lengths)
+    swaps = []
+    swapped = set()
+    for chain in sorted(sequences)[:-1]:
+        wanted = target + (1 if chain < extra else 0)
+        transfer = lengths[chain] - wanted
+        if transfer == 0:
+            continue
+        left, right = sequences[chain], sequences[chain + 1]
+
+        def places_of(sequence):
+            result = []
+            count = 0
+            for index, name in enumerate(sequence):
+                is_scan = layout.insts.get(name, new.insts.get(name, ("",)))[0].startswith("SDF") or name in added_flops
+                if index > 0 and is_scan and name in places and name not in added_flops and name not in swapped \
+                        and sequence[index - 1] in places and sequence[index - 1] not in added_flops \
+                        and previous.get(name) == ("FLOP", sequence[index - 1]) \
+                        and domain_of.get(name) == domain_of.get(sequence[index - 1]):
+                    result.append((index, count, name))
+                if is_scan:
+                    count += 1
+            return result
+
+        grid = collections.defaultdict(list)
+        for index, count, name in places_of(right):
+            x, y = places[name]
+            grid[(x // 15000, y // 15000)].append((index, count, name))
+        pairs = []
+        for index, count, name in places_of(left):
+            x, y = places[name]
+            for cell_x in (x // 15000 - 1, x // 15000, x // 15000 + 1):
+                for cell_y in (y // 15000 - 1, y // 15000, y // 15000 + 1):
+                    for other in grid.get((cell_x, cell_y), []):
+                        ox, oy = places[other[2]]
+                        if abs(ox - x) + abs(oy - y) <= 15000 and domain_of[other[2]] == domain_of[name]:
+                            pairs.append(((index, count, name), other, abs(ox - x) + abs(oy - y)))
+        by_offset = collections.defaultdict(list)
+        for pair in pairs:
+            by_offset[pair[0][1] - pair[1][1]].append(pair)
+        best = None
+        for first in pairs:
+            for second in by_offset.get(first[0][1] - first[1][1] + transfer, []):
+                if second[0][0] > first[0][0] and second[1][0] > first[1][0]:
+                    size = second[0][0] - first[0][0] + second[1][0] - first[1][0]
+                    if best is None or size < best[0]:
+                        best = (size, first, second)
+        if best is None:
+            sys.exit(f"chains {chain} and {chain + 1} have no two places to exchange {transfer} flops")
+        _, first, second = best
+        (p1, _, a1), (q1, _, b1), _ = first
+        (p2, _, a2), (q2, _, b2), _ = second
+        sequences[chain] = left[:p1] + right[q1:q2] + left[p2:]
+        sequences[chain + 1] = right[:q1] + left[p1:p2] + right[q2:]
+        for a, b in ((a1, b1), (a2, b2)):
+            swaps.append((a, b))
+            swapped.update((a, b))
+        for index in (chain, chain + 1):
+            lengths[index] = sum(1 for name in sequences[index]
+                                 if name in added_flops or layout.insts[name][0].startswith("SDF"))
+    for a, b in swaps:
+        net_a, net_b = layout.insts[a][1]["SI"], layout.insts[b][1]["SI"]
+        out.write(f"eco_connect {{{a}}} SI {{{net_b}}}\n")
+        out.write(f"eco_connect {{{b}}} SI {{{net_a}}}\n")
+    report.append(f"chain balance: {len(swaps)} pairs of neighbouring flops swap their scan inputs")
+
     for name in leaf_wanted:
         out.write(f"eco_connect {{{name}}} CLK {{{leaf_for(clock_root(new, name), position[name])}}}\n")
     for gate, source in rewired_gates:

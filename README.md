@@ -54,7 +54,6 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 
 - Release 1.1 (ECO): no whole run on the current commit; the release bars have not been run, and `v1.1` is not tagged.
 - Release 1.1 (ECO): one mutant of the new logic survives the top-level bench (`~flush` stuck at 1 in `crc_failed`).
-- Release 1.1 (ECO): the scan chains hold 1,713 to 1,729 flops, since new flops join chains within 60 um to keep scan hops inside the functional 600 ps bound.
 - The global route ends with 4 gcells one track over its adjusted capacity, horizontal, in the middle band under the response data SRAMs and just inside the pin edges of two of them, after five attempts (record: closure at 32 tracker entries). The detailed route leaves no marker.
 - Four mutants survive the top-level bench: the host request FIFO's `wr_open_next` inverted, the response buffer's `push_a_valid` stuck at 1, a lane's `word_valid` reset value inverted, and a lane buffer's `wr_stop_req` stuck at 1 in its clear. None changes what the ports show; unit benches catch the first, third and fourth on their internal signals, and the second is equivalent within the block (verification plan, mutants).
 - The issue rate after a stall (design review case R12) can be told only at 128 entries.
