@@ -333,7 +333,8 @@ Bits 12 and 10 to 0 of ``STATUS`` follow core signals through two-stage synchron
 ``LINK_ERRORS`` counts two link events in the core.
 Bits 15:0 add one for each received flit whose CRC check fails, including flits received during link initialisation.
 No flit is checked or counted while the receive path is out of sync.
-A flit still being framed or checked when the path loses sync is dropped unchecked and is not counted either.
+A flit still being framed or checked when the path loses sync is dropped and is not counted either, even when its CRC result comes in the core cycle in which sync is lost and shows a failure.
+Such a flit can end on the lane word just before the one on which sync is lost, as when one lane alone sends a ``SKP`` ordered set in the middle of a schedule.
 Bits 31:16 add one for each core cycle in which the transmitter starts a replay, either on a ``RETRY`` with a good CRC that names an unacknowledged flit or the next flit to be sent, or on the expiry of its 1024-cycle timer, whether or not a flit is then sent again.
 A ``RETRY`` and an expiry in the same cycle start one replay and count one.
 A ``RETRY`` received during link initialisation starts no replay and is not counted.
