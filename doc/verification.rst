@@ -133,7 +133,7 @@ Runs
 ----
 
 Each run is one ``+test=`` argument, with an optional ``+seed=``; ``+period_ns=`` sets ``core_clk``.
-The runs are short except ``workload``, which measures over 10 us of steady traffic.
+The runs are short except ``workload``, which measures over 10 us of steady traffic, and ``replay``, which takes both halves of ``LINK_ERRORS`` past 0xFFFF in about 316 us.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +161,8 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - Completions held back and sent 16 at a time, using every ``CMP`` credit at once, with a slow host.
      - R3
    * - ``replay``
-     - CRC errors and lost flits towards the block, and flits from the block taken as corrupt, so both sides replay.
-     - none, link replay
+     - CRC errors and lost flits towards the block, and flits from the block taken as corrupt, so both sides replay. Then, with errors off, withheld acknowledges, bad flits and ``RETRY`` flits around the carry into bit 8, 16 losses of sync on a lone ``SKP`` marker with a bad flit checked in or just before the cycle of the loss, and both halves of ``LINK_ERRORS`` driven past 0xFFFF. Every read of ``LINK_ERRORS`` is checked against the events before and after it.
+     - L3, L4, link replay
    * - ``config``
      - Every register, read-only and unlisted indexes, malformed beats and cut writes (``host_error``), ``STATUS`` in steady state, ``CMP_CREDITS`` of 8, 20 and 0 seen in the grant after a core reset, ``QUIET_CYCLES`` of 800 measured at the partner, register values after an emu reset.
      - S2
@@ -180,7 +180,7 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - R4, R7
 
 A run is built with Verilator (``--binary --timing``) from the bench packages in dependency order (``spa_tb_pkg``, ``spa_ref_model``, ``spa_tb_lane``, ``spa_tb_partner``, ``spa_tb_host``, then the top ``kyoton_spa_tb``) and the RTL file list.
-Every run has a watchdog on simulated time: 21 us plus the workload's drain limit for ``workload`` (31.9 us at 32 entries), 50 us for ``hazards`` and 20 us for the others.
+Every run has a watchdog on simulated time: 21 us plus the workload's drain limit for ``workload`` (31.9 us at 32 entries), 50 us for ``hazards``, 400 us for ``replay`` and 20 us for the others.
 
 Choices where the interface is silent
 -------------------------------------
@@ -281,3 +281,116 @@ In the completion buffer every entry, and the lookup and check stages behind it,
 The lookup stage is full in every cycle after one in which the buffer held an entry, so 16 entries would take 17 credits.
 The buffer therefore holds at most 15 entries, and the entry at its write pointer is never one waiting to be read.
 The most entries seen were 11 in ``spa_response_tb`` and 7 in the top-level runs (in ``cmp_burst``).
+
+Link error counters
+-------------------
+
+The ``replay`` run checks ``LINK_ERRORS`` at the ports only, with the lane skew of ``skew_ppm``.
+The reference model keeps every bad flit and every ``RETRY`` that the partner sends, and every replay that the partner sees the block start on its timer, each with the window in which the counter may take it.
+A read must agree with the events before it was taken and after it was answered, and a read with nothing in flight must give both counts exactly.
+
+Saturation
+~~~~~~~~~~
+
+Each flit from the partner is at most one event, a bad CRC or a good ``RETRY``, so 65,535 of each kind need about 131,000 flits, or 316 us at the lanes' rate, and no faster stimulus exists at the ports.
+After the carry into bit 8, the partner sends bad flits and ``RETRY`` flits in pairs with nothing between them until both halves stand at 0xFFF0, and a read must then give exactly 0xFFF0_FFF0.
+Thirty-two more pairs, ten flits apart, take each half 16 events past 0xFFFF while the host keeps two reads queued.
+Every read must show a count reachable in its window and stopped at 0xFFFF, at least two reads of each half must show 0xFFFF after 65,536 or more events of that half, and the last read must give exactly 0xFFFF_FFFF.
+
+A bad flit in a loss of sync
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface counts no flit that is still being checked when the receive path loses sync, even when its failing CRC result comes in that very core cycle.
+The run makes this case 16 times, before the saturation.
+The lane sent first leads the lane sent last by 160 bits, its clock phase is set no later than that lane's, and the partner keeps the ``SKP`` ordered sets of all lanes level for this phase.
+
+* In a chosen schedule the lane sent first alone gets a ``SKP`` ordered set ahead of data block 16, so its marker comes on lane word 64 without the others' and the path loses sync there.
+* The lead hides the extra block, so words 63 and 64 reach deskew one or two core cycles apart. The CRC result of flit 29, which ends on word 63, then comes in the cycle of the loss of sync or is dropped a cycle before it.
+* Each lane spends a fifth word on sync headers every 16 blocks, and a schedule in which a lane other than the first spends it between words 63 and 64 is passed over.
+* Flits 28 to 31 carry a bad CRC. Flit 28 is checked two cycles ahead and counts, flit 29 must not count, and flits 30 and 31 are cut off.
+* The other lanes get an extra ``SKP`` block in the next schedule, which brings them level again, and the path regains sync there.
+
+A read after the 16 losses must give exactly 16 more CRC failures.
+
+Results
+~~~~~~~
+
+The figures come from ``make build/eco/design.json`` and then ``signoff run signoff/kyoton_spa_eco.toml --only lock,design,bench --out build/signoff/bench -j 3``, ``--only mutants --out build/signoff/mutants -j 4`` and ``--only coverage --out build/signoff/coverage -j 3``.
+The column before is the ECO patch of commit cae8e03, and the column after that of commit a4060a2, whose patched RTL is the same byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - bench items passed
+     - 26 of 26
+     - 26 of 26
+   * - bench group time
+     - 49 s
+     - 74 s
+   * - ``replay``, simulated time and wall time
+     - 11 us, 0.6 s
+     - 334 us, 20.9 s
+   * - all twelve runs, wall time added up
+     - 8.1 s
+     - 29.4 s
+   * - mutants caught over all modules
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+   * - mutants caught in control logic
+     - 17 of 20 (85.0%)
+     - 17 of 20 (85.0%)
+   * - survivors
+     - 0, 10, 97, 99, 106
+     - 0, 97, 99, 106
+   * - mutant check time
+     - 582 s
+     - 621 s
+   * - lines and branches covered
+     - 100%, 99.8%
+     - 100%, 99.8%
+
+The ``replay`` run of the after column gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - losses of sync under a check, schedules passed over
+     - 16, 13
+   * - ``LINK_ERRORS`` before and after the losses of sync
+     - 0x0110_0110, 0x0110_0120
+   * - ``LINK_ERRORS`` at 0xFFF0 and at the end
+     - 0xFFF0_FFF0, 0xFFFF_FFFF
+   * - events of the run, CRC failures and replays
+     - 65,552 and 65,552
+   * - reads checked, reads of 0xFFFF past saturation (CRC, replays)
+     - 97, 23 and 22
+   * - simulated time of the saturation, from the first pair to the last read
+     - 316.5 us
+
+The mutant check drew three mutants in files that the ECO changes.
+Number 10, ``~flush`` stuck at 1 in ``crc_failed`` of ``spa_deskew_link.sv``, is the only one in new logic, and it survived before and is now caught by ``replay``.
+Numbers 9 (the reset value of ``SCRATCH`` in ``spa_host_registers.sv``) and 12 (``choose_new`` in ``spa_tx_link.sv``) lie in logic of release 1.0 and were caught both times.
+None was drawn in ``spa_link_errors.sv``, so the saturation check stands on copies of the RTL instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - copy of the patched RTL
+     - ``replay``
+   * - ``crc_failed <= check_valid & ~check_good`` in ``spa_deskew_link.sv``
+     - fails at 17.3 us, reading 0x0110_0125 where 0x0110_0120 was due, so 5 of the 16 losses came in the cycle of a check
+   * - the CRC counter of ``spa_link_errors.sv`` without its stop at 0xFFFF
+     - fails at 332.9 us, reading 0xFFFF_0000
+   * - the replay counter without its stop at 0xFFFF
+     - fails at 332.9 us, reading 0x0000_FFFF
+
+The counters' unit bench ``spa_link_errors_tb`` still runs as an extra bench and saturates both halves, but the mutant check draws its mutants in the flattened top, so it catches none.
+
+Which of the 16 losses come in the cycle of a check depends on the phase of the clocks, and a seed with none of them there would pass the first copy above.
+``replay`` with ``+seed=3`` fails before and after this change, at its first exact read of ``LINK_ERRORS`` (``the count was not certain at the read``), so its exact checks stand on the default seed; ``+seed=2`` and ``+seed=4`` pass.

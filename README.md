@@ -54,7 +54,6 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 
 - Release 1.1 (ECO): no whole run on the current commit; the release bars have not been run, and `v1.1` is not tagged.
 - Release 1.1 (ECO): `equiv` pairs two kept clock gates of the base with gates of the same name in the patched synthesis (listed); `rtl` passes.
-- Release 1.1 (ECO): one mutant of the new logic survives the top-level bench (`~flush` stuck at 1 in `crc_failed`).
 - Release 1.1 (ECO): the equivalence of the ECO's routed netlist with the patched RTL is undecided by the project's check (eqcheck exit 2); the sign-off command's equiv and rtl checks stand in.
 - Release 1.1 (ECO): the scan chains hold 1,713 to 1,729 flops, since new flops join chains within 60 um to keep scan hops inside the functional 600 ps bound.
 - The global route ends with 4 gcells one track over its adjusted capacity, horizontal, in the middle band under the response data SRAMs and just inside the pin edges of two of them, after five attempts (record: closure at 32 tracker entries). The detailed route leaves no marker.
