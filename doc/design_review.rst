@@ -221,8 +221,8 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
    * - L4
      - A counter that wraps at 0xFFFF needs 65,535 events to show, far more than the top-level bench makes.
      - serious
-     - The top-level ``replay`` run drives both halves past 0xFFFF at the ports, with bad flits and ``RETRY`` flits as fast as the link allows (316 us simulated, 21 s of wall time). It reads exactly 0xFFF0_FFF0 on the way, checks every read past it, and reads 0xFFFF_FFFF at the end. The mutant check draws no mutant in the counters, so copies of the RTL without the stop at 0xFFFF stand in, and each fails the run. The same run loses sync 16 times on a lone ``SKP`` marker while a bad flit is checked, which catches the mutant of ``crc_failed`` with ``~flush`` stuck at 1 that had survived. The unit bench still saturates both halves but catches no mutant, since mutants are drawn in the flattened top.
-     - ``replay`` (mutant check on commit a4060a2: 29 of 30 overall, 17 of 20 in control, the ``crc_failed`` mutant caught); ``spa_link_errors_tb``
+     - The counters' unit bench saturates both halves and runs as an extra bench of the ECO configuration. A saturation phase at the ports in ``replay`` passed on the RTL (316 us simulated) and failed copies of the RTL without the stop at 0xFFFF, but gate simulation of the routed netlist took about 59 minutes a run and gave no verdict from all ones, so it was taken out. The mutant check draws in the flattened top, so no mutant of the counters is caught by a bench that it runs, and this case stays open for the mutant check. The same run loses sync 16 times on a lone ``SKP`` marker while a bad flit is checked, which catches the mutant of ``crc_failed`` with ``~flush`` stuck at 1.
+     - ``spa_link_errors_tb`` (saturation); ``replay`` (loss of sync); open for the mutant check
    * - L5
      - The 1.0 GDS carries the time it was written, so no rebuild reproduces its checksum.
      - serious

@@ -133,7 +133,7 @@ Runs
 ----
 
 Each run is one ``+test=`` argument, with an optional ``+seed=``; ``+period_ns=`` sets ``core_clk``.
-The runs are short except ``workload``, which measures over 10 us of steady traffic, and ``replay``, which takes both halves of ``LINK_ERRORS`` past 0xFFFF in about 316 us.
+The runs are short except ``workload``, which measures over 10 us of steady traffic.
 
 .. list-table::
    :header-rows: 1
@@ -293,15 +293,18 @@ Saturation
 ~~~~~~~~~~
 
 Each flit from the partner is at most one event, a bad CRC or a good ``RETRY``, so 65,535 of each kind need about 131,000 flits, or 316 us at the lanes' rate, and no faster stimulus exists at the ports.
-After the carry into bit 8, the partner sends bad flits and ``RETRY`` flits in pairs with nothing between them until both halves stand at 0xFFF0, and a read must then give exactly 0xFFF0_FFF0.
-Thirty-two more pairs, ten flits apart, take each half 16 events past 0xFFFF while the host keeps two reads queued.
-Every read must show a count reachable in its window and stopped at 0xFFFF, at least two reads of each half must show 0xFFFF after 65,536 or more events of that half, and the last read must give exactly 0xFFFF_FFFF.
+The counters' unit bench ``spa_link_errors_tb`` saturates both halves and runs as an extra bench of the ECO configuration.
+The mutant check draws its mutants in the flattened top, which the unit bench does not instantiate, so that bench catches none of them.
+
+A saturation phase at the ports was built into ``replay`` and passed on the RTL (patch of commit a4060a2: both halves taken past 0xFFFF by pairs of a bad flit and a ``RETRY``, exactly 0xFFF0_FFF0 on the way and 0xFFFF_FFFF at the end, 334 us simulated and 20.9 s of wall time).
+The gate simulation of the sign-off command runs every bench run eight times on the two netlists, and in the whole run of commit 75506d9 each such ``replay`` took about 59 minutes on the routed netlist, while the run from all ones gave no verdict within its 20-minute limit, so ``gatesim`` failed.
+The phase was therefore taken out again, and the top-level bench does not saturate the counters.
 
 A bad flit in a loss of sync
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The interface counts no flit that is still being checked when the receive path loses sync, even when its failing CRC result comes in that very core cycle.
-The run makes this case 16 times, before the saturation.
+The run makes this case 16 times.
 The lane sent first leads the lane sent last by 160 bits, its clock phase is set no later than that lane's, and the partner keeps the ``SKP`` ordered sets of all lanes level for this phase.
 
 * In a chosen schedule the lane sent first alone gets a ``SKP`` ordered set ahead of data block 16, so its marker comes on lane word 64 without the others' and the path loses sync there.
@@ -316,7 +319,7 @@ Results
 ~~~~~~~
 
 The figures come from ``make build/eco/design.json`` and then ``signoff run signoff/kyoton_spa_eco.toml --only lock,design,bench --out build/signoff/bench -j 3``, ``--only mutants --out build/signoff/mutants -j 4`` and ``--only coverage --out build/signoff/coverage -j 3``.
-The column before is the ECO patch of commit cae8e03, and the column after that of commit a4060a2, whose patched RTL is the same byte for byte.
+The column before is the ECO patch of commit cae8e03, and the column after that of commit a4060a2, whose patched RTL is the same byte for byte. The after column still holds the saturation phase that was later taken out; without it the bench passes 26 of 26 in 56 s (``--only lock,design,bench``), and the losses of sync add about 6 us to ``replay``.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +355,7 @@ The column before is the ECO patch of commit cae8e03, and the column after that 
      - 100%, 99.8%
      - 100%, 99.8%
 
-The ``replay`` run of the after column gives these figures.
+The ``replay`` run of the after column, with the saturation phase, gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +378,7 @@ The ``replay`` run of the after column gives these figures.
 The mutant check drew three mutants in files that the ECO changes.
 Number 10, ``~flush`` stuck at 1 in ``crc_failed`` of ``spa_deskew_link.sv``, is the only one in new logic, and it survived before and is now caught by ``replay``.
 Numbers 9 (the reset value of ``SCRATCH`` in ``spa_host_registers.sv``) and 12 (``choose_new`` in ``spa_tx_link.sv``) lie in logic of release 1.0 and were caught both times.
-None was drawn in ``spa_link_errors.sv``, so the saturation check stands on copies of the RTL instead.
+None was drawn in ``spa_link_errors.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +393,7 @@ None was drawn in ``spa_link_errors.sv``, so the saturation check stands on copi
    * - the replay counter without its stop at 0xFFFF
      - fails at 332.9 us, reading 0x0000_FFFF
 
-The counters' unit bench ``spa_link_errors_tb`` still runs as an extra bench and saturates both halves, but the mutant check draws its mutants in the flattened top, so it catches none.
+The last two copies failed only through the saturation phase, which is no longer in the top-level bench, so at the ports no check now stands against them and the unit bench alone catches them.
 
 Which of the 16 losses come in the cycle of a check depends on the phase of the clocks, and a seed with none of them there would pass the first copy above.
 ``replay`` with ``+seed=3`` fails before and after this change, at its first exact read of ``LINK_ERRORS`` (``the count was not certain at the read``), so its exact checks stand on the default seed; ``+seed=2`` and ``+seed=4`` pass.

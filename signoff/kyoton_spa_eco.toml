@@ -124,9 +124,9 @@ max = 2000
 figure = "nets_rerouted"
 max = 4000
 
-# The replay run of the top-level bench takes both counters past saturation through the ports. The
-# counters' unit bench also runs, but mutants are drawn in the flattened top, which it does not
-# instantiate, so it catches none of them.
+# Saturation takes 65,535 events of each kind, which the top-level bench cannot make within the time
+# that gate simulation allows, so the counters' unit bench saturates them. Mutants are drawn in the
+# flattened top, which it does not instantiate, so it catches none of them.
 [[extra_bench]]
 top = "spa_link_errors_tb"
 files = ["build/eco/src/rtl/spa_sync.sv", "build/eco/src/rtl/spa_link_errors.sv", "build/eco/src/rtl/spa_host_registers.sv",
