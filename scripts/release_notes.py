@@ -128,7 +128,10 @@ def commit_section(manifest):
 
 def files_section(manifest):
     text = "Hand-off files\n--------------\n\n"
-    folder = Path(manifest["database"]["path"]).parent if manifest else Path("build/eco")
+    folder = Path("build/eco")
+    if manifest:
+        parts = Path(manifest["database"]["path"]).parent.parts
+        folder = Path(*parts[parts.index("build"):]) if "build" in parts else Path(*parts)
     text += (f"The files lie in ``{folder}/handoff/`` after ``make signoff`` (views of that layout by "
              f"``make views LAYOUT_FROM={folder}``), and ``manifest.json`` there holds the same sizes and "
              "checksums.\n\n")
