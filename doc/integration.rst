@@ -4,7 +4,7 @@ Integration notes
 Kyoton-SPA is the CXL.mem speed adapter between the emulated host on the transactor fabric and one x8 memory expander link of the PHY.
 It is delivered as one hard block, ``kyoton_spa``, and the chip carries two copies, one per expander port.
 Each copy is a 6:1 strip on the die edge, with its lane pins facing the PHY to the south and its host pins facing the transactor fabric to the north.
-Release 1.0 passed every check of the sign-off command, with one target still open, the global route overflow, as the README and the release notes say.
+Release 1.1 is release 1.0 with the read-only register ``LINK_ERRORS``, added as an ECO on the routed database, so its ports, pins, outline and LEF are those of release 1.0. It passed every check of the sign-off command, with one target still open, the global route overflow, as the README and the release notes say.
 
 The block is built with 32 tracker entries on a die of 544.32 x 90.72 um.
 The pin table, the outline's figures and the clock arrivals of the port budgets are generated from a routed layout and its hand-off by ``make integration-notes`` (``make integration-notes LAYOUT_FROM=build/eco`` for the layout of another folder), and the measured figures at the end come from the release run that the release notes name.
@@ -203,8 +203,8 @@ The release notes list the files of the release.
 
 The views have been read back at a small chip top with two copies, in a fresh session for each mode and corner (``make check-chip-top``), and each mode's constraints have been read alone on the netlist and SPEF.
 The record of the hand-off read-back gives the results.
-With the budgets placed as above, no port group of either copy reads more than 0.6 ps better than the block's own timing, in func and shift at SS and FF, and ``make check-chip-top`` fails any group that reads more than 2 ps better.
-The outputs read 1.6 to 35.8 ps worse than in the block, which takes credit for the clock path that the launching register shares with its reference register, and a timing model cannot carry that credit.
+With the budgets placed as above, no port group of either copy reads more than 0.58 ps better than the block's own timing, in func and shift at SS and FF, and ``make check-chip-top`` fails any group that reads more than 2 ps better.
+The outputs read 1.6 to 23.6 ps worse than in the block, which takes credit for the clock path that the launching register shares with its reference register, and a timing model cannot carry that credit.
 The record of the timing models that read better than the block gives the figures.
 
 Measured figures
@@ -217,10 +217,10 @@ Measured figures
      - value
      - source
    * - ``core_clk`` insertion, latest arrival
-     - 302.2 to 344.9 ps, skew 42.7 ps
-     - ``make check-clocks``, SS, release run of commit ed41773
+     - 302.3 to 346.4 ps, skew 44.1 ps
+     - ``make eco-check-clocks``, SS, release run of commit 50ef682
    * - ``emu_clk`` insertion, latest arrival
-     - 271.8 to 298.4 ps, skew 26.6 ps
+     - 273.4 to 298.8 ps, skew 25.3 ps
      - same
    * - ``tx_clk`` insertion, latest arrival
      - 226.1 to 244.4 ps, skew 18.3 ps
@@ -228,26 +228,26 @@ Measured figures
    * - ``rx_clk0`` to ``rx_clk7`` insertion, latest arrival
      - 142.8 to 158.2 ps, skew 10.0 ps at most
      - same
-   * - ``scan_clk`` insertion in shift, latest arrival
-     - 314.9 to 371.4 ps, skew 56.6 ps
+   * - ``scan_clk`` insertion in shift and capture, latest arrival
+     - 314.9 to 371.8 ps, skew 57.0 ps
      - same
    * - static IR drop of the block
      - 1.53 % (10.7 mV) on VDD
-     - sign-off, release run of commit ed41773
+     - sign-off, release run of commit 50ef682
    * - static IR drop left to the chip's grid
      - 1.47 % on VDD
      - 3 % less the block's drop
    * - power, workload
-     - 292.4 mW, 253.1 mW of it in the SRAMs (estimate)
-     - sign-off, release run of commit ed41773
+     - 292.5 mW, 253.1 mW of it in the SRAMs (estimate)
+     - sign-off, release run of commit 50ef682
    * - scan chains
-     - 16 of 1,713 to 1,714 flops
-     - ``make check-scan``, release run of commit ed41773
+     - 16 of 1,718 flops
+     - ``make eco-check-scan``, release run of commit 50ef682
    * - chip-top read-back, worst port slack
-     - setup +153.8 ps (transmit lanes, SS), hold +9.3 ps (host requests, FF)
-     - ``make check-chip-top``, release layout, after the correction of the timing models
+     - setup +153.3 ps (transmit lanes, SS), hold +3.9 ps (host requests, FF)
+     - ``make check-chip-top LAYOUT_FROM=build/eco``, views of the release run of commit 50ef682
    * - models against the block's own port timing
-     - at most 0.6 ps better (tolerance 2 ps); 64.5 ps better with the views of release 1.0
+     - at most 0.58 ps better (tolerance 2 ps); 64.5 ps better with the views of release 1.0
      - same
 
 The latest arrivals are at SS with the late derate and the port's BUFx4 driver.

@@ -44,3 +44,5 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 2026-12-23-release (commit ed41773),sign-off PASS,+61.2,0.0,+10.4 (FF),4 gcells,0,16219
 2026-12-23-closure-32 run s (commit ed41773 with M6 straps at 10.8 um; not landed),global route,+54.0,0.0,+14.5,3 gcells,,
 2026-12-23-eco-link-errors (commit f2d6740 ECO on the 1.0 database),sign-off FAIL (listed),+59.8,0.0,-2.5 (shift FF),6 gcells,0,16329
+2026-12-24-release-1-1 whole run (commit 75506d9 ECO with balanced chains),sign-off FAIL (gatesim time-out),+60.0,0.0,+3.5 (func FF),6 gcells,0,16331
+2026-12-24-release-1-1 whole run (commit 50ef682 ECO of release 1.1),sign-off PASS,+60.0,0.0,+3.5 (func FF),6 gcells,0,16331

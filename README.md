@@ -4,65 +4,71 @@ Kyoton-SPA is the CXL.mem speed adapter of an emulator interface chip.
 It takes CXL.mem requests from an emulated host on a 256-bit stream at 250 MHz and reissues them at full rate to a memory expander over an x8, 32 GT/s link, which completes them out of order.
 An ordering tracker of 32 entries keeps a read from passing an older write to its line, and tag-indexed buffers return the answers at the host's pace.
 The block is one flat level, `kyoton_spa`, in ASAP7 at 1.35 GHz at the SS corner, with 29 SRAMs, on a 6:1 strip between the PHY and the transactor fabric.
-Release 1.0 is built from commit ed41773 (tag `v1.0`); the release notes give its hand-off files with their checksums, and `git checkout v1.0 && make` rebuilds its database byte for byte.
-Release 1.1 adds the read-only register `LINK_ERRORS` (link error counters) as a functional ECO on that database: the patch in `eco/` goes onto a copy of the sources, and `make eco` edits the routed 1.0 database into the ECO's layout (the ECO plan in `doc/eco.rst`).
-`make` on this commit still builds the 1.0 database first, and the ECO stops if its checksum differs from release 1.0's.
+Release 1.0 is built from commit ed41773 (tag `v1.0`), whose release notes give its hand-off files with their checksums, and `git checkout v1.0 && make` rebuilds its database byte for byte.
+Release 1.1 adds the read-only register `LINK_ERRORS` (link error counters) as a functional ECO on that database: the patch in `eco/` goes onto a copy of the sources, and `make eco` edits the routed 1.0 database into the ECO's layout (see the ECO plan).
+`make` on this commit still builds the 1.0 database first, and the ECO stops if its checksum differs from release 1.0's; `make signoff` builds the 1.0 database, the ECO and the hand-off views of release 1.1, whose release notes give their checksums.
 
-![Layout of the ECO (commit f2d6740), cells coloured by unit: SRAMs grey along the north edge; host interface purple, request side blue, tracker yellow, deskew orange, response side green, transmitter red, lane slots teal along the south edge](runs/layout_eco.png)
+![Layout of release 1.1, the ECO's routed layout (commit 50ef682), cells coloured by unit: SRAMs grey along the north edge; host interface purple, request side blue, tracker yellow, deskew orange, response side green, transmitter red, lane slots teal along the south edge](runs/layout_eco.png)
 
-**Status: release 1.1 is not signed off, and is not tagged.** The whole run of the ECO, `make signoff` on a clean checkout of commit f2d6740, rebuilt the 1.0 database unchanged and the ECO's layout, and the sign-off command passed the ECO's own checks (`frozen`, crossings, routing, LVS) but failed five items that stand in `signoff/pending` (parasitics, hold in shift and capture at FF, equiv, and power and IR, which could not read the parasitics), and its bench, coverage and mutant runs failed on a bench fault that commit 60d8a50 corrects (record: link error counters ECO).
-The release bars (`--release`) were not run on the ECO.
-Release 1.0 stays the signed-off release: SIGNOFF PASS in its release run, with the global route overflow listed.
+**Status: release 1.1 passes the sign-off command.** `make signoff RECORD=--record` on a clean checkout of commit 50ef682, with an empty home and build folder, rebuilt the 1.0 database with its release checksum, edited it into the ECO's layout, wrote the hand-off views from that layout, and gave SIGNOFF PASS on the ECO's configuration (29 checks passed, `frozen` among them; record: release 1.1 run).
+The project's checks on the ECO's layout passed, the route check with its one listed miss, the global route overflow, so the block is not signed off in full.
+The release bars (`make release`, `--release` on the ECO's configuration), run afterwards on the same clone, also gave SIGNOFF PASS with 30 checks passing, `record` among them, in 58 minutes. Commit 50ef682 carries the annotated tag `v1.1`.
 
-The RTL is frozen at commit 268a58d, with `TRACKER_ENTRIES` of 32 (see RTL freeze in the specification).
+The RTL of release 1.0 is frozen at commit 268a58d, with `TRACKER_ENTRIES` of 32 (see RTL freeze in the specification), and release 1.1 changes it only through the patch in `eco/`.
 The block has one level, so there is no hierarchy for flat timing to cross.
 
 ## Targets and results
 
-The table is release 1.0's. Every figure comes from the release run of commit ed41773 (record: release run of commit ed41773): the sign-off command's figures, the project's checks on the routed layout, and the hand-off's read-back at a chip top. The two exceptions are the lane latency, which a unit bench measures in CI, and the starting utilisation, which was set at RTL freeze.
+The table is release 1.1's. Every figure comes from the whole run of commit 50ef682 (`make signoff RECORD=--record` on a clean checkout; record: release 1.1 run): the sign-off command's figures on the ECO's configuration, the project's checks on the ECO's routed layout, and the read-back of its hand-off at a chip top. The two exceptions are the lane latency, which a unit bench measures in CI, and the starting utilisation, which was set at RTL freeze.
 Timing is on extracted wires, with scan flops, 5% derates and uncertainty; paths and clock arrivals at the SRAMs rest on their typical-only views and are estimates.
+Release 1.0's own figures are in its release notes at tag `v1.0`.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| read throughput, workload | at least 27.5 lines/us | 30.0 lines/us | sign-off bench, `+test=workload` |
-| skew and ppm run: every flit, no read passes a matching write | exit criterion | 693 of 693 flits to the block and 560 of 560 from it, 0 CRC errors, 0 replays, 34 reads checked behind an older write; passes on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim, `+test=skew_ppm` |
+| read throughput, workload | at least 27.5 lines/us | 30.4 lines/us | sign-off bench, `+test=workload` |
+| skew and ppm run: every flit, no read passes a matching write | exit criterion | 760 of 760 flits to the block and 628 of 628 from it, 0 CRC errors, 0 replays, 27 hazards checked; passes on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim, `+test=skew_ppm` |
 | bench runs, gate simulation | all pass | 26 of 26 bench items on the RTL; 12 tests on the synthesized and routed netlists from four starting states each, 24 of 24 | sign-off bench, gatesim |
-| line and branch coverage | 90% each | 99.7% lines, 99.6% branches | sign-off coverage |
-| mutants caught | bars of the sign-off command | 96.7% of all (29 of 30), 85% in control (17 of 20); four survivors, below | sign-off mutants |
+| line and branch coverage | 90% each | 100% lines, 99.8% branches | sign-off coverage |
+| mutants caught | bars of the sign-off command | 96.7% of all (29 of 30), 85% in control (17 of 20); four survivors, below; the one mutant drawn in new logic (`~flush` stuck at 1 in `crc_failed`) is caught | sign-off mutants |
+| `LINK_ERRORS` | counts exact at each read, reset rules, one-edge snapshot | `replay`, `config`, `reset_core` and `reset_emu` pass (random bursts, timer replays, back-to-back reads across the carry, 16 losses of sync under a check, reads held through a core reset and in the first cycle after each reset); saturation by the counters' unit bench only | sign-off bench and extra bench |
 | lane pin to deskewed word | at most 12 core cycles beyond the skew | 8.08 core cycles | `tests/unit/rx_latency_tb.sv` (CI) |
-| cells | about 82,000 (estimate) | 69,255 synthesized, 84,072 placed (SRAMs, taps and fill left out) | sign-off size and placement |
-| starting utilisation | 60% | 59.5% at synthesis (cells and SRAMs over the core) | specification, RTL freeze |
-| outline | 6:1 strip, die at most 51,500 um2 | 544.32 x 90.72 um (49,381 um2), core 542.16 x 88.56 um, lane pitch 68.04 um | sign-off size and goals |
-| setup, every clock and mode | no negative slack | func: +61.2 ps SS, +220.8 ps TT, +278.6 ps FF; shift and capture: +2,096.5 ps at SS | sign-off slack |
-| hold, every mode | no negative slack, also at FF | func: +42.8 ps SS, +23.9 ps TT, +10.4 ps FF; shift and capture: +21.2 ps SS, +19.3 ps TT, +11.2 ps FF | sign-off slack |
-| clock insertion and skew | 380 ps and 60 ps in each domain | `core_clk` 302.2 to 344.9 ps (42.7 ps); `emu_clk` 271.8 to 298.4 ps; `tx_clk` 226.1 to 244.4 ps; `rx_clk*` 142.8 to 158.2 ps; `scan_clk` in shift 314.9 to 371.4 ps (56.6 ps); capture, measured on the same layout after the release, the same as shift | `make check-clocks` |
-| clock slew, slew and load | sign-off limits | clock pins at most 41.1 ps at TT (limit 60); slew and load pass at every corner (19 of 19) | sign-off clocks, electrical |
-| global route overflow | none | **missed**: 4 gcells, one track over the adjusted capacity each (listed) | `make check-route` |
+| cells | about 82,000 (estimate) | 69,516 synthesized (patched RTL), 85,047 placed (SRAMs, taps and fill left out) | sign-off size and placement |
+| starting utilisation | 60% | 59.5% at synthesis of release 1.0 (cells and SRAMs over the core); 67.5% after the ECO | specification, RTL freeze; sign-off placement |
+| outline | 6:1 strip, die at most 51,500 um2 | 544.32 x 90.72 um (49,381 um2), core 542.16 x 88.56 um, lane pitch 68.04 um, unchanged | sign-off size, goals and frozen |
+| ECO: start and frozen items | the routed 1.0 database; ports, pins, outline, placement and clock tree kept | start checked by SHA-256 (`9be2b9f5...38bcf4df`, rebuilt unchanged); `frozen` passes, with 804 placement and 178 clock tree changes listed | sign-off frozen |
+| ECO: cells added, nets rerouted | at most 2,000 and 4,000 (own targets) | 1,779 added, 804 removed; 3,992 nets rerouted | sign-off goals |
+| setup, every clock and mode | no negative slack | func: +60.0 ps SS, +221.0 ps TT, +278.8 ps FF; shift and capture: +2,095.9 ps at SS | sign-off slack |
+| hold, every mode | no negative slack, also at FF | func: +28.1 ps SS, +12.7 ps TT, +3.5 ps FF; shift: +21.4 ps SS, +19.3 ps TT, +4.7 ps FF; capture: +7.4 ps SS, +7.9 ps TT, +4.7 ps FF | sign-off slack |
+| clock insertion and skew | 380 ps and 60 ps in each domain | `core_clk` 302.3 to 346.4 ps (44.1 ps); `emu_clk` 273.4 to 298.8 ps; `tx_clk` 226.1 to 244.4 ps; `rx_clk*` 142.8 to 158.2 ps; `scan_clk` in shift and in capture 314.9 to 371.8 ps (57.0 ps) | `make eco-check-clocks` |
+| clock slew, slew and load | sign-off limits | clock pins at most 42.0 ps at TT (limit 60); slew and load pass at every corner (19 of 19) | sign-off clocks, electrical |
+| global route overflow | none | **missed**: 6 gcells, one track over the adjusted capacity each (listed) | `make eco-check-route` |
 | router markers, antennas | none | 0; the kit has no antenna rules | flow and sign-off routing |
-| DRC, LVS | clean | DRC: 0 violations in 258 rules on 110 of 550 windows; LVS passes (SRAMs are black boxes) | sign-off drc, lvs |
-| static IR drop | 3% per rail | 1.53% (10.7 mV) on VDD, 1.19% on VSS, fed at the M9 supply pins | sign-off ir |
-| power, workload | (estimate) | 292.4 mW at TT, 253.1 mW of it SRAM (estimate) | sign-off power |
-| SLVT share | at most 25% of cells | 7.9% | `make check-slvt` |
-| Gray pointer buses | spread 100 ps, launch to first synchronizer 600 ps | worst 309.8 ps delay and 56.8 ps spread (lane 3's `wr_gray`), 22 buses, routed parasitics | `make check-gray` |
-| scan chains | 16, balanced | 16 of 1,713 to 1,714 flops, all shift | `make check-scan` |
-| equivalence with the RTL | proved | routed netlist proved equal (clock muxes in functional mode, scan outputs left out) | sign-off equiv, `make check-equivalence` |
-| hand-off read back at a chip top | every port group within its budget, and no model better than the block's own timing | 68 paths in func and shift at SS and FF pass, worst setup +153.8 ps, worst hold +9.3 ps; no model reads more than 0.6 ps better than the block (tolerance 2 ps), after the correction of the views on the release layout; the views of release 1.0 read up to 64.5 ps better | `make check-chip-top` |
+| DRC, LVS | clean | DRC: 0 violations on 110 of 550 windows; LVS passes (SRAMs are black boxes) | sign-off drc, lvs |
+| static IR drop | 3% per rail | 1.53% (10.7 mV), fed at the M9 supply pins | sign-off ir |
+| power, workload | (estimate) | 292.5 mW at TT, 253.1 mW of it SRAM (estimate) | sign-off power |
+| SLVT share | at most 25% of cells | 7.9% | `make eco-check-slvt` |
+| Gray pointer buses | spread 100 ps, launch to first synchronizer 600 ps | worst 309.8 ps delay and 56.8 ps spread (lane 3's `wr_gray`), 22 buses, routed parasitics | `make eco-check-gray` |
+| scan chains | 16, balanced | 16 of 1,718 flops each, all shift | `make eco-check-scan` |
+| equivalence with the RTL | proved | routed netlist proved equal to the patched synthesis and that to the patched RTL (clock muxes in functional mode, scan outputs left out); sign-off equiv and rtl pass | sign-off equiv and rtl, `make eco-check-equivalence-synthesis` and `eco-check-equivalence-netlists` |
+| hand-off read back at a chip top | every port group within its budget, and no model better than the block's own timing | 68 paths in func and shift at SS and FF pass, worst setup +153.3 ps, worst hold +3.9 ps; no model reads more than 0.58 ps better than the block (tolerance 2 ps) | `make check-chip-top LAYOUT_FROM=build/eco` |
 
 What is open stands in `signoff/pending` and in the records under `runs/`.
 
 ## Open items
 
-- Release 1.1 (ECO): no whole run on the current commit; the release bars have not been run, and `v1.1` is not tagged.
-- The global route ends with 4 gcells one track over its adjusted capacity, horizontal, in the middle band under the response data SRAMs and just inside the pin edges of two of them, after five attempts (record: closure at 32 tracker entries). The detailed route leaves no marker.
+- The global route of the ECO's layout ends with 6 gcells one track over their adjusted capacity, in the middle band on nets that the ECO did not touch; release 1.0 left 4 after five attempts (records: closure at 32 tracker entries, link error counters ECO). The detailed route leaves no marker.
 - Four mutants survive the top-level bench: the host request FIFO's `wr_open_next` inverted, the response buffer's `push_a_valid` stuck at 1, a lane's `word_valid` reset value inverted, and a lane buffer's `wr_stop_req` stuck at 1 in its clear. None changes what the ports show; unit benches catch the first, third and fourth on their internal signals, and the second is equivalent within the block (verification plan, mutants).
+- Saturation of `LINK_ERRORS` is tested by the counters' unit bench only. A top-level run that saturates both halves took about an hour a run in gate simulation, so no bench that the mutant check runs catches a mutant of the saturation (design review case L4).
+- `replay` with `+seed=3` fails at its first exact read of `LINK_ERRORS` ("the count was not certain at the read"), before and after the last bench change; the bench's exact checks stand on the default seed (verification plan, link error counters).
+- The bench cannot make a `RETRY` and a timer expiry fall in one core cycle, so that case of `LINK_ERRORS` is not checked at the ports.
 - The issue rate after a stall (design review case R12) can be told only at 128 entries.
-- The sign-off command records a `clock_skew_ns` figure of 73.7 ps without a limit, and its help does not say how it is measured; the specification's 60 ps is held per domain by the project's clock check.
+- The sign-off command records a `clock_skew_ns` figure of 74.0 ps without a limit, and its help does not say how it is measured; the specification's 60 ps is held per domain by the project's clock check.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs, side by side where they are independent, with a tally at the end (the test command; the flow runs through detailed routing and the GDS); the CI of commit b8993af passed on a clean checkout in 19 min 33 s, and a clean-checkout trial of commit a4b5b3e with an empty environment passed all 23 checks in 19 min 27 s |
+| `make test` | the checks that CI runs, side by side where they are independent, with a tally at the end (the test command; the flow runs through detailed routing and the GDS); with the ECO and its checks, the CI of commit cae8e03 passed on a clean checkout in 40 min 38 s, and a clean-checkout trial of commit 75506d9 with an empty environment, held to seven cores while a sign-off run shared the machine, passed all 41 checks in 71 min 56 s |
 | `make` | the flow from synthesis to the routed GDS, the pictures and the hand-off views in `build/flow/handoff/` (GDS, LEF, netlist, SPEF and timing models at SS and FF, constraints of each mode, each read back alone, and a manifest of checksums), of which the views take about five minutes |
 | `make check-chip-top` | two blocks at a small chip top, read from the hand-off's LEF and timing models at SS and FF and timed against the port budgets, and held to the block's own timing of its ports within 2 ps (outside CI, about half a minute); `check-chip-top-bad` and `check-chip-top-model-bad` show it rejecting a top without budgets and a model that reads faster |
 | `make views LAYOUT_FROM=build/eco` | the hand-off views of a routed layout in another folder (`final.odb`, `final.def`, `final.gds`), taken as it stands and written into its `handoff/` without running the flow; `check-chip-top`, `check-handoff-sdc-bad`, `check-clocks`, `check-clocks-bad` and `release-notes` take the same variable |
