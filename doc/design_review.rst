@@ -256,8 +256,8 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
    * - E6
      - The ECO plan's scan rule contradicted itself: equal chains need hops across the strip, and the chain of the slice adds all new flops to one or two chains.
      - minor
-     - A new flop joins the shortest chain among the links within 60 um of it; every scan input is bounded at 600 ps in functional mode, so hops stay short and the spread is stated.
-     - scan shift check of the ECO layout; ECO record (chain lengths)
+     - A new flop joins the shortest chain among the links within 60 um of it, since every scan input is bounded at 600 ps in functional mode. Neighbouring chains then exchange stretches of flops at two places within 15 um each, which leaves all 16 chains at 1,718 flops.
+     - scan shift and floorplan checks of the ECO layout; release 1.1 run record (chain lengths)
    * - E7
      - The specification did not say which new flops have a reset; a reset snapshot could be sampled mid-change.
      - minor
