@@ -43,10 +43,15 @@ Spare cells would have turned part of this into a change of metal layers alone; 
 Targets
 -------
 
-The targets are those of the base block, and the ECO's own, set from the plan:
+The targets are those of the base block, and the ECO's own:
 
 - at most 2,000 cells added and 4,000 nets rerouted (the plan adds 884 cells, and repair about as many again);
 - ports, pins, pin order, the outline, the placement of every kept cell and the clock tree kept, with the exceptions listed in the ECO's sign-off configuration;
 - scan chains as even as before the ECO (at most one flop apart).
+
+The cell and net targets were not set from the plan alone.
+When the ECO flow first landed (commit e382377), before the patch existed, they were 1,500 cells added and 2,500 nets rerouted.
+The commit that brought the patch (08b4f16) raised them to 2,000 and 4,000, after the plan and repair had given more cells and nets than those first figures.
+Release 1.1 ended at 1,779 cells added and 3,992 nets rerouted, 8 nets under the raised target.
 
 The figures of each run are in the run record of the ECO.

@@ -35,6 +35,13 @@ The plan now takes a link within 60 um, on the shortest chain there, and hangs a
 The next run passed the route check, but the clock check read 60.7 ps of ``scan_clk`` skew in shift and capture, again at the snapshot's gate.
 A new gate now drives at most twelve registers, the nearest together, and that run (commit f2d6740) holds every clock within its limits.
 
+Targets of the ECO
+------------------
+
+The ECO's own targets for cells added and nets rerouted were 1,500 and 2,500 when the ECO flow first landed (commit e382377), before the patch existed.
+The commit that brought the patch (08b4f16) raised them to 2,000 and 4,000, after the plan and repair had given more than those figures; the plan notes said only that they were set from the plan.
+The release run of 1.1 ended at 1,779 cells added and 3,992 nets rerouted, 8 nets under the raised target.
+
 Before and after
 ----------------
 
