@@ -57,20 +57,22 @@ $(OUT)/synth.v: $(OUT)/synth.inputs
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, so a change restarts the
-# flow from the first stage whose inputs changed.
-$(OUT)/floorplan.inputs: $(OUT)/synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
-$(OUT)/macros.inputs: $(OUT)/floorplan.odb flow/macros.tcl $(SETTINGS)
-$(OUT)/pins.inputs: $(OUT)/macros.odb flow/pins.tcl $(SETTINGS)
-$(OUT)/taps.inputs: $(OUT)/pins.odb flow/taps.tcl $(SETTINGS)
-$(OUT)/pdn.inputs: $(OUT)/taps.odb flow/pdn.tcl $(SETTINGS)
-$(OUT)/scan.inputs: $(OUT)/pdn.odb flow/scan.tcl $(SETTINGS)
-$(OUT)/place.inputs: $(OUT)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/report_placement.tcl $(SETTINGS) $(CONSTRAINTS)
-$(OUT)/cts.inputs: $(OUT)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(CONSTRAINTS)
-$(OUT)/scan_clock.inputs: $(OUT)/cts.odb flow/scan_clock.tcl $(SETTINGS) $(CTS_SETTINGS) constraints/shift.sdc constraints/capture.sdc /opt/signoff/sdc.tcl
-$(OUT)/global_route.inputs: $(OUT)/scan_clock.odb flow/global_route.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
-$(OUT)/scan_hold.inputs: $(OUT)/global_route.odb flow/scan_hold.tcl $(SETTINGS) $(CTS_SETTINGS) constraints/shift.sdc constraints/capture.sdc /opt/signoff/sdc.tcl
-$(OUT)/route.inputs: $(OUT)/scan_hold.odb flow/route.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
-$(OUT)/final.inputs: $(OUT)/route.odb flow/final.tcl flow/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
+# flow from the first stage whose inputs changed. FLOW_SCRIPTS may name a folder of generated
+# copies of the stage scripts, as the derivative's build does.
+FLOW_SCRIPTS := flow
+$(OUT)/floorplan.inputs: $(OUT)/synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(SETTINGS) $(CONSTRAINTS) tools/tools.mk
+$(OUT)/macros.inputs: $(OUT)/floorplan.odb $(FLOW_SCRIPTS)/macros.tcl $(SETTINGS)
+$(OUT)/pins.inputs: $(OUT)/macros.odb $(FLOW_SCRIPTS)/pins.tcl $(SETTINGS)
+$(OUT)/taps.inputs: $(OUT)/pins.odb $(FLOW_SCRIPTS)/taps.tcl $(SETTINGS)
+$(OUT)/pdn.inputs: $(OUT)/taps.odb $(FLOW_SCRIPTS)/pdn.tcl $(SETTINGS)
+$(OUT)/scan.inputs: $(OUT)/pdn.odb $(FLOW_SCRIPTS)/scan.tcl $(SETTINGS)
+$(OUT)/place.inputs: $(OUT)/scan.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/scan_ends.tcl $(FLOW_SCRIPTS)/report_placement.tcl $(SETTINGS) $(CONSTRAINTS)
+$(OUT)/cts.inputs: $(OUT)/place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_trunk.tcl $(FLOW_SCRIPTS)/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(CONSTRAINTS)
+$(OUT)/scan_clock.inputs: $(OUT)/cts.odb $(FLOW_SCRIPTS)/scan_clock.tcl $(SETTINGS) $(CTS_SETTINGS) constraints/shift.sdc constraints/capture.sdc /opt/signoff/sdc.tcl
+$(OUT)/global_route.inputs: $(OUT)/scan_clock.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
+$(OUT)/scan_hold.inputs: $(OUT)/global_route.odb $(FLOW_SCRIPTS)/scan_hold.tcl $(SETTINGS) $(CTS_SETTINGS) constraints/shift.sdc constraints/capture.sdc /opt/signoff/sdc.tcl
+$(OUT)/route.inputs: $(OUT)/scan_hold.odb $(FLOW_SCRIPTS)/route.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
+$(OUT)/final.inputs: $(OUT)/route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/report_placement.tcl scripts/report_clocks.tcl $(SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(CONSTRAINTS)
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.inputs
 $(OUT)/macros.odb: $(OUT)/macros.inputs
@@ -87,7 +89,7 @@ $(OUT)/route.odb: $(OUT)/route.inputs
 $(OUT)/final.odb: $(OUT)/final.inputs
 
 $(OUT)/%.odb:
-	$(call lay_out,flow/$*.tcl) > $(OUT)/$*.log 2>&1 || (tail -20 $(OUT)/$*.log; false)
+	$(call lay_out,$(FLOW_SCRIPTS)/$*.tcl) > $(OUT)/$*.log 2>&1 || (tail -20 $(OUT)/$*.log; false)
 
 $(OUT)/place.def $(OUT)/place.v: $(OUT)/place.odb
 $(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb
@@ -152,14 +154,17 @@ check-floorplan-bad:
 include tools/equivalence.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/derivative.mk
 include scripts/chip_top.mk
 include scripts/clocks.mk
 
 # The routed flow's own results against signoff/pending: router DRC markers, antennas, and setup
 # and hold of every clock on extracted wires.
 ROUTE_RESULTS ?= $(OUT)
+ROUTE_PREFIX :=
 check-route: $(ROUTE_RESULTS)/final.odb
-	python3 scripts/check_route.py --checks $(ROUTE_RESULTS)/final_checks.txt --timing $(ROUTE_RESULTS)/final_timing.txt
+	python3 scripts/check_route.py --checks $(ROUTE_RESULTS)/final_checks.txt --timing $(ROUTE_RESULTS)/final_timing.txt \
+	    $(if $(ROUTE_PREFIX),--prefix $(ROUTE_PREFIX))
 
 check-route-bad:
 	@mkdir -p build

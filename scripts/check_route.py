@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--checks", required=True, help="the final stage's routing check counts")
     parser.add_argument("--timing", required=True, help="the final stage's timing by clock")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--prefix", default="", help="in front of every key, for a level other than the first")
     args = parser.parse_args()
 
     try:
@@ -84,8 +85,9 @@ def main():
 
     # AGAINST THE PENDING LIST
     pending = read_pending(args.pending)
+    misses = {args.prefix + key: text for key, text in misses.items()}
     unlisted = [key for key in misses if key not in pending]
-    stale = sorted(key for key in pending if key.startswith("route_") and key not in misses)
+    stale = sorted(key for key in pending if key.startswith(args.prefix + "route_") and key not in misses)
     for key, text in misses.items():
         print(f"{'listed' if key in pending else 'UNLISTED'} {key}: {text}")
     for key in stale:

@@ -31,6 +31,7 @@ def main():
     parser.add_argument("files", nargs="+", help="every file of the hand-off, in the order of the table")
     parser.add_argument("--database", required=True, help="the routed database that the views were written from")
     parser.add_argument("--parameter", action="append", default=[], metavar="NAME=VALUE")
+    parser.add_argument("--block", default="kyoton_spa", help="the cell that the views name")
     arguments = parser.parse_args()
     folder = Path(arguments.folder)
 
@@ -50,7 +51,7 @@ def main():
         changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
         database = Path(arguments.database)
         manifest = {
-            "block": "kyoton_spa",
+            "block": arguments.block,
             "commit": commit,
             "tree_clean": not changes,
             "tree_changes": changes,

@@ -9,7 +9,7 @@ source [file dirname [info script]]/../flow/settings.tcl
 set handoff $::env(READBACK_HANDOFF)
 set sdc $::env(READBACK_SDC)
 set prefix $::env(READBACK_PREFIX)
-set design kyoton_spa
+set design [expr {[info exists ::env(READBACK_DESIGN)] ? $::env(READBACK_DESIGN) : "kyoton_spa"}]
 
 # DESIGN FROM THE HAND-OFF
 # Only the hand-off's own netlist and SPEF are read, with the slow libraries, as at the chip top.
