@@ -289,6 +289,29 @@ The ``replay`` run checks ``LINK_ERRORS`` at the ports only, with the lane skew 
 The reference model keeps every bad flit and every ``RETRY`` that the partner sends, and every replay that the partner sees the block start on its timer, each with the window in which the counter may take it.
 A read must agree with the events before it was taken and after it was answered, and a read with nothing in flight must give both counts exactly.
 
+Acknowledges held up
+~~~~~~~~~~~~~~~~~~~~
+
+The partner takes a replay that comes with no ``RETRY`` sent in the 400 ns before it as a timer expiry, and counts it.
+An expiry next to a ``RETRY`` cannot be told apart from the replay that the ``RETRY`` starts, so a flit whose acknowledge waited more than 400 ns adds a replay that may or may not be counted, and the reads after it are held to bounds instead of exact values.
+The timer starts again at every replay, so two expiries are at least 1024 core cycles apart.
+The model therefore drops such a possible expiry when its window lies within 1024 core cycles of an expiry that the partner saw.
+
+``replay`` with ``+seed=3`` failed at its first exact read of ``LINK_ERRORS`` (``the count was not certain at the read``) for want of this rule, so the fault was the bench's.
+At 3272 ns the block took a ``RETRY`` naming flit 4 and replayed flits 4 to 17.
+The partner took the replayed flit 4 as corrupt (the run injects receive errors), and the 256-cycle rule held back its next ``RETRY`` until the block had nothing more to send, so no later flit called for one.
+The block's timer expired 1024 core cycles after that replay had started, and the partner saw the replay at 4050 ns and counted it.
+Flit 4 had then waited 865 ns for its acknowledge, so the model also added a possible expiry between 3485 and 4150 ns, and every later read lost its exact value.
+The block did what the interface states, and the read after the random errors (0x0008_0006) was the exact count.
+The same fault stopped seeds 23, 47, 51, 65 and 76 among seeds 1 to 80.
+
+Seed 17 showed a second fault of the bench.
+The partner took the block's first ``PROTOCOL`` flit as corrupt while it was still in link initialisation, so it neither asked for a replay nor noted the flit's sequence number, and the timer replay 1024 cycles later went unrecorded (a read of 0x0001_0000 where no replay was due).
+The partner now follows sequence numbers from the block's first ``PROTOCOL`` flit.
+
+With both changes ``replay`` passes at the default seed and at seeds 1 to 80 on the patched RTL.
+A copy of the patched RTL that counts every timer expiry twice fails ``+seed=3`` at that first exact read (0x0009_0006 where 0x0008_0006 was due).
+
 Saturation
 ~~~~~~~~~~
 
@@ -396,4 +419,3 @@ None was drawn in ``spa_link_errors.sv``.
 The last two copies failed only through the saturation phase, which is no longer in the top-level bench, so at the ports no check now stands against them and the unit bench alone catches them.
 
 Which of the 16 losses come in the cycle of a check depends on the phase of the clocks, and a seed with none of them there would pass the first copy above.
-``replay`` with ``+seed=3`` fails before and after this change, at its first exact read of ``LINK_ERRORS`` (``the count was not certain at the read``), so its exact checks stand on the default seed; ``+seed=2`` and ``+seed=4`` pass.
