@@ -55,6 +55,7 @@ Flits are built when the first lane needs them, with the partner's current ackno
 On the transmit lanes the partner finds block lock at any bit offset, checks that the block keeps the schedule (one ``SKP`` block, 17 data blocks), descrambles, aligns the lanes on their ``SKP`` markers and frames flits from byte 0 of lane 0.
 It checks the CRC and sequence number of every flit, acknowledges, asks for replay under the 256-cycle rule, replays from its own buffer on the block's ``RETRY``, replays on its own 1024-cycle timer, and keeps at most 127 flits unacknowledged.
 After losing sync it sends one ``RETRY`` once in sync again.
+While a test withholds its acknowledges, a ``RETRY`` that it sends names the held number, as a receiver that still expects that flit would.
 
 The partner's transaction layer takes ``MEM_RD`` and ``MEM_WR`` messages and fails the run on any of these:
 
@@ -161,7 +162,7 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - Completions held back and sent 16 at a time, using every ``CMP`` credit at once, with a slow host.
      - R3
    * - ``replay``
-     - CRC errors and lost flits towards the block, and flits from the block taken as corrupt, so both sides replay. Then, with errors off, withheld acknowledges, bad flits and ``RETRY`` flits around the carry into bit 8, 16 losses of sync on a lone ``SKP`` marker with a bad flit checked in or just before the cycle of the loss, and both halves of ``LINK_ERRORS`` driven past 0xFFFF. Every read of ``LINK_ERRORS`` is checked against the events before and after it.
+     - CRC errors and lost flits towards the block, and flits from the block taken as corrupt, so both sides replay. Then, with errors off, withheld acknowledges with two timer replays and a chain of ``RETRY`` flits of which one lands in the core cycle of an expiry, bad flits and ``RETRY`` flits around the carry into bit 8, and 16 losses of sync on a lone ``SKP`` marker with a bad flit checked in or just before the cycle of the loss. Every read of ``LINK_ERRORS`` is checked against the events before and after it.
      - L3, L4, link replay
    * - ``config``
      - Every register, read-only and unlisted indexes, malformed beats and cut writes (``host_error``), ``STATUS`` in steady state, ``CMP_CREDITS`` of 8, 20 and 0 seen in the grant after a core reset, ``QUIET_CYCLES`` of 800 measured at the partner, register values after an emu reset.
@@ -188,6 +189,7 @@ Choices where the interface is silent
 * The interface lets a host port move a beat on the first three ``emu_clk`` edges after ``emu_rst_n`` falls, and the bench allows exactly that. It gives no latency on ``tx_data``, where the bench allows five ``tx_clk`` edges.
 * Nor does it give the delay from a lane's pins to its lock bit in the core, so a ``STATUS`` read is judged from 30 ns after the lane lost lock, which covers the three ``emu_clk`` cycles of the ``STATUS`` synchronizers and the lane's own pipeline.
 * The lane clocks are one frequency with eight phases, because one transmitter drives the eight lanes; ``skew_ppm`` moves that frequency from one side of ``core_clk`` to the other.
+* The interface gives no delay from a lane's pins to the link layer. Where ``replay`` places flits against ``core_clk`` (a ``RETRY`` in the cycle of an expiry, a loss of sync in the cycle of a check), the bench assumes only that this delay is the same for every lane word while the link runs, and places them so that the outcome holds for every value of it.
 * The specification gives no latency in capture mode. The limits of 8, 16 and 64 ``scan_clk`` cycles are the bench's, well above what the design needs there (``TAGS_VOID`` came 9 cycles after the core reset ended).
 * What becomes of the data beats of a write whose header moved just before a core reset is not stated, so core resets are placed where the host shows no write.
 * Requests still in the host request FIFO at an emu reset may be lost, so their writes are treated like voided ones.
@@ -311,6 +313,30 @@ The partner now follows sequence numbers from the block's first ``PROTOCOL`` fli
 
 With both changes ``replay`` passes at the default seed and at seeds 1 to 80 on the patched RTL.
 A copy of the patched RTL that counts every timer expiry twice fails ``+seed=3`` at that first exact read (0x0009_0006 where 0x0008_0006 was due).
+
+A RETRY in the cycle of an expiry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``RETRY`` and a timer expiry in one core cycle start one replay and count one.
+The two cannot be told apart at the ports from a ``RETRY`` one cycle after the expiry, which counts two, so the bench builds the case where the count is known.
+
+While the acknowledges are withheld, after the block's second timer replay, the partner sends ``RETRY`` flits that name the held acknowledge, the oldest flit that the block keeps.
+Each starts a replay and restarts the timer, so the next expiry comes 1024 core cycles after it.
+From the lane clocks' edges the bench knows when the last bit of every flit is sampled on the lane that sends it last, and it puts each later ``RETRY`` of a chain on the last flit whose last bit comes less than 1024 core cycles after that of the one before, 1024 - u cycles after it.
+The receive path adds a delay that the bench does not know, so such a ``RETRY`` lands in the core cycle of the expiry, or one cycle ahead of it when that delay leaves the ``RETRY`` before it within u of the end of its core cycle, but never after the expiry.
+A ``RETRY`` that lands a cycle ahead puts the next one 1 - u later in its cycle, so a run of links whose values of u add up to less than the number of links less one cannot all land ahead, and one ``RETRY`` of the run meets its expiry whatever the delay.
+The bench looks for a chain with such a run (mostly two links of u = 0.34, since 1024 core cycles are 758.25 lane words), with a ``RETRY`` just after the last expiry that keeps the timer from expiring meanwhile.
+Every ``RETRY`` counts one replay and no expiry counts apart from them, so the read after the hold gives the count exactly, and the run fails if the partner sees a timer replay during the chain.
+
+The chain adds about 1.5 us to ``replay``.
+To keep the run short the hold now waits for two timer replays instead of three, so the timer's period is measured once (1030 core cycles between the two replays at the partner on the default seed).
+``replay`` ends at 19.1 us on the default seed instead of 17.6 us, and at 18.7 us instead of 17.8 us on average over seeds 0 to 10.
+
+The coincidence was confirmed in a copy of the bench with a monitor bound to the transmitter's link unit, which prints every accepted ``RETRY`` with the timer's value, and every cycle in which a ``RETRY`` is accepted while the timer expires.
+The monitor is not part of the bench, because sign-off rejects a bench that reaches inside ``dut``.
+On the default seed the second timer expiry came at 6532.17 ns, and the ``RETRY`` flits landed at 6603.28 ns with the timer at 95 (the one that keeps the timer from expiring), at 7184.73 ns with the timer at 784 (the chain's first), at 7943.21 ns in the cycle of the expiry, and at 8700.94 ns with the timer at 1022, one cycle ahead.
+Over the default seed and seeds 1 to 120, every run had one or two ``RETRY`` flits in the cycle of an expiry (84 runs one, 37 two), six of them with a chain of three links, and no run had a ``RETRY`` after its expiry.
+A copy of the patched RTL that counts a ``RETRY`` and an expiry in one cycle as two replays fails ``replay`` at the default seed and at seeds 1 to 10, at the read after the hold (0x000D_0009 where 0x000C_0009 was due on the default seed).
 
 Saturation
 ~~~~~~~~~~

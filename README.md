@@ -59,7 +59,6 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 - The global route of the ECO's layout ends with 6 gcells one track over their adjusted capacity, in the middle band on nets that the ECO did not touch; release 1.0 left 4 after five attempts (records: closure at 32 tracker entries, link error counters ECO). The detailed route leaves no marker.
 - Four mutants survive the top-level bench: the host request FIFO's `wr_open_next` inverted, the response buffer's `push_a_valid` stuck at 1, a lane's `word_valid` reset value inverted, and a lane buffer's `wr_stop_req` stuck at 1 in its clear. None changes what the ports show; unit benches catch the first, third and fourth on their internal signals, and the second is equivalent within the block (verification plan, mutants).
 - Saturation of `LINK_ERRORS` is tested by the counters' unit bench only. A top-level run that saturates both halves took about an hour a run in gate simulation, so no bench that the mutant check runs catches a mutant of the saturation (design review case L4).
-- The bench cannot make a `RETRY` and a timer expiry fall in one core cycle, so that case of `LINK_ERRORS` is not checked at the ports.
 - The issue rate after a stall (design review case R12) can be told only at 128 entries.
 - The sign-off command records a `clock_skew_ns` figure of 74.0 ps without a limit, and its help does not say how it is measured; the specification's 60 ps is held per domain by the project's clock check.
 
