@@ -181,7 +181,7 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - R4, R7
 
 A run is built with Verilator (``--binary --timing``) from the bench packages in dependency order (``spa_tb_pkg``, ``spa_ref_model``, ``spa_tb_lane``, ``spa_tb_partner``, ``spa_tb_host``, then the top ``kyoton_spa_tb``) and the RTL file list.
-Every run has a watchdog on simulated time: 21 us plus the workload's drain limit for ``workload`` (31.9 us at 32 entries), 50 us for ``hazards``, 400 us for ``replay`` and 20 us for the others.
+Every run has a watchdog on simulated time: 21 us plus the workload's drain limit for ``workload`` (31.9 us at 32 entries), 50 us for ``hazards``, 40 us for ``replay`` and 20 us for the others.
 
 Choices where the interface is silent
 -------------------------------------
@@ -364,6 +364,13 @@ The lane sent first leads the lane sent last by 160 bits, its clock phase is set
 
 A read after the 16 losses must give exactly 16 more CRC failures.
 
+Words 63 and 64 come one lane clock apart, 1.35 core cycles, so they reach deskew one or two core cycles apart as the phase of ``core_clk`` at word 63 falls, and only two cycles apart put the CRC result of flit 29 in the cycle of the loss of sync.
+Where that boundary lies also depends on the fixed delay of the receive path, which the bench does not know.
+For each schedule the bench works out from the lane clocks' edges how many core cycles apart the two words come for every such delay over a whole core cycle, in steps of a thousandth.
+It takes the schedule only while that adds a loss at a delay that still has fewer than two losses one cycle apart, or fewer than two two cycles apart, and passes it over otherwise.
+After the 16 losses it prints the fewest losses one and two cycles apart over all delays (``FIGURE sync_losses_one_cycle_fewest`` and ``sync_losses_two_cycles_fewest``) and fails if either is zero.
+So losses in the cycle of the check come at every seed by construction, instead of by the phase that the seed gives.
+
 Results
 ~~~~~~~
 
@@ -444,4 +451,31 @@ None was drawn in ``spa_link_errors.sv``.
 
 The last two copies failed only through the saturation phase, which is no longer in the top-level bench, so at the ports no check now stands against them and the unit bench alone catches them.
 
-Which of the 16 losses come in the cycle of a check depends on the phase of the clocks, and a seed with none of them there would pass the first copy above.
+Which of the 16 losses came in the cycle of a check then depended on the phase of the clocks, and a seed with none of them there would have passed the first copy above.
+With the choice of schedules described under a bad flit in a loss of sync, the bench reports for every receive delay at least 3 losses two cycles apart (4 or 5 at all but one of the default seed and seeds 1 to 240) and at least 7 one cycle apart.
+The choice passed over more schedules than before at 9 of those 241 seeds, at most 15 more (1.2 us), and at none of the default seed and seeds 1 to 10.
+
+A monitor bound to the deskew unit in a copy of the bench, outside the bench as for the ``RETRY`` case, counted the losses of sync that came with a failing CRC result in their cycle: 5 on the default seed, 5 at ``+seed=1`` and 6 at ``+seed=2``, and 4 to 8 at every one of the default seed and seeds 1 to 120.
+The copy of the patched RTL with ``crc_failed <= check_valid & ~check_good`` fails ``replay`` at the default seed and at seeds 1 to 10, reading 0x0110_0125 or 0x0110_0126 where 0x0110_0120 was due, while the patched RTL passes at those seeds.
+A copy of the bench that takes losses only where ``core_clk`` is in the first tenth of its cycle at word 63 fails at seeds 0 to 2 with ``some receive delay leaves no loss of sync one or two core cycles after the flit's last word``, and a copy that does not pass over a fifth word between words 63 and 64 fails with ``deskewed words 63 and 64 2.70 core cycles apart``.
+
+With the exact reads at every seed, the ``RETRY`` in the cycle of an expiry and this choice of schedules, the sign-off command's groups on the patched copy gave the figures below (``make eco-function``, ``make eco-coverage`` and ``make eco-mutants``).
+Gate simulation was not run, so the time that the longer ``replay`` takes on the netlists is not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - lock, design and bench groups
+     - all pass, bench 26 of 26 in 54 s
+   * - ``replay``, simulated time on the default seed
+     - 19.1 us (17.6 us before)
+   * - ``replay`` at the default seed and seeds 1 to 240
+     - all pass
+   * - lines and branches covered
+     - 100%, 99.8%
+   * - mutants caught over all modules and in control logic
+     - 29 of 30 (96.7%) and 17 of 20 (85.0%), the same four survivors, number 10 caught by ``replay``
+   * - mutant check time
+     - 555 s
