@@ -55,6 +55,7 @@ Flits are built when the first lane needs them, with the partner's current ackno
 On the transmit lanes the partner finds block lock at any bit offset, checks that the block keeps the schedule (one ``SKP`` block, 17 data blocks), descrambles, aligns the lanes on their ``SKP`` markers and frames flits from byte 0 of lane 0.
 It checks the CRC and sequence number of every flit, acknowledges, asks for replay under the 256-cycle rule, replays from its own buffer on the block's ``RETRY``, replays on its own 1024-cycle timer, and keeps at most 127 flits unacknowledged.
 After losing sync it sends one ``RETRY`` once in sync again.
+While a test withholds its acknowledges, a ``RETRY`` that it sends names the held number, as a receiver that still expects that flit would.
 
 The partner's transaction layer takes ``MEM_RD`` and ``MEM_WR`` messages and fails the run on any of these:
 
@@ -161,7 +162,7 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - Completions held back and sent 16 at a time, using every ``CMP`` credit at once, with a slow host.
      - R3
    * - ``replay``
-     - CRC errors and lost flits towards the block, and flits from the block taken as corrupt, so both sides replay. Then, with errors off, withheld acknowledges, bad flits and ``RETRY`` flits around the carry into bit 8, 16 losses of sync on a lone ``SKP`` marker with a bad flit checked in or just before the cycle of the loss, and both halves of ``LINK_ERRORS`` driven past 0xFFFF. Every read of ``LINK_ERRORS`` is checked against the events before and after it.
+     - CRC errors and lost flits towards the block, and flits from the block taken as corrupt, so both sides replay. Then, with errors off, withheld acknowledges with two timer replays and a chain of ``RETRY`` flits of which one lands in the core cycle of an expiry, bad flits and ``RETRY`` flits around the carry into bit 8, and 16 losses of sync on a lone ``SKP`` marker with a bad flit checked in or just before the cycle of the loss. Every read of ``LINK_ERRORS`` is checked against the events before and after it.
      - L3, L4, link replay
    * - ``config``
      - Every register, read-only and unlisted indexes, malformed beats and cut writes (``host_error``), ``STATUS`` in steady state, ``CMP_CREDITS`` of 8, 20 and 0 seen in the grant after a core reset, ``QUIET_CYCLES`` of 800 measured at the partner, register values after an emu reset.
@@ -180,7 +181,7 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - R4, R7
 
 A run is built with Verilator (``--binary --timing``) from the bench packages in dependency order (``spa_tb_pkg``, ``spa_ref_model``, ``spa_tb_lane``, ``spa_tb_partner``, ``spa_tb_host``, then the top ``kyoton_spa_tb``) and the RTL file list.
-Every run has a watchdog on simulated time: 21 us plus the workload's drain limit for ``workload`` (31.9 us at 32 entries), 50 us for ``hazards``, 400 us for ``replay`` and 20 us for the others.
+Every run has a watchdog on simulated time: 21 us plus the workload's drain limit for ``workload`` (31.9 us at 32 entries), 50 us for ``hazards``, 40 us for ``replay`` and 20 us for the others.
 
 Choices where the interface is silent
 -------------------------------------
@@ -188,6 +189,7 @@ Choices where the interface is silent
 * The interface lets a host port move a beat on the first three ``emu_clk`` edges after ``emu_rst_n`` falls, and the bench allows exactly that. It gives no latency on ``tx_data``, where the bench allows five ``tx_clk`` edges.
 * Nor does it give the delay from a lane's pins to its lock bit in the core, so a ``STATUS`` read is judged from 30 ns after the lane lost lock, which covers the three ``emu_clk`` cycles of the ``STATUS`` synchronizers and the lane's own pipeline.
 * The lane clocks are one frequency with eight phases, because one transmitter drives the eight lanes; ``skew_ppm`` moves that frequency from one side of ``core_clk`` to the other.
+* The interface gives no delay from a lane's pins to the link layer. Where ``replay`` places flits against ``core_clk`` (a ``RETRY`` in the cycle of an expiry, a loss of sync in the cycle of a check), the bench assumes only that this delay is the same for every lane word while the link runs, and places them so that the outcome holds for every value of it.
 * The specification gives no latency in capture mode. The limits of 8, 16 and 64 ``scan_clk`` cycles are the bench's, well above what the design needs there (``TAGS_VOID`` came 9 cycles after the core reset ended).
 * What becomes of the data beats of a write whose header moved just before a core reset is not stated, so core resets are placed where the host shows no write.
 * Requests still in the host request FIFO at an emu reset may be lost, so their writes are treated like voided ones.
@@ -289,6 +291,53 @@ The ``replay`` run checks ``LINK_ERRORS`` at the ports only, with the lane skew 
 The reference model keeps every bad flit and every ``RETRY`` that the partner sends, and every replay that the partner sees the block start on its timer, each with the window in which the counter may take it.
 A read must agree with the events before it was taken and after it was answered, and a read with nothing in flight must give both counts exactly.
 
+Acknowledges held up
+~~~~~~~~~~~~~~~~~~~~
+
+The partner takes a replay that comes with no ``RETRY`` sent in the 400 ns before it as a timer expiry, and counts it.
+An expiry next to a ``RETRY`` cannot be told apart from the replay that the ``RETRY`` starts, so a flit whose acknowledge waited more than 400 ns adds a replay that may or may not be counted, and the reads after it are held to bounds instead of exact values.
+The timer starts again at every replay, so two expiries are at least 1024 core cycles apart.
+The model therefore drops such a possible expiry when its window lies within 1024 core cycles of an expiry that the partner saw.
+
+``replay`` with ``+seed=3`` failed at its first exact read of ``LINK_ERRORS`` (``the count was not certain at the read``) for want of this rule, so the fault was the bench's.
+At 3272 ns the block took a ``RETRY`` naming flit 4 and replayed flits 4 to 17.
+The partner took the replayed flit 4 as corrupt (the run injects receive errors), and the 256-cycle rule held back its next ``RETRY`` until the block had nothing more to send, so no later flit called for one.
+The block's timer expired 1024 core cycles after that replay had started, and the partner saw the replay at 4050 ns and counted it.
+Flit 4 had then waited 865 ns for its acknowledge, so the model also added a possible expiry between 3485 and 4150 ns, and every later read lost its exact value.
+The block did what the interface states, and the read after the random errors (0x0008_0006) was the exact count.
+The same fault stopped seeds 23, 47, 51, 65 and 76 among seeds 1 to 80.
+
+Seed 17 showed a second fault of the bench.
+The partner took the block's first ``PROTOCOL`` flit as corrupt while it was still in link initialisation, so it neither asked for a replay nor noted the flit's sequence number, and the timer replay 1024 cycles later went unrecorded (a read of 0x0001_0000 where no replay was due).
+The partner now follows sequence numbers from the block's first ``PROTOCOL`` flit.
+
+With both changes ``replay`` passes at the default seed and at seeds 1 to 80 on the patched RTL.
+A copy of the patched RTL that counts every timer expiry twice fails ``+seed=3`` at that first exact read (0x0009_0006 where 0x0008_0006 was due).
+
+A RETRY in the cycle of an expiry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``RETRY`` and a timer expiry in one core cycle start one replay and count one.
+The two cannot be told apart at the ports from a ``RETRY`` one cycle after the expiry, which counts two, so the bench builds the case where the count is known.
+
+While the acknowledges are withheld, after the block's second timer replay, the partner sends ``RETRY`` flits that name the held acknowledge, the oldest flit that the block keeps.
+Each starts a replay and restarts the timer, so the next expiry comes 1024 core cycles after it.
+From the lane clocks' edges the bench knows when the last bit of every flit is sampled on the lane that sends it last, and it puts each later ``RETRY`` of a chain on the last flit whose last bit comes less than 1024 core cycles after that of the one before, 1024 - u cycles after it.
+The receive path adds a delay that the bench does not know, so such a ``RETRY`` lands in the core cycle of the expiry, or one cycle ahead of it when that delay leaves the ``RETRY`` before it within u of the end of its core cycle, but never after the expiry.
+A ``RETRY`` that lands a cycle ahead puts the next one 1 - u later in its cycle, so a run of links whose values of u add up to less than the number of links less one cannot all land ahead, and one ``RETRY`` of the run meets its expiry whatever the delay.
+The bench looks for a chain with such a run (mostly two links of u = 0.34, since 1024 core cycles are 758.25 lane words), with a ``RETRY`` just after the last expiry that keeps the timer from expiring meanwhile.
+Every ``RETRY`` counts one replay and no expiry counts apart from them, so the read after the hold gives the count exactly, and the run fails if the partner sees a timer replay during the chain.
+
+The chain adds about 1.5 us to ``replay``.
+To keep the run short the hold now waits for two timer replays instead of three, so the timer's period is measured once (1030 core cycles between the two replays at the partner on the default seed).
+``replay`` ends at 19.1 us on the default seed instead of 17.6 us, and at 18.7 us instead of 17.8 us on average over seeds 0 to 10.
+
+The coincidence was confirmed in a copy of the bench with a monitor bound to the transmitter's link unit, which prints every accepted ``RETRY`` with the timer's value, and every cycle in which a ``RETRY`` is accepted while the timer expires.
+The monitor is not part of the bench, because sign-off rejects a bench that reaches inside ``dut``.
+On the default seed the second timer expiry came at 6532.17 ns, and the ``RETRY`` flits landed at 6603.28 ns with the timer at 95 (the one that keeps the timer from expiring), at 7184.73 ns with the timer at 784 (the chain's first), at 7943.21 ns in the cycle of the expiry, and at 8700.94 ns with the timer at 1022, one cycle ahead.
+Over the default seed and seeds 1 to 120, every run had one or two ``RETRY`` flits in the cycle of an expiry (84 runs one, 37 two), six of them with a chain of three links, and no run had a ``RETRY`` after its expiry.
+A copy of the patched RTL that counts a ``RETRY`` and an expiry in one cycle as two replays fails ``replay`` at the default seed and at seeds 1 to 10, at the read after the hold (0x000D_0009 where 0x000C_0009 was due on the default seed).
+
 Saturation
 ~~~~~~~~~~
 
@@ -314,6 +363,13 @@ The lane sent first leads the lane sent last by 160 bits, its clock phase is set
 * The other lanes get an extra ``SKP`` block in the next schedule, which brings them level again, and the path regains sync there.
 
 A read after the 16 losses must give exactly 16 more CRC failures.
+
+Words 63 and 64 come one lane clock apart, 1.35 core cycles, so they reach deskew one or two core cycles apart as the phase of ``core_clk`` at word 63 falls, and only two cycles apart put the CRC result of flit 29 in the cycle of the loss of sync.
+Where that boundary lies also depends on the fixed delay of the receive path, which the bench does not know.
+For each schedule the bench works out from the lane clocks' edges how many core cycles apart the two words come for every such delay over a whole core cycle, in steps of a thousandth.
+It takes the schedule only while that adds a loss at a delay that still has fewer than two losses one cycle apart, or fewer than two two cycles apart, and passes it over otherwise.
+After the 16 losses it prints the fewest losses one and two cycles apart over all delays (``FIGURE sync_losses_one_cycle_fewest`` and ``sync_losses_two_cycles_fewest``) and fails if either is zero.
+So losses in the cycle of the check come at every seed by construction, instead of by the phase that the seed gives.
 
 Results
 ~~~~~~~
@@ -395,5 +451,31 @@ None was drawn in ``spa_link_errors.sv``.
 
 The last two copies failed only through the saturation phase, which is no longer in the top-level bench, so at the ports no check now stands against them and the unit bench alone catches them.
 
-Which of the 16 losses come in the cycle of a check depends on the phase of the clocks, and a seed with none of them there would pass the first copy above.
-``replay`` with ``+seed=3`` fails before and after this change, at its first exact read of ``LINK_ERRORS`` (``the count was not certain at the read``), so its exact checks stand on the default seed; ``+seed=2`` and ``+seed=4`` pass.
+Which of the 16 losses came in the cycle of a check then depended on the phase of the clocks, and a seed with none of them there would have passed the first copy above.
+With the choice of schedules described under a bad flit in a loss of sync, the bench reports for every receive delay at least 3 losses two cycles apart (4 or 5 at all but one of the default seed and seeds 1 to 240) and at least 7 one cycle apart.
+The choice passed over more schedules than before at 9 of those 241 seeds, at most 15 more (1.2 us), and at none of the default seed and seeds 1 to 10.
+
+A monitor bound to the deskew unit in a copy of the bench, outside the bench as for the ``RETRY`` case, counted the losses of sync that came with a failing CRC result in their cycle: 5 on the default seed, 5 at ``+seed=1`` and 6 at ``+seed=2``, and 4 to 8 at every one of the default seed and seeds 1 to 120.
+The copy of the patched RTL with ``crc_failed <= check_valid & ~check_good`` fails ``replay`` at the default seed and at seeds 1 to 10, reading 0x0110_0125 or 0x0110_0126 where 0x0110_0120 was due, while the patched RTL passes at those seeds.
+A copy of the bench that takes losses only where ``core_clk`` is in the first tenth of its cycle at word 63 fails at seeds 0 to 2 with ``some receive delay leaves no loss of sync one or two core cycles after the flit's last word``, and a copy that does not pass over a fifth word between words 63 and 64 fails with ``deskewed words 63 and 64 2.70 core cycles apart``.
+
+With the exact reads at every seed, the ``RETRY`` in the cycle of an expiry and this choice of schedules, the sign-off command's groups on the patched copy gave the figures below (``make eco-function``, ``make eco-coverage`` and ``make eco-mutants``).
+Gate simulation was not run, so the time that the longer ``replay`` takes on the netlists is not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - lock, design and bench groups
+     - all pass, bench 26 of 26 in 54 s
+   * - ``replay``, simulated time on the default seed
+     - 19.1 us (17.6 us before)
+   * - ``replay`` at the default seed and seeds 1 to 240
+     - all pass
+   * - lines and branches covered
+     - 100%, 99.8%
+   * - mutants caught over all modules and in control logic
+     - 29 of 30 (96.7%) and 17 of 20 (85.0%), the same four survivors, number 10 caught by ``replay``
+   * - mutant check time
+     - 555 s
