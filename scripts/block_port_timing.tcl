@@ -10,7 +10,7 @@ set handoff $::env(BLOCK_HANDOFF)
 set mode $::env(BLOCK_MODE)
 set corner $::env(BLOCK_CORNER)
 set report_path $::env(BLOCK_REPORT)
-set design kyoton_spa
+set design [expr {[info exists ::env(BLOCK_DESIGN)] ? $::env(BLOCK_DESIGN) : "kyoton_spa"}]
 set report [open $report_path w]
 
 # BLOCK FROM THE HAND-OFF

@@ -5,9 +5,17 @@
 # constrained and meet its budget. The block's own timing of the same groups, on the hand-off's
 # netlist and SPEF, is printed beside it. Outside CI; about half a minute once the views exist.
 CHIP_TOP_OUT := $(HANDOFF_WORK)/chip_top
-CHIP_TOP_VIEWS := $(addprefix $(HANDOFF)/kyoton_spa,.lef _func_slow.lib _func_fast.lib _shift_slow.lib _shift_fast.lib \
+# The chip top instantiates the cell that the hand-off names; for a cell other than kyoton_spa the
+# top's netlist is a copy with that name.
+CHIP_TOP_NETLIST := $(if $(filter kyoton_spa,$(HANDOFF_CELL)),tests/cases/chip_top.v,$(HANDOFF_WORK)/chip_top_$(HANDOFF_CELL).v)
+$(HANDOFF_WORK)/chip_top_$(HANDOFF_CELL).v: tests/cases/chip_top.v
+	@mkdir -p $(HANDOFF_WORK)
+	sed -e 's/^  kyoton_spa u_port/  $(HANDOFF_CELL) u_port/' $< > $@
+	test "$$(grep -c '^  $(HANDOFF_CELL) u_port' $@)" = 2
+
+CHIP_TOP_VIEWS := $(addprefix $(HANDOFF)/$(HANDOFF_CELL),.lef _func_slow.lib _func_fast.lib _shift_slow.lib _shift_fast.lib \
 	_clocks.csv)
-CHIP_TOP_INPUTS := $(CHIP_TOP_VIEWS) tests/cases/chip_top.v scripts/chip_top_timing.tcl scripts/port_groups.tcl \
+CHIP_TOP_INPUTS := $(CHIP_TOP_VIEWS) $(CHIP_TOP_NETLIST) scripts/chip_top_timing.tcl scripts/port_groups.tcl \
 	scripts/check_chip_top.py
 
 # In functional mode the top leaves the scan inputs untimed: the block bounds them only at SI pins,
@@ -16,21 +24,21 @@ CHIP_TOP_UNTIMED := --untimed 'func:u_port*/scan_in*'
 
 # mode, corner, constraints, output folder, test edit or nothing
 chip_top_timing = mkdir -p $(4) && \
-	TOP_HANDOFF=$(HANDOFF) TOP_MODE=$(1) TOP_CORNER=$(2) TOP_SDC=$(3) TOP_REPORT=$(4)/$(1)_$(2).txt TOP_EDIT=$(5) \
+	TOP_HANDOFF=$(HANDOFF) TOP_DESIGN=$(HANDOFF_CELL) TOP_NETLIST=$(abspath $(CHIP_TOP_NETLIST)) TOP_MODE=$(1) TOP_CORNER=$(2) TOP_SDC=$(3) TOP_REPORT=$(4)/$(1)_$(2).txt TOP_EDIT=$(5) \
 	    $(LAYOUT) scripts/chip_top_timing.tcl > $(4)/$(1)_$(2).log 2>&1 || \
 	    { tail -20 $(4)/$(1)_$(2).log; false; }
 
 # mode, corner, output folder
 block_port_timing = mkdir -p $(3) && \
-	BLOCK_HANDOFF=$(HANDOFF) BLOCK_MODE=$(1) BLOCK_CORNER=$(2) BLOCK_REPORT=$(3)/block_$(1)_$(2).txt \
+	BLOCK_HANDOFF=$(HANDOFF) BLOCK_DESIGN=$(HANDOFF_CELL) BLOCK_MODE=$(1) BLOCK_CORNER=$(2) BLOCK_REPORT=$(3)/block_$(1)_$(2).txt \
 	    $(LAYOUT) scripts/block_port_timing.tcl > $(3)/block_$(1)_$(2).log 2>&1 || \
 	    { tail -20 $(3)/block_$(1)_$(2).log; false; }
 
 CHIP_TOP_SESSIONS := func_slow func_fast shift_slow shift_fast
 
 check-chip-top: $(CHIP_TOP_INPUTS) tests/cases/chip_top_func.sdc tests/cases/chip_top_shift.sdc scripts/block_port_timing.tcl \
-		$(HANDOFF)/kyoton_spa.v $(HANDOFF)/kyoton_spa_slow.spef $(HANDOFF)/kyoton_spa_fast.spef $(HANDOFF)/kyoton_spa_func.sdc \
-		$(HANDOFF)/kyoton_spa_shift.sdc
+		$(HANDOFF)/$(HANDOFF_CELL).v $(HANDOFF)/$(HANDOFF_CELL)_slow.spef $(HANDOFF)/$(HANDOFF_CELL)_fast.spef $(HANDOFF)/$(HANDOFF_CELL)_func.sdc \
+		$(HANDOFF)/$(HANDOFF_CELL)_shift.sdc
 	@rm -rf $(CHIP_TOP_OUT)
 	@$(call chip_top_timing,func,slow,tests/cases/chip_top_func.sdc,$(CHIP_TOP_OUT))
 	@$(call chip_top_timing,func,fast,tests/cases/chip_top_func.sdc,$(CHIP_TOP_OUT))
@@ -65,7 +73,7 @@ check-chip-top-bad: $(CHIP_TOP_INPUTS) tests/cases/chip_top_func.sdc tests/cases
 # arcs are made 5% faster at the top, so its output groups must fail in setup, while the first block's
 # stay within the tolerance.
 check-chip-top-model-bad: $(CHIP_TOP_INPUTS) tests/cases/chip_top_func.sdc tests/cases/chip_top_fast_model.tcl \
-		scripts/block_port_timing.tcl $(HANDOFF)/kyoton_spa.v $(HANDOFF)/kyoton_spa_slow.spef $(HANDOFF)/kyoton_spa_func.sdc
+		scripts/block_port_timing.tcl $(HANDOFF)/$(HANDOFF_CELL).v $(HANDOFF)/$(HANDOFF_CELL)_slow.spef $(HANDOFF)/$(HANDOFF_CELL)_func.sdc
 	@rm -rf $(CHIP_TOP_OUT)_model_bad
 	@$(call chip_top_timing,func,slow,tests/cases/chip_top_func.sdc,$(CHIP_TOP_OUT)_model_bad,tests/cases/chip_top_fast_model.tcl)
 	@$(call block_port_timing,func,slow,$(CHIP_TOP_OUT)_model_bad)

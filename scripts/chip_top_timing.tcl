@@ -11,7 +11,7 @@ set mode $::env(TOP_MODE)
 set corner $::env(TOP_CORNER)
 set sdc $::env(TOP_SDC)
 set report_path $::env(TOP_REPORT)
-set design kyoton_spa
+set design [expr {[info exists ::env(TOP_DESIGN)] ? $::env(TOP_DESIGN) : "kyoton_spa"}]
 set report [open $report_path w]
 
 # LIBRARIES AND VIEWS
@@ -26,7 +26,7 @@ foreach lib [dict get $cell_libraries $corner] {
 read_liberty $handoff/${design}_${mode}_$corner.lib
 read_lef $tech_lef
 read_lef $handoff/$design.lef
-read_verilog $project/tests/cases/chip_top.v
+read_verilog [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$project/tests/cases/chip_top.v"}]
 link_design chip_top
 
 # PINS OF THE TWO VIEWS
