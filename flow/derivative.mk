@@ -168,18 +168,46 @@ derivative-checks: derivative-gds
 	exit $$status
 
 # From a clean checkout: the derivative's layout, its hand-off views, the sign-off command on its
-# configuration and the project's checks on its layout (outside CI). RECORD=--record renews
-# runs/signoff.csv.
+# configuration and the project's checks on its layout (outside CI), with six sign-off jobs at a
+# time for memory at this size. RECORD=--record renews runs/signoff.csv.
 derivative-signoff: derivative-views
-	$(SIGNOFF) run $(DERIVATIVE_CONFIG) --out $(DERIVATIVE_SIGNOFF) -j 10 $(RECORD); \
+	$(SIGNOFF) run $(DERIVATIVE_CONFIG) --out $(DERIVATIVE_SIGNOFF) -j 6 $(RECORD); \
 	status=$$?; \
 	$(MAKE) --no-print-directory derivative-checks || status=1; \
 	exit $$status
 
 derivative-release:
-	$(SIGNOFF) run $(DERIVATIVE_CONFIG) --release --out $(DERIVATIVE_SIGNOFF)_release -j 10
+	$(SIGNOFF) run $(DERIVATIVE_CONFIG) --release --out $(DERIVATIVE_SIGNOFF)_release -j 6
 
 # A target on the derivative's named layout and hand-off: make derivative-handoff-check-chip-top,
 # and so on.
 derivative-handoff-%: derivative-named FORCE
 	$(MAKE) --no-print-directory $* $(DERIVATIVE_VIEW_VARIABLES)
+
+# PICTURES
+# The derivative's routed layout, cells coloured by unit, and its congestion map on global routes.
+runs/layout_128.png: $(DERIVATIVE)/final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+
+runs/congestion_128.png: $(DERIVATIVE)/global_route.def flow/picture.tcl
+	PICTURE=$(abspath $@) PICTURE_DEF=$< PICTURE_CONGESTION=1 QT_QPA_PLATFORM=offscreen FLOW_OUT=$(DERIVATIVE) \
+	    SYNTH_NETLIST=$(DERIVATIVE)/synth.v $(VIEWER) flow/picture.tcl > $(DERIVATIVE)/congestion_picture.log 2>&1
+
+.PHONY: derivative-pictures
+derivative-pictures: runs/layout_128.png runs/congestion_128.png
+
+# INTEGRATION NOTES
+# The derivative's pin table, outline and clock arrivals from its named layout and hand-off, and
+# its spare cell clusters from the grid stage's list.
+.PHONY: derivative-integration-notes
+derivative-integration-notes: derivative-views
+	$(MAKE) --no-print-directory integration-notes $(DERIVATIVE_VIEW_VARIABLES) INTEGRATION_OUT=doc/integration_128
+	python3 scripts/spare_table.py $(DERIVATIVE)/spares.txt doc/integration_128_spares.inc
+
+# RELEASE NOTES
+# The notes of release 2.0 from the manifest of the derivative's hand-off and the release run's own
+# section in doc/release_2_0_figures.inc.
+.PHONY: derivative-release-notes
+derivative-release-notes: derivative-views scripts/release_notes.py doc/release_2_0_figures.inc
+	python3 scripts/release_notes.py --derivative --manifest $(DERIVATIVE_NAMED)/handoff/manifest.json \
+	    --figures doc/release_2_0_figures.inc doc/release_2_0.rst

@@ -23,10 +23,9 @@ set spare_y [list \
     [expr {$lane_band_top + 5 * ($north_band_bottom - $lane_band_top) / 6}]]
 
 # REGIONS
-# The east units keep the frozen order and density, and the request side keeps the 1.1 layout's
-# east edge, so that the request pins above it keep their 1.1 places. The tracker, four times its
-# 32-entry size, takes the band between the request side and the deskew unit, and part of the
-# SRAM gap.
+# The request side keeps the 1.1 layout's east edge, so that the request pins above it keep their
+# 1.1 places. The tracker, four times its 32-entry size, takes the band between the request side
+# and the deskew unit, and part of the SRAM gap.
 # The two copies of the head's line and type stand in a box at the middle of the tracker's band
 # part, so that each reaches its half of the comparators by the shortest wires.
 set request_east 96.46563             ;# um, from the 1.1 layout's unit areas

@@ -108,9 +108,10 @@ release-notes: $(HANDOFF)/manifest.json scripts/release_notes.py doc/release_fig
 
 # INTEGRATION NOTES
 # The pin table and outline of the integration notes, and the clock arrivals of the port budgets,
-# from the routed layout and its hand-off.
+# from the routed layout and its hand-off, into the files that INTEGRATION_OUT begins.
+INTEGRATION_OUT := doc/integration
 integration-notes: $(LAYOUT_FOLDER)/final.def $(HANDOFF)/manifest.json scripts/integration_layout.py
-	python3 scripts/integration_layout.py $< doc/integration_pins.inc --clocks $(HANDOFF)/$(HANDOFF_CELL)_clocks.csv \
-	    --arrivals-output doc/integration_arrivals.inc --manifest $(HANDOFF)/manifest.json
+	python3 scripts/integration_layout.py $< $(INTEGRATION_OUT)_pins.inc --clocks $(HANDOFF)/$(HANDOFF_CELL)_clocks.csv \
+	    --arrivals-output $(INTEGRATION_OUT)_arrivals.inc --manifest $(HANDOFF)/manifest.json
 
 .PHONY: integration-notes
