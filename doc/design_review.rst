@@ -7,6 +7,7 @@ A second review of the plan, by reading alone, added cases S1 to S4.
 The change of unit order in the floorplan (the response group beside the deskew unit, the replay stacks at the east end) was reviewed the same way by a reader who had no part in it, on a trial layout; its cases are F1 to F8.
 The change to 32 tracker entries, the outline derived from it and the designed ``core_clk`` trunk with its scan branches were reviewed the same way, with only the requirements, the specification and the floorplan document; its cases are T1 to T10.
 The change request for release 1.1 (the ``LINK_ERRORS`` counters, built as an ECO on the routed 1.0 database) was reviewed once before it was filed, with cases L1 to L5, and twice more before it was built by readers who had only the requirements, the interface, the specification and the ECO plan, with cases E1 to E10.
+The change request for release 2.0 (the derivative ``kyoton_spa_128`` at 128 tracker entries, beside the 1.x line) was reviewed once before it was filed, with cases D1 to D5, and once more before the derivative was built by a reader who had only the requirements, the plan, the request, the specification and the floorplan notes, with cases B1 to B10.
 Bench runs are named by their ``+test=`` argument, as listed in the verification plan, and run at the default 32 tracker entries unless a row says otherwise.
 
 .. list-table::
@@ -278,3 +279,78 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
      - minor
      - The interface allows the count since the reset ended as well.
      - interface; ``reset_core``
+   * - D1
+     - The taller strip moves the north edge 7 to 10 um into the transactor fabric, and keeping 60 % with the die goal as a pending row would give SIGNOFF OPEN, which the release bars cannot pass.
+     - serious
+     - The derivative goes on a chip whose fabric boundary lies at its north edge; the north pins keep their 1.1 x positions; the die goal is at most 56,000 um2, from the synthesis table.
+     - outline of the derivative (specification); sign-off goals of ``kyoton_spa_128``; ``make derivative-check-pins`` and its bad case
+   * - D2
+     - A spare flop with tied inputs is an unclocked register, which the clock, floorplan and constrained checks fail; clocking and stitching it adds registers that the RTL does not have.
+     - serious
+     - Spare cells are combinational only, and the specification says how each project check treats them.
+     - ``make derivative-check-spares`` and its bad case; the project's checks on the derivative's layout
+   * - D3
+     - "No overflow" had no feasible remedy: pin edges cannot face away from the band with R0 and MY, and every um added to the response channels takes from the centre gap.
+     - serious
+     - Channels sized from their pin counts within the SRAM row's budget; no overflow the aim, no router marker the bar, and the three-attempt rule.
+     - SRAM channels (specification); ``make derivative-check-route`` with the overflow listed; derivative floorplan record
+   * - D4
+     - If the ``replay +seed=3`` failure were the design's, a new bench item would fail the 1.x sign-off, and a thirteenth run would break the design check.
+     - serious
+     - Design faults stay in 1.1 as an erratum and are fixed in the derivative's layer, the case added inside an existing run.
+     - verification plan: the failure was the bench's, corrected in the ECO's bench; ``replay`` passes at the default seed and seeds 1 to 80
+   * - D5
+     - The 1.1 sources read literally at 128 entries fail sign-off, which elaborates the top with its default of 32: 5,471 unmatched registers, and ``fill_tracker`` expects 128.
+     - serious
+     - Generated copies of the top and the bench top with a default of 128, a design file written as the ECO's is, and a settings file over the frozen ones.
+     - sign-off ``rtl`` and ``bench`` on ``signoff/kyoton_spa_128.toml``
+   * - B1
+     - The request pins are placed from the tracker region's west edge, which the frozen region rule moves from 96.47 to about 60 um at 128 entries, so ``host_req_data[255]`` would land about 36 um west of its 1.1 place; the first placement, with the tracker packed at its own density, had it at 91.04 um and 258 pins off their places.
+     - serious
+     - The request side keeps the 1.1 layout's east edge (96.47 um), and the tracker starts there.
+     - ``make derivative-check-pins`` (1,103 pins against the 1.x layout) and its bad case
+   * - B2
+     - The frozen region rule stretches the tracker over 192 um, its far edge 248 um from the response side, which lengthens the lookup round trip by about 56 um.
+     - serious
+     - The tracker spans 96.47 to 260.3 um (164 um, 58 % at synthesis), against the response side's part of the band, and the response lookup path is watched at placement.
+     - derivative placement record (lookup path slack at placement, global route and after routing)
+   * - B3
+     - One channel width sets all twelve channels in the frozen macro stage, so widening the response channels takes 12 um of the gap for each um.
+     - serious
+     - The channels keep 10.8 um, which their pin counts allow; clear boxes under the response channels and a strip along the group take the turning wires instead.
+     - SRAM channels (specification); derivative floorplan record
+   * - B4
+     - The route check's pending key is shared by both levels, so one level's overflow row would be stale for the other, or hide its miss.
+     - serious
+     - The derivative's keys carry the prefix ``kyoton_spa_128_``, and stale rows are judged per prefix.
+     - ``make derivative-check-route``; ``make check-route-bad``
+   * - B5
+     - The early check and the sign-off runs of CI write to fixed folders with the 1.x configuration, so the levels would overwrite each other and the derivative would be judged by the 1.x limits.
+     - serious
+     - The derivative's sign-off targets have their own configuration and output folders.
+     - CI rows ``d128-*``
+   * - B6
+     - Two flows of 12 cores cannot run side by side on 15, so the derivative adds its whole flow to CI's time.
+     - serious
+     - The derivative's flow starts after the 1.x flow, and the CI trial's time is measured.
+     - CI trial (README)
+   * - B7
+     - Clock stage counts sit on their steps: a scan branch gets one strong stage for each started 90 um, and the deeper strip moves branches over those steps.
+     - serious
+     - The derivative's scan branches use 105 um a stage, which leaves every way at least 5 um from a step; the trunk ends in 32 taps.
+     - clock check of the derivative in func, shift and capture
+   * - B8
+     - The synthesis table's area is 413 um2 below the cells' outlines, so 354 rows would start at 60.6 %.
+     - minor
+     - The outline is sized from the cells' outlines: 358 rows, 59.9 %.
+     - outline of the derivative; floorplan check
+   * - B9
+     - The ECO's synthesis stamp does not hash the RTL, and ``make TRACKER_ENTRIES=128`` builds the unpatched RTL on the 1.x outline.
+     - minor
+     - The derivative's synthesis stamps its own RTL copies and passes ``TRACKER_ENTRIES=128``; ``make TRACKER_ENTRIES=128`` stays what it was, a study of the frozen RTL.
+     - synthesis log of the derivative (32,959 registers); sign-off ``rtl``
+   * - B10
+     - Nothing sets the cell name ``kyoton_spa_128``, and renaming the routed database would break what sign-off judges.
+     - minor
+     - Sign-off judges the layout as ``kyoton_spa``; the hand-off comes from a copy read back from its DEF under the new name, and its GDS from the routed GDS with the top cell renamed.
+     - chip-top read-back of the derivative's views

@@ -513,6 +513,11 @@ Physical design
 
 .. include:: floorplan.rst
 
+Full-rate derivative
+--------------------
+
+.. include:: derivative.rst
+
 Protocol models
 ---------------
 

@@ -479,3 +479,22 @@ Gate simulation was not run, so the time that the longer ``replay`` takes on the
      - 29 of 30 (96.7%) and 17 of 20 (85.0%), the same four survivors, number 10 caught by ``replay``
    * - mutant check time
      - 555 s
+
+Full-rate derivative
+--------------------
+
+The derivative ``kyoton_spa_128`` runs the same bench at 128 entries.
+Its sources are the ECO's patched copy with a default of 128 in the top and in the bench top, so the bench's expectations that depend on the tracker size (``fill_tracker``, the workload's drain time, the hazard counts) follow the default, and its workload is unchanged.
+Against the 1.1 sources, the derivative's differ in those two defaults alone:
+
+.. code-block:: text
+
+   diff -r build/eco/src build/kyoton_spa_128/src
+   rtl/kyoton_spa.sv:         parameter int TRACKER_ENTRIES = 32  ->  128
+   tb/kyoton_spa_tb.sv:       parameter int TRACKER_ENTRIES = 32  ->  128
+
+The three bench changes of ``LINK_ERRORS`` above (the exact count at ``+seed=3``, a ``RETRY`` in the cycle of an expiry, losses of sync in the check's cycle) are in the ECO's bench, so both levels run them.
+The derivative's sign-off configuration runs the twelve runs of the design file, gate simulation, coverage and mutants on its own RTL and netlists, and CI runs its function, coverage and mutant checks (``make derivative-function``, ``derivative-coverage``, ``derivative-mutants``).
+
+On the derivative's first whole sign-off run the bench passed 26 of 26 items with 123.7 read lines per microsecond and 0.93 issues a cycle after a long stall (design review case R12), gate simulation 24 of 24, coverage 100 % of lines, and the mutant check 96.7 % of all mutants and 85 % in control, with the four survivors of the 1.x line (record: sign-off of the derivative, first run).
+With the merged bench, the 1.1 configuration passed lock, design, bench (26 of 26) and gate simulation (24 of 24) on the ECO's layout (``signoff run signoff/kyoton_spa_eco.toml --only lock,design,bench,gatesim``, 52 min), and its coverage and mutant checks in the CI trial of commit ce4f4b5.

@@ -46,3 +46,15 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 2026-12-23-eco-link-errors (commit f2d6740 ECO on the 1.0 database),sign-off FAIL (listed),+59.8,0.0,-2.5 (shift FF),6 gcells,0,16329
 2026-12-24-release-1-1 whole run (commit 75506d9 ECO with balanced chains),sign-off FAIL (gatesim time-out),+60.0,0.0,+3.5 (func FF),6 gcells,0,16331
 2026-12-24-release-1-1 whole run (commit 50ef682 ECO of release 1.1),sign-off PASS,+60.0,0.0,+3.5 (func FF),6 gcells,0,16331
+2026-12-24-derivative-floorplan run 1 (354 rows; frozen-order regions; 16 taps),global route,+10.8,0.0,+10.9,3 gcells,,
+2026-12-24-derivative-floorplan run 2 (358 rows; clear boxes; 32 taps),global route,+35.0,0.0,+12.6,8 gcells,,
+2026-12-24-derivative-floorplan run 3 (response side over the deskew unit),routed,+34.5,0.0,+11.6,1 gcell,0,
+2026-12-24-derivative-floorplan run 4 (strip under the response SRAMs; root repeaters),global route,+44.1,0.0,+12.8,1 gcell,,
+2026-12-24-derivative-floorplan run 5 (tap tolerance 20 ps),routed,+77.0,0.0,+9.2,2 gcells,0,
+2026-12-24-derivative-floorplan run 6 (run 5 with the strip; branches at 105 um),global route,+22.1,0.0,+9.7,4 gcells,,
+2026-12-24-derivative-floorplan run 7 (run 5; branches at 105 um),routed,+26.7,0.0,+8.3,2 gcells,0,
+2026-12-24-derivative-floorplan run 8 (run 7 without the SRAM gap),global route,+15.6,0.0,+12.9,4 gcells,,
+2026-12-24-derivative-floorplan run 9 (SLVT branch stages; gate copies for two flops),routed,+33.2,0.0,+10.9,1 gcell,0,
+2026-12-24-derivative-floorplan run 10 (branch stage at half a stage of lead),routed,+72.4,0.0,+10.3,0 gcells,0,20149
+2026-12-24-derivative-signoff run 10 whole sign-off (working build),sign-off FAIL (hold capture FF; record),+85.2,0.0,-3.6 (capture FF),0 gcells,0,20149
+2026-12-24-derivative-signoff run 11 (commit 418a4fe; capture hold of host inputs),sign-off slack only PASS,+85.2,0.0,+1.0 (capture FF),0 gcells,0,

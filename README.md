@@ -7,6 +7,8 @@ The block is one flat level, `kyoton_spa`, in ASAP7 at 1.35 GHz at the SS corner
 Release 1.0 is built from commit ed41773 (tag `v1.0`), whose release notes give its hand-off files with their checksums, and `git checkout v1.0 && make` rebuilds its database byte for byte.
 Release 1.1 adds the read-only register `LINK_ERRORS` (link error counters) as a functional ECO on that database: the patch in `eco/` goes onto a copy of the sources, and `make eco` edits the routed 1.0 database into the ECO's layout (see the ECO plan).
 `make` on this commit still builds the 1.0 database first, and the ECO stops if its checksum differs from release 1.0's; `make signoff` builds the 1.0 database, the ECO and the hand-off views of release 1.1, whose release notes give their checksums.
+The sign-off command's lock check compares the project with the locked limits of both levels, so a clean checkout of `v1.0` or `v1.1`, which holds only the limits of `kyoton_spa`, fails that check until `signoff/kyoton_spa_128.limits.toml` is copied into it from this commit; the rebuild itself needs nothing more.
+Release 2.0 adds a second level, the full-rate derivative `kyoton_spa_128`: release 1.1's function at the planned 128 tracker entries, on a deeper strip, built beside the 1.x line from the same commit (`make derivative-signoff`; see Full-rate derivative in the specification and the derivative's section below).
 
 ![Layout of release 1.1, the ECO's routed layout (commit 50ef682), cells coloured by unit: SRAMs grey along the north edge; host interface purple, request side blue, tracker yellow, deskew orange, response side green, transmitter red, lane slots teal along the south edge](runs/layout_eco.png)
 
@@ -54,19 +56,49 @@ Release 1.0's own figures are in its release notes at tag `v1.0`.
 
 What is open stands in `signoff/pending` and in the records under `runs/`.
 
+## Full-rate derivative `kyoton_spa_128`
+
+![Layout of the derivative, routed, cells coloured by unit as above: the tracker (yellow) at the centre-west, the response side (green and purple) under its SRAMs over the deskew unit (orange), the transmitter (red) at the east end](runs/layout_128.png)
+
+The derivative keeps the host stream full: 128 tracker entries against the 1.x line's 32, on a strip 8.1 um deeper whose north edge is the transactor fabric's boundary on the chip that carries it.
+Its sources are a layer over the 1.1 sources, its outline, regions, spare cells and clock trunk come from `flow/settings_128.tcl` over the frozen settings, and its hand-off names the cell `kyoton_spa_128`.
+**Status: the derivative is not signed off yet.** Its first whole sign-off run (working build, layout of run 10) gave SIGNOFF FAIL with 27 checks passing: hold in capture mode at FF missed by 3.6 ps on 12 host request inputs, and the record check found no row of `runs/signoff.csv` for it, since no run has been recorded. The layout now built from this commit (run 11) repairs those inputs with more margin and passes sign-off's slack check alone and every project check, but a whole recorded run, the release bars and tag `v2.0` are still to come (record: sign-off of the derivative, first run).
+
+Figures are from the derivative's sign-off run on run 10 and, where marked, from run 11, the layout of this commit (records: floorplan of the derivative, sign-off of the derivative).
+
+| target | specification | measured | check |
+|---|---|---|---|
+| read throughput, workload | at least 110 lines/us | 123.7 lines/us; 0.93 issues a cycle after a long stall | sign-off bench, `+test=workload` |
+| bench, gate simulation | all pass | 26 of 26 items; 24 of 24 gate simulations | sign-off bench, gatesim |
+| coverage, mutants | sign-off bars | 100 % lines; 96.7 % of mutants, 85 % in control (the four 1.x survivors) | sign-off coverage, mutants |
+| outline | die at most 56,000 um2, 60 % start, 1.x width and pins | 544.32 x 98.82 um (53,790 um2), 59.9 % at synthesis, 1,103 pins at their 1.1 places | sign-off goals; `make derivative-check-pins` |
+| cells | about 100,000 placed (estimate) | 84,191 synthesized, 104,097 placed, of which 1,024 spare cells | sign-off size |
+| setup | no negative slack | +85.2 ps at SS in func (run 11) | sign-off slack |
+| hold at FF | no negative slack; release 1.0 kept +10.4 ps in func and +11.2 ps in shift and capture | run 11: func +7.5, shift +7.5, capture +1.0 ps; run 10: capture **-3.6 ps** | sign-off slack |
+| clocks | 380 ps and 60 ps in each domain and mode | `core_clk` 303.1 to 356.5 ps; `scan_clk` in shift and capture 323.0 to 376.4 ps (53.4 ps) (run 11) | `make derivative-check-clocks` |
+| global route overflow, router markers | none | 0 gcells, 0 markers (run 11) | `make derivative-check-route` |
+| static IR drop, power | 3 % per rail | 1.36 %; 301.7 mW (estimate) | sign-off ir, power |
+| SLVT share | at most 25 % | 11.8 % | `make derivative-check-slvt` |
+| Gray pointer buses | 100 ps spread, 600 ps delay | 22 pass; worst 302.2 ps delay, 32.2 ps spread (run 10) | `make derivative-check-gray` |
+| scan chains | 16, balanced | 16 of 2,059 to 2,060 flops | `make derivative-check-scan` |
+| equivalence, DRC, LVS | proved, clean | routed netlist equal to its RTL; DRC and LVS pass (run 10) | sign-off equiv, rtl, drc, lvs; `make derivative-check-equivalence` |
+
 ## Open items
 
 - The global route of the ECO's layout ends with 6 gcells one track over their adjusted capacity, in the middle band on nets that the ECO did not touch; release 1.0 left 4 after five attempts (records: closure at 32 tracker entries, link error counters ECO). The detailed route leaves no marker.
 - Four mutants survive the top-level bench: the host request FIFO's `wr_open_next` inverted, the response buffer's `push_a_valid` stuck at 1, a lane's `word_valid` reset value inverted, and a lane buffer's `wr_stop_req` stuck at 1 in its clear. None changes what the ports show; unit benches catch the first, third and fourth on their internal signals, and the second is equivalent within the block (verification plan, mutants).
 - Saturation of `LINK_ERRORS` is tested by the counters' unit bench only. A top-level run that saturates both halves took about an hour a run in gate simulation, so no bench that the mutant check runs catches a mutant of the saturation (design review case L4).
-- The issue rate after a stall (design review case R12) can be told only at 128 entries.
+- The issue rate after a stall (design review case R12) can be told only at 128 entries: the derivative's bench measures 0.93 issues a cycle after a long stall clears; the 1.x line does not measure it.
+- The derivative has no whole recorded sign-off run yet, so the record check fails and neither `--release` nor tag `v2.0` has been run; its hold at FF (+7.5, +7.5 and +1.0 ps in func, shift and capture) is below release 1.0's margins, which a wider shift margin could only buy with about 19,000 more hold buffers.
+- The derivative's hand-off views, integration notes (`doc/integration_128.rst` is not written yet) and release notes of 2.0 wait for that run.
+- CI with the derivative took 74 min 47 s in a clean-checkout trial (commit ce4f4b5, empty environment) while a sign-off run shared the machine; no trial with the machine to itself has been made, and the rows are now ordered so that the derivative's flow starts as soon as the 1.x flow ends.
 - The sign-off command records a `clock_skew_ns` figure of 74.0 ps without a limit, and its help does not say how it is measured; the specification's 60 ps is held per domain by the project's clock check.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs, side by side where they are independent, with a tally at the end (the test command; the flow runs through detailed routing and the GDS); with the ECO and its checks, the CI of commit cae8e03 passed on a clean checkout in 40 min 38 s, and a clean-checkout trial of commit 75506d9 with an empty environment, held to seven cores while a sign-off run shared the machine, passed all 41 checks in 71 min 56 s |
+| `make test` | the checks that CI runs, side by side where they are independent, with a tally at the end (the test command; the flow runs through detailed routing and the GDS); with the ECO and its checks, the CI of commit cae8e03 passed on a clean checkout in 40 min 38 s, and a clean-checkout trial of commit 75506d9 with an empty environment, held to seven cores while a sign-off run shared the machine, passed all 41 checks in 71 min 56 s; with the derivative's 17 checks, a clean-checkout trial of commit ce4f4b5 with an empty environment passed all 58 in 74 min 47 s while a sign-off run shared the machine |
 | `make` | the flow from synthesis to the routed GDS, the pictures and the hand-off views in `build/flow/handoff/` (GDS, LEF, netlist, SPEF and timing models at SS and FF, constraints of each mode, each read back alone, and a manifest of checksums), of which the views take about five minutes |
 | `make check-chip-top` | two blocks at a small chip top, read from the hand-off's LEF and timing models at SS and FF and timed against the port budgets, and held to the block's own timing of its ports within 2 ps (outside CI, about half a minute); `check-chip-top-bad` and `check-chip-top-model-bad` show it rejecting a top without budgets and a model that reads faster |
 | `make views LAYOUT_FROM=build/eco` | the hand-off views of a routed layout in another folder (`final.odb`, `final.def`, `final.gds`), taken as it stands and written into its `handoff/` without running the flow; `check-chip-top`, `check-handoff-sdc-bad`, `check-clocks`, `check-clocks-bad` and `release-notes` take the same variable |
@@ -78,6 +110,12 @@ What is open stands in `signoff/pending` and in the records under `runs/`.
 | `make eco-checks` | the project's checks on the ECO's layout and patched RTL: route, clocks in func, shift and capture, scan shift, four-state start, SLVT, Gray buses, equivalence, floorplan |
 | `make signoff` | the base flow and the ECO, the hand-off views of the ECO's layout, every check of the sign-off command on the ECO's configuration (`signoff/kyoton_spa_eco.toml`) and the project's checks on the ECO's layout (outside CI); `RECORD=--record` renews `runs/signoff.csv` |
 | `make release` | the sign-off command's release bars on the ECO's configuration |
+| `make derivative-flow-ci` | the derivative's flow through detailed routing, fill and its GDS, with the floorplan check (CI), in `build/kyoton_spa_128` |
+| `make derivative-checks` | the project's checks on the derivative's routed layout: route, clocks in three modes, scan shift, SLVT, Gray buses, equivalence with its RTL, floorplan, four-state start, pins against the 1.x layout and spare cells against their list |
+| `make derivative-signoff` | the derivative's layout, its named copy and hand-off views (cell `kyoton_spa_128`), the sign-off command on `signoff/kyoton_spa_128.toml` and the project's checks (outside CI); `RECORD=--record` renews `runs/signoff.csv` |
+| `make derivative-release` | the release bars on the derivative's configuration |
+| `make derivative-integration-notes` | the derivative's pin table, outline, clock arrivals and spare cell table for its integration notes |
+| `make derivative-X` | any target X of the base flow or its checks on the derivative (`derivative-place`, `derivative-check-clocks`, ...); `derivative-handoff-X` on its named layout and hand-off |
 | `make cell-classes` | the routed layout's placed cells by class, with the hold cells that each mode's repair added |
 
 The project needs the machine's sign-off command, `signoff`, which is the project's sign-off: only its verdict SIGNOFF PASS signs the block off.
