@@ -23,6 +23,7 @@ rtl/spa_host_request.sv
 rtl/spa_host_response.sv
 rtl/spa_lane_rx.sv
 rtl/spa_lane_tx.sv
+rtl/spa_link_errors.sv
 rtl/spa_request_engine.sv
 rtl/spa_response.sv
 rtl/spa_response_buffer.sv

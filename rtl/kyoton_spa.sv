@@ -217,6 +217,7 @@ module kyoton_spa #(
   logic [6:0]   expected_seq;
   logic         send_retry;
   logic         in_sync;
+  logic         crc_failed;
 
   spa_deskew u_deskew (
     .core_clk       (core_clock),
@@ -236,7 +237,8 @@ module kyoton_spa #(
     .rx_init_valid  (rx_init_valid),
     .expected_seq   (expected_seq),
     .send_retry     (send_retry),
-    .in_sync        (in_sync)
+    .in_sync        (in_sync),
+    .crc_failed     (crc_failed)
   );
 
   // TRANSMITTER
@@ -247,6 +249,7 @@ module kyoton_spa #(
   logic [2:0]   cmp_credit_count;
   logic [15:0]  cfg_quiet_cycles;
   logic [4:0]   cfg_cmp_credits;
+  logic         replay_started;
 
   spa_transmitter u_tx (
     .core_clk         (core_clock),
@@ -268,6 +271,7 @@ module kyoton_spa #(
     .link_init        (link_init),
     .link_active      (link_active),
     .quiet            (quiet),
+    .replay_started   (replay_started),
     .tx_clk           (tx_clock),
     .tx_rst           (tx_rst),
     .lane_take        (tx_lane_take),
@@ -393,6 +397,8 @@ module kyoton_spa #(
     .link_active      (link_active),
     .quiet            (quiet),
     .protocol_error   (protocol_error),
+    .crc_failed       (crc_failed),
+    .replay_started   (replay_started),
     .cfg_quiet_cycles (cfg_quiet_cycles),
     .cfg_cmp_credits  (cfg_cmp_credits)
   );

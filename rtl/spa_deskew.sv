@@ -17,7 +17,8 @@ module spa_deskew (
   output logic         rx_init_valid,
   output logic [6:0]   expected_seq,
   output logic         send_retry,
-  output logic         in_sync
+  output logic         in_sync,
+  output logic         crc_failed
 );
 
   // The deskew FIFOs never push back: a lane that runs 16 words ahead is
@@ -171,7 +172,8 @@ module spa_deskew (
     .rx_retry_seq   (rx_retry_seq),
     .rx_init_valid  (rx_init_valid),
     .expected_seq   (expected_seq),
-    .send_retry     (send_retry)
+    .send_retry     (send_retry),
+    .crc_failed     (crc_failed)
   );
 
 endmodule

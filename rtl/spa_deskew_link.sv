@@ -16,7 +16,8 @@ module spa_deskew_link (
   output logic [6:0]   rx_retry_seq,
   output logic         rx_init_valid,
   output logic [6:0]   expected_seq,
-  output logic         send_retry
+  output logic         send_retry,
+  output logic         crc_failed      // a checked flit failed its CRC, in any link state
 );
 
   localparam logic [1:0] KIND_PROTOCOL = 2'd1;
@@ -75,6 +76,7 @@ module spa_deskew_link (
       rx_retry_valid <= 1'b0;
       rx_init_valid <= 1'b0;
       send_retry <= 1'b0;
+      crc_failed <= 1'b0;
     end
     else begin
       in_sync_q <= in_sync;
@@ -98,6 +100,7 @@ module spa_deskew_link (
       rx_retry_valid <= good & active & (kind == KIND_RETRY);
       rx_init_valid <= good & link_init & (kind == KIND_INIT);
       send_retry <= retry_wanted;
+      crc_failed <= check_valid & ~flush & ~check_good;
     end
   end
 

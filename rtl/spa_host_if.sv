@@ -32,6 +32,8 @@ module spa_host_if (
   input  logic         link_active,
   input  logic         quiet,
   input  logic         protocol_error,
+  input  logic         crc_failed,
+  input  logic         replay_started,
   output logic [15:0]  cfg_quiet_cycles,
   output logic [4:0]   cfg_cmp_credits
 );
@@ -117,6 +119,9 @@ module spa_host_if (
   logic [11:0] status_emu;
   logic [15:0] quiet_cycles_emu;
   logic [4:0]  cmp_credits_emu;
+  logic        link_errors_request;
+  logic        link_errors_ack;
+  logic [31:0] link_errors_snapshot;
 
   assign core_reset_seen = req_emu_peer_reset | rsp_emu_peer_reset;
   assign fifos_open = req_emu_open & rsp_emu_open;
@@ -154,22 +159,25 @@ module spa_host_if (
   );
 
   spa_host_registers u_registers (
-    .clk              (emu_clk),
-    .rst              (emu_rst),
-    .cfg_valid        (cfg_valid),
-    .cfg_ready        (cfg_ready),
-    .cfg_write        (cfg_write),
-    .cfg_tag          (cfg_tag),
-    .cfg_index        (cfg_index),
-    .cfg_value        (cfg_value),
-    .core_status      (status_emu),
-    .host_error_set   (request_error),
-    .answer_valid     (answer_valid),
-    .answer_hdr       (answer_hdr),
-    .answer_data      (answer_data),
-    .answer_taken     (answer_taken),
-    .quiet_cycles     (quiet_cycles_emu),
-    .cmp_credits_used (cmp_credits_emu)
+    .clk                  (emu_clk),
+    .rst                  (emu_rst),
+    .cfg_valid            (cfg_valid),
+    .cfg_ready            (cfg_ready),
+    .cfg_write            (cfg_write),
+    .cfg_tag              (cfg_tag),
+    .cfg_index            (cfg_index),
+    .cfg_value            (cfg_value),
+    .core_status          (status_emu),
+    .host_error_set       (request_error),
+    .answer_valid         (answer_valid),
+    .answer_hdr           (answer_hdr),
+    .answer_data          (answer_data),
+    .answer_taken         (answer_taken),
+    .quiet_cycles         (quiet_cycles_emu),
+    .cmp_credits_used     (cmp_credits_emu),
+    .link_errors_request  (link_errors_request),
+    .link_errors_ack      (link_errors_ack),
+    .link_errors_snapshot (link_errors_snapshot)
   );
 
   spa_host_response u_response (
@@ -214,6 +222,25 @@ module spa_host_if (
     .clk (core_clk),
     .d   ({quiet_cycles_emu, cmp_credits_emu}),
     .q   ({cfg_quiet_cycles, cfg_cmp_credits})
+  );
+
+  // LINK ERRORS
+  logic link_errors_seen;
+
+  spa_link_errors u_link_errors (
+    .core_clk       (core_clk),
+    .core_rst       (core_rst),
+    .crc_failed     (crc_failed),
+    .replay_started (replay_started),
+    .request        (link_errors_request),
+    .request_seen   (link_errors_seen),
+    .snapshot       (link_errors_snapshot)
+  );
+
+  spa_sync u_sync_link_errors_ack (
+    .clk (emu_clk),
+    .d   (link_errors_seen),
+    .q   (link_errors_ack)
   );
 
   // CORE SIDE REQUEST REGISTER

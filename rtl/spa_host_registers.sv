@@ -19,7 +19,11 @@ module spa_host_registers (
   input  logic        answer_taken,
 
   output logic [15:0] quiet_cycles,
-  output logic [4:0]  cmp_credits_used
+  output logic [4:0]  cmp_credits_used,
+
+  output logic        link_errors_request,
+  input  logic        link_errors_ack,        // synchronized
+  input  logic [31:0] link_errors_snapshot    // core_clk domain, stable while the acknowledge is high
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4B59_5341;
@@ -30,6 +34,7 @@ module spa_host_registers (
   localparam logic [15:0] INDEX_STATUS = 16'h0002;
   localparam logic [15:0] INDEX_QUIET_CYCLES = 16'h0003;
   localparam logic [15:0] INDEX_CMP_CREDITS = 16'h0004;
+  localparam logic [15:0] INDEX_LINK_ERRORS = 16'h0005;
 
   // REGISTERS
   logic [31:0] scratch;
@@ -37,8 +42,9 @@ module spa_host_registers (
   logic        host_error;
   logic [31:0] status;
   logic        take;
+  logic        link_errors_pending;
 
-  assign cfg_ready = ~answer_valid;
+  assign cfg_ready = ~answer_valid & ~link_errors_pending;
   assign take = cfg_valid & cfg_ready;
   // A header that ends a partial write sets host_error and already reads it.
   assign status = {19'd0, core_status[11], host_error | host_error_set, core_status[10:0]};
@@ -107,17 +113,48 @@ module spa_host_registers (
         read_value = {27'd0, cmp_credits};
         written_value = {27'd0, cfg_value[4:0]};
       end
+      INDEX_LINK_ERRORS: begin
+        read_value = '0;
+      end
       default: begin
         known = 1'b0;
       end
     endcase
   end
 
+  // LINK_ERRORS READ
+  // The read holds the answer until the snapshot has crossed from the core. A new request waits
+  // for the acknowledge of the last one to fall, which also covers an emu reset in mid-read.
+  logic link_errors_read;
+  logic link_errors_done;
+
+  assign link_errors_read = take & ~cfg_write & (cfg_index == INDEX_LINK_ERRORS);
+  assign link_errors_done = link_errors_pending & link_errors_request & link_errors_ack;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_errors_pending <= 1'b0;
+      link_errors_request <= 1'b0;
+    end
+    else if (link_errors_done) begin
+      link_errors_pending <= 1'b0;
+      link_errors_request <= 1'b0;
+    end
+    else begin
+      if (link_errors_read) begin
+        link_errors_pending <= 1'b1;
+      end
+      if (link_errors_pending && !link_errors_request && !link_errors_ack) begin
+        link_errors_request <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       answer_valid <= 1'b0;
     end
-    else if (take) begin
+    else if ((take && !link_errors_read) || link_errors_done) begin
       answer_valid <= 1'b1;
     end
     else if (answer_taken) begin
@@ -136,6 +173,9 @@ module spa_host_registers (
         answer_hdr <= {4'd0, cfg_tag, OPCODE_CFG_DATA};
         answer_data <= cfg_write ? written_value : read_value;
       end
+    end
+    else if (link_errors_done) begin
+      answer_data <= link_errors_snapshot;
     end
   end
 

@@ -27,6 +27,7 @@ module spa_transmitter (
   output logic         link_init,
   output logic         link_active,
   output logic         quiet,
+  output logic         replay_started,
 
   // TRANSMIT CLOCK SIDE
   input  logic         tx_clk,
@@ -105,7 +106,8 @@ module spa_transmitter (
     .flit_take        (flit_take),
     .flit_done        (flit_done),
     .out_valid        (flit_valid),
-    .out_flit         (flit)
+    .out_flit         (flit),
+    .replay_started   (replay_started)
   );
 
   // FLITS INTO WORDS

@@ -30,7 +30,10 @@ module spa_tx_link (
   input  logic         flit_take,
   input  logic         flit_done,
   output logic         out_valid,
-  output logic [543:0] out_flit
+  output logic [543:0] out_flit,
+
+  // LINK ERRORS
+  output logic         replay_started
 );
 
   localparam logic [1:0] KIND_NULL = 2'd0;
@@ -176,6 +179,7 @@ module spa_tx_link (
       replay_active <= 1'b0;
       replay_pointer <= '0;
       replay_timer <= '0;
+      replay_started <= 1'b0;
     end
     else begin
       // The flag lags a cycle, which the gap after every choice covers.
@@ -224,6 +228,9 @@ module spa_tx_link (
       else begin
         replay_timer <= replay_timer + 10'd1;
       end
+
+      // A RETRY and an expiry in one cycle start one replay.
+      replay_started <= ~link_init & (retry_accepted | timer_expired);
     end
   end
 

@@ -100,6 +100,9 @@ module kyoton_spa_tb #(
   bit bench_ready = 0;
   string test = "workload";
   real watchdog_ns = 30000.0;
+  int early_lane;                                  // lanes sent first and last in skew_ppm and replay
+  int late_lane;
+  int sync_loss_count = 0;
 
   // CLOCK ENGINE
   // One process makes every clock edge, so that each port is driven after its own falling edge
@@ -331,6 +334,7 @@ module kyoton_spa_tb #(
     emu_rst_n = 1;
     wait_ns(rng_real(1.0, 5.0));
     core_rst_n = 1;
+    model.link.core_reset_ended(now_ns);
     host.core_reset_ended(0.0);
     ports_live = 1;
     wait_link(5000.0);
@@ -374,11 +378,13 @@ module kyoton_spa_tb #(
       wait_ns(1.0);
     core_rst_n = 0;
     core_fall_ns = now_ns;
+    model.link.core_reset(now_ns);
     partner.strict_resume_ns = 1.0e30;
     host.core_reset_started();
     note($sformatf("core reset for %0.1f ns", length_ns));
     wait_ns(length_ns);
     core_rst_n = 1;
+    model.link.core_reset_ended(now_ns);
     host.core_reset_ended(core_fall_ns + CROSS_GRACE_NS);
     partner.strict_resume_ns = now_ns + 500.0;
   endtask
@@ -437,6 +443,7 @@ module kyoton_spa_tb #(
       wait_ns(0.5);
     rx_rst_n[lane] = 0;
     fall_ns = now_ns;
+    lane_disturbed(fall_ns, fall_ns + length_ns, 0);
     note($sformatf("rx reset of lane %0d for %0.1f ns at word %0d", lane, length_ns, word));
     model.expect_status_low(32'h100 | (32'h1 << lane), fall_ns + 30.0, fall_ns + length_ns);
     if (length_ns > 40.0) begin
@@ -454,6 +461,7 @@ module kyoton_spa_tb #(
   task automatic lane_noise(int lane, int words);
     int retries = partner.retries_received;
     note($sformatf("noise on lane %0d for %0d words", lane, words));
+    lane_disturbed(now_ns, now_ns + real'(words), 1);
     partner.encoder[lane].garbage_words = words;
     wait_ns(real'(words));
     add_access();
@@ -471,6 +479,7 @@ module kyoton_spa_tb #(
     while (partner.encoder[lane].break_ns < 0.0)
       wait_ns(1.0);
     relock_ns = partner.encoder[lane].break_ns + partner.encoder[lane].break_words * 0.999;
+    lane_disturbed(partner.encoder[lane].break_ns - 20.0, relock_ns, 1);
     note($sformatf("lane %0d loses lock ahead of a SKP ordered set, next EIEOS at %0.1f ns", lane, relock_ns));
     model.expect_status_low(32'h100 | (32'h1 << lane), partner.encoder[lane].break_ns + 30.0, relock_ns);
     wait_ns(partner.encoder[lane].break_ns + 24.0 - now_ns);
@@ -478,6 +487,16 @@ module kyoton_spa_tb #(
     add_access();
     wait_retry(retries, $sformatf("lane %0d losing lock", lane));
   endtask
+
+  // A RETRY from the partner may find the receive path out of sync until 600 ns after the lane is
+  // back. The interface does not say whether the payload of a block with a bad header, taken while
+  // the lane is still locked, reaches the flits, so after noise or a broken lock the CRC half has
+  // no upper bound.
+  function automatic void lane_disturbed(real from_ns, real until_ns, bit bad_headers);
+    if (bad_headers)
+      model.link.open_half(0, from_ns);
+    model.link.unsure(from_ns - 100.0, until_ns + 600.0);
+  endfunction
 
   // A write and a read of one line, shown to the block as soon as the host can.
   function automatic void add_access();
@@ -491,6 +510,126 @@ module kyoton_spa_tb #(
     for (int k = 0; k < count; k++)
       host.pool.push_back(addr_t'(rng64()));
   endfunction
+
+  // PIN TIMES
+  // Every lane has the same receiver, so a lane word reaches deskew a fixed delay after the rising
+  // edge of its lane clock that samples the word's last bit, and a deskewed word that delay after
+  // this edge on the lane that sends the word last. The bench knows these edges exactly and the
+  // delay not at all, so what it places by them holds for every delay.
+  function automatic real lane_sample_ns(int lane, longint bit_index);
+    spa_tb_lane_encoder encoder = partner.encoder[lane];
+    int clock = RX + lane;
+    longint next_chunk = encoder.sent / 32 - (level[clock] ? 0 : 1);
+    longint rise = edges[clock] + (level[clock] ? 1 : 0) + 2 * (bit_index / 32 - next_chunk);
+    return real'(longint'($rtoi(phase_ps[clock] + real'(rise) * half_ps[clock] + 0.5))) / 1000.0;
+  endfunction
+
+  // The last bit of data word `word` of a schedule, with one more SKP block ahead of data block 16
+  // on lane `extra_lane` in it. Schedules up to this one must be planned.
+  function automatic longint word_end_bit(int lane, int schedule, int word, int extra_lane = -1);
+    spa_tb_lane_encoder encoder = partner.encoder[lane];
+    longint position = encoder.schedule_bits;
+    for (int other = encoder.started_schedule; other < schedule; other++)
+      position += 130 * (18 + partner.skp_blocks(lane, other));
+    for (int other = schedule; other < encoder.started_schedule; other++)
+      position -= 130 * (18 + partner.skp_blocks(lane, other));
+    position += 130 * (1 + partner.skp_blocks(lane, schedule) + word / 4) + 32 * (word % 4) + 33;
+    if (lane == extra_lane && word >= WORDS_PER_SCHEDULE - 4)
+      position += 130;
+    return position;
+  endfunction
+
+  function automatic real word_sampled_ns(int schedule, int word, int extra_lane = -1);
+    real latest = -1.0e30;
+    for (int lane = 0; lane < LANES; lane++) begin
+      real at = lane_sample_ns(lane, word_end_bit(lane, schedule, word, extra_lane));
+      if (at > latest)
+        latest = at;
+    end
+    return latest;
+  endfunction
+
+  // A flit is taken apart with the deskewed word that holds its last byte.
+  function automatic real flit_sampled_ns(longint flit);
+    int last_byte = FLIT_BYTES * int'(flit % FLITS_PER_SCHEDULE) + FLIT_BYTES - 1;
+    return word_sampled_ns(int'(flit / FLITS_PER_SCHEDULE), last_byte / 32);
+  endfunction
+
+  // Core cycles from the next rising edge of core_clk.
+  function automatic real core_cycles_to(real at_ns);
+    longint rise = edges[CORE] + (level[CORE] ? 1 : 0);
+    real rise_ns = real'(longint'($rtoi(phase_ps[CORE] + real'(rise) * half_ps[CORE] + 0.5))) / 1000.0;
+    return (at_ns - rise_ns) * 500.0 / half_ps[CORE];
+  endfunction
+
+  // LINK_ERRORS
+  function automatic void read_link_errors(int count);
+    for (int k = 0; k < count; k++)
+      host.add_config(HOST_CFG_RD, 16'h0005, 32'h0, 1);
+  endfunction
+
+  // Bad flits and RETRY flits from the partner, each followed by 2 to 12 ordinary flits.
+  function automatic void link_events(int crc, int retries);
+    for (int k = 0; k < crc || k < retries; k++) begin
+      if (k < crc)
+        partner.forced.push_back(FORCE_CRC);
+      if (k < retries)
+        partner.forced.push_back(FORCE_RETRY);
+      repeat (rng_range(2, 12))
+        partner.forced.push_back(FORCE_NONE);
+    end
+  endfunction
+
+  task automatic wait_forced();
+    while (partner.forced.size() > 0 && $realtime < watchdog_ns)
+      wait_ns(5.0);
+  endtask
+
+  task automatic wait_link_reads(int count);
+    int start = model.link.reads_taken;
+    while (model.link.reads_taken < start + count && $realtime < watchdog_ns)
+      wait_ns(1.0);
+  endtask
+
+  // With nothing in flight the read must give both counts exactly.
+  task automatic check_link_errors(string what);
+    wait_ns(200.0);
+    host.add_config(HOST_CFG_RD, 16'h0005, 32'h0);
+    drain(2000.0);
+    note($sformatf("LINK_ERRORS %h after %s", model.link.last_value, what));
+    if (!model.link.last_exact)
+      fail($sformatf("LINK_ERRORS after %s: the count was not certain at the read", what));
+  endtask
+
+  // The same while other traffic runs, waiting for the answer to this read by its tag.
+  task automatic check_link_errors_now(string what);
+    logic [7:0] tag;
+    int checked;
+    real start;
+    wait_ns(200.0);
+    tag = 8'(host.config_tag);
+    checked = model.link.reads_checked;
+    start = $realtime;
+    host.add_config(HOST_CFG_RD, 16'h0005, 32'h0, 1);
+    while ((model.link.reads_checked == checked || model.link.last_tag != tag) && $realtime - start < 1000.0)
+      wait_ns(5.0);
+    note($sformatf("LINK_ERRORS %h after %s", model.link.last_value, what));
+    if (!model.link.last_exact)
+      fail($sformatf("LINK_ERRORS after %s: the count was not certain at the read", what));
+  endtask
+
+  task automatic final_link_read();
+    wait_ns(200.0);
+    host.add_config(HOST_CFG_RD, 16'h0005, 32'h0);
+    drain(2000.0);
+    $display("FIGURE link_errors_crc %0d", model.link.last_value[15:0]);
+    $display("FIGURE link_errors_replays %0d", model.link.last_value[31:16]);
+    if (!model.link.last_exact)
+      note("the last LINK_ERRORS read was held to bounds, the count being uncertain");
+    note($sformatf("LINK_ERRORS: %0d reads checked, %0d answered after a core reset (%0d of them zero), %0d shown through a core reset",
+                   model.link.reads_checked, model.link.reads_across_reset, model.link.zero_after_reset,
+                   host.link_reads_held));
+  endtask
 
   task automatic final_checks();
     model.check_drained();
@@ -673,10 +812,13 @@ module kyoton_spa_tb #(
     int step = (TRACKER_ENTRIES + 25) / 26;
     for (int round = 0; ; round++) begin
       int writes = (round < 3) ? 4 * round + 3 : late_writes;
-      int add = (round < 3) ? 0 : (round == 3) ? rng_below(step) : step;
-      addr_t stall_line = addr_t'(rng64());
+      int add = (round < 3) ? 0 : step;
+      addr_t stall_line;
       addr_t write_lines[$];
       real start;
+      if (round == 3)
+        add = rng_below(step);
+      stall_line = addr_t'(rng64());
       if (fillers + add + writes + behind > TRACKER_ENTRIES)
         break;
       fillers += add;
@@ -794,7 +936,11 @@ module kyoton_spa_tb #(
       fail($sformatf("only %0d bursts of 16 completions were sent", partner.bursts));
   endtask
 
+  // Runs with the lane skew and clocks of skew_ppm. Every bad flit and every RETRY that the
+  // partner sends, and every replay that it sees the block start on its own, is an event for
+  // LINK_ERRORS, which must give both counts exactly whenever traffic is quiet.
   task automatic test_replay();
+    partner.skp_extra_per_mille = 500;
     partner.crc_error_per_mille = 20;
     partner.lost_per_mille = 10;
     partner.rx_error_per_mille = 20;
@@ -802,13 +948,322 @@ module kyoton_spa_tb #(
     partner.latency_max_ns = 300.0;
     fresh_lines(16);
     host.pool_per_mille = 200;
+    host.link_read_per_mille = 40;
     host.requests_left = 200;
     host.enabled = 1;
     startup();
+    wait_ns(1500.0);
+    note("lane clocks move from -300 ppm to +300 ppm");
+    set_lane_period(1000.3);
     drain(8000.0);
     if (partner.retries_received == 0 || partner.retries_sent == 0)
       fail($sformatf("replay not exercised: %0d RETRY received, %0d sent",
                      partner.retries_received, partner.retries_sent));
+    partner.crc_error_per_mille = 0;
+    partner.lost_per_mille = 0;
+    partner.rx_error_per_mille = 0;
+    check_link_errors("random errors");
+
+    note("acknowledges withheld");
+    withhold_acks(2);
+    check_link_errors("timer replays");
+
+    note("both halves brought to 0x00F0");
+    preload_link_errors(16'h00F0);
+    check_link_errors("the preload");
+
+    note("back-to-back reads while both halves pass 0x00FF");
+    carry_storm(32, 10);
+    check_link_errors("the reads across the carry");
+
+    note("bad flits around a loss of sync on a lone SKP marker");
+    sync_losses(16);
+    check_link_errors("the losses of sync");
+
+    $display("FIGURE crc_injected %0d", partner.crc_injected);
+    $display("FIGURE retries_from_partner %0d", partner.retries_sent + partner.retries_forced);
+    $display("FIGURE block_replays_seen %0d", partner.block_replays);
+    $display("FIGURE block_timer_replays %0d", partner.block_timer_replays);
+    $display("FIGURE ack_wait_max_ns %0.0f", partner.ack_wait_max_ns);
+    $display("FIGURE link_reads %0d", model.link.reads_checked);
+    $display("FIGURE sync_losses_under_check %0d", sync_loss_count);
+    $display("FIGURE link_events_crc %0d", model.link.current().count(0, 1));
+    $display("FIGURE link_events_replays %0d", model.link.current().count(1, 1));
+    $display("FIGURE link_reads_crc_below_carry %0d", model.link.near_carry[0][0]);
+    $display("FIGURE link_reads_crc_above_carry %0d", model.link.near_carry[0][1]);
+    $display("FIGURE link_reads_replays_below_carry %0d", model.link.near_carry[1][0]);
+    $display("FIGURE link_reads_replays_above_carry %0d", model.link.near_carry[1][1]);
+    for (int half = 0; half < 2; half++)
+      if (model.link.near_carry[half][0] == 0 || model.link.near_carry[half][1] == 0)
+        fail($sformatf("no LINK_ERRORS read showed bits %0d:%0d both below and above the carry into bit 8",
+                       16 * half + 15, 16 * half));
+  endtask
+
+  // Core cycles from deskewed word 63 to word 64 for a receive delay of step / 1000 core cycles.
+  function automatic int words_apart(real cycle_63, real cycle_64, int step);
+    real delay = real'(step) / 1000.0;
+    return int'($ceil(cycle_64 + delay) - $ceil(cycle_63 + delay));
+  endfunction
+
+  // LOSS OF SYNC DURING A CHECK
+  // A SKP ordered set ahead of data block 16 on the early lane alone puts a lone marker on deskewed
+  // word 64, where the receive path loses sync. The early lane leads the late one by 160 bits, more
+  // than the SKP block, so words 63 and 64 still reach deskew one or two core cycles apart, and a
+  // schedule in which another lane spends a fifth word between them is passed over. Flit 29 ends on
+  // word 63, so its CRC result comes in the cycle of the loss of sync or is dropped just before.
+  // It and the cut-off flits 30 and 31 carry a bad CRC and must not count. Flit 28, also bad, is
+  // checked earlier and counts. The other lanes get an extra SKP block next and are level again.
+  // Which of one or two cycles apart the words come depends on core_clk's phase at word 63 and on
+  // the receive delay, which the bench does not know. A schedule is taken only while it adds a
+  // loss at a delay that still has fewer than two losses one cycle apart, or two cycles apart, so
+  // for every delay some losses put flit 29's result in the cycle of the loss.
+  task automatic sync_losses(int events);
+    int passed_over = 0;
+    int apart[1000][3];                              // losses with words 63 and 64 one or two cycles apart, by delay
+    int fewest[3] = '{0, 0, 0};
+    foreach (apart[step, gap])
+      apart[step][gap] = 0;
+    partner.skp_extra_per_mille = 0;
+    partner.skp_level = 1;
+    wait_ns(400.0);
+    while (sync_loss_count < events && $realtime < watchdog_ns) begin
+      spa_tb_lane_encoder early = partner.encoder[early_lane];
+      int schedule = early.schedule + 1;
+      longint first_flit = longint'(schedule) * FLITS_PER_SCHEDULE;
+      bit clear = 1;
+      bit started = 0;
+      real cycle_63;
+      real cycle_64;
+      bit helps = 0;
+      while (!started && $realtime < watchdog_ns) begin
+        started = 1;
+        for (int lane = 0; lane < LANES; lane++)
+          started &= partner.encoder[lane].started_schedule >= schedule;
+        if (!started)
+          wait_ns(1.0);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        spa_tb_lane_encoder encoder = partner.encoder[lane];
+        longint word_63_end = encoder.schedule_bits + 130 * (1 + encoder.schedule_skp + 16) - 1;
+        if (encoder.started_schedule != schedule) begin
+          fail($sformatf("lane %0d in schedule %0d while waiting for schedule %0d", lane, encoder.started_schedule, schedule));
+          return;
+        end
+        if (lane != early_lane && word_63_end % 32 >= 30)
+          clear = 0;
+      end
+      if (partner.encoder[late_lane].schedule_bits - early.schedule_bits != 160 || early.word >= WORDS_PER_SCHEDULE - 8
+          || partner.generated > first_flit + 28) begin
+        fail($sformatf("schedule %0d: the late lane %0d bits behind the early lane, early lane at word %0d, %0d flits built",
+                       schedule, partner.encoder[late_lane].schedule_bits - early.schedule_bits, early.word,
+                       partner.generated - first_flit));
+        return;
+      end
+      cycle_63 = core_cycles_to(word_sampled_ns(schedule, 63));
+      cycle_64 = core_cycles_to(word_sampled_ns(schedule, 64, early_lane));
+      for (int step = 0; step < 1000; step++) begin
+        int gap = words_apart(cycle_63, cycle_64, step);
+        helps |= gap <= 2 && apart[step][gap] == fewest[gap] && fewest[gap] < 2;
+      end
+      if (!helps && (fewest[1] < 2 || fewest[2] < 2))
+        clear = 0;
+      if (!clear) begin
+        passed_over++;
+        continue;
+      end
+      if (cycle_64 - cycle_63 >= 2.0) begin
+        fail($sformatf("schedule %0d: deskewed words 63 and 64 %0.2f core cycles apart", schedule, cycle_64 - cycle_63));
+        return;
+      end
+
+      fewest = '{0, events, events};
+      for (int step = 0; step < 1000; step++) begin
+        apart[step][words_apart(cycle_63, cycle_64, step)]++;
+        for (int gap = 1; gap <= 2; gap++)
+          if (apart[step][gap] < fewest[gap])
+            fewest[gap] = apart[step][gap];
+      end
+      early.early_skp_schedule = schedule;
+      partner.skp_extra[early_lane]++;
+      partner.placed_crc[first_flit + 28] = 1;
+      for (int flit = 29; flit < FLITS_PER_SCHEDULE; flit++)
+        partner.placed_crc[first_flit + flit] = 0;
+      while (early.schedule < schedule + 2 && $realtime < watchdog_ns)
+        wait_ns(5.0);
+      wait_ns(150.0);
+      sync_loss_count++;
+    end
+    partner.skp_level = 0;
+    note($sformatf("%0d losses of sync on a lone marker, %0d schedules passed over", sync_loss_count, passed_over));
+    note($sformatf("for every receive delay at least %0d of them bring word 64 one core cycle after word 63, and %0d two",
+                   fewest[1], fewest[2]));
+    $display("FIGURE sync_losses_one_cycle_fewest %0d", fewest[1]);
+    $display("FIGURE sync_losses_two_cycles_fewest %0d", fewest[2]);
+    if (sync_loss_count == events && (fewest[1] == 0 || fewest[2] == 0))
+      fail("some receive delay leaves no loss of sync one or two core cycles after the flit's last word");
+    drain(2000.0);
+  endtask
+
+  // Acknowledges held back make the block's 1024-cycle timer expire, then RETRY flits meet the
+  // expiries. The hold ends 300 ns after the last RETRY, far from the next expiry, so that no
+  // expiry meets an acknowledge.
+  task automatic withhold_acks(int expiries);
+    int start = partner.block_timer_replays;
+    int first = partner.block_timer_ns.size();
+    real start_ns = $realtime;
+    real interval;
+    partner.hold_ack();
+    for (int k = 0; k < 6; k++)
+      host.add_read(addr_t'(rng64()));
+    while (partner.block_timer_replays < start + expiries && $realtime - start_ns < 1000.0 * real'(expiries + 2))
+      wait_ns(5.0);
+    if (partner.block_timer_replays < start + expiries) begin
+      fail($sformatf("%0d timer replays from the block in %0.0f ns with acknowledges withheld",
+                     partner.block_timer_replays - start, $realtime - start_ns));
+    end else begin
+      real release_ns = partner.block_timer_ns[partner.block_timer_ns.size() - 1] + 300.0;
+      retry_at_expiry();
+      if (partner.last_retry_ns + 300.0 > release_ns)
+        release_ns = partner.last_retry_ns + 300.0;
+      wait_ns(release_ns - $realtime);
+      for (int k = first + 1; k < partner.block_timer_ns.size(); k++) begin
+        interval = (partner.block_timer_ns[k] - partner.block_timer_ns[k - 1]) / core_period_ns;
+        if (interval < 1000.0 || interval > 1064.0)
+          fail($sformatf("timer replays %0.0f core cycles apart", interval));
+      end
+      $display("FIGURE timer_replay_interval_cycles %0.0f", interval);
+    end
+    partner.ack_hold = 0;
+    drain(3000.0);
+  endtask
+
+  // RETRY IN THE CYCLE OF AN EXPIRY
+  // While acknowledges are withheld, a RETRY naming the held number starts a replay, which
+  // restarts the timer, so the next expiry comes 1024 core cycles after it. Each later RETRY of a
+  // chain goes on the last flit that reaches deskew less than 1024 core cycles after the one
+  // before, 1024 - u cycles after it. It lands in the core cycle of the expiry, or one cycle ahead
+  // when the receive delay leaves the RETRY before it within u of the end of its cycle, and never
+  // after it. A RETRY that lands a cycle ahead puts the next one 1 - u later in its cycle, so a
+  // run of links whose u add up to less than the links less one cannot all land ahead, and one
+  // meets its expiry whatever that delay (two links with u0 + u1 below 1, for example). A RETRY
+  // just after the last expiry restarts the timer while the bench looks for a chain with such a
+  // run, and another restarts it 900 cycles later if the first finds none. Every RETRY counts one
+  // replay, and no expiry counts apart from them.
+  localparam real RETRY_MARGIN = 0.003;              // core cycles, above the rounding of clock edges to 1 ps
+
+  // Whether the chain that reaches deskew at these core cycles has a run of links that cannot all
+  // land ahead of their expiries.
+  function automatic bit meets_expiry(real cycle[$]);
+    for (int first = 0; first + 2 < cycle.size(); first++)
+      for (int last = first + 1; last + 1 < cycle.size(); last++) begin
+        real short_of = 0.0;
+        for (int link = first; link <= last; link++)
+          short_of += 1024.0 - (cycle[link + 1] - cycle[link]);
+        if (short_of < real'(last - first) - real'(last - first + 1) * RETRY_MARGIN)
+          return 1;
+      end
+    return 0;
+  endfunction
+
+  task automatic retry_at_expiry();
+    longint restart = partner.generated + 8;
+    longint chosen[$];
+    real chosen_cycle[$];
+    int timer_replays = partner.block_timer_replays;
+    for (int attempt = 0; attempt < 3 && chosen.size() == 0; attempt++) begin
+      real restart_cycle = core_cycles_to(flit_sampled_ns(restart));
+      real chosen_end = 1.0e30;
+      partner.placed_retry[restart] = 1;
+      for (longint first = restart + 4; core_cycles_to(flit_sampled_ns(first)) - restart_cycle < 1000.0; first++) begin
+        longint flit[$];
+        real cycle[$];
+        flit.push_back(first);
+        cycle.push_back(core_cycles_to(flit_sampled_ns(first)));
+        for (int link = 0; link < 3; link++) begin
+          longint later = flit[link] + 250;
+          while (core_cycles_to(flit_sampled_ns(later + 1)) - cycle[link] < 1024.0 - RETRY_MARGIN)
+            later++;
+          flit.push_back(later);
+          cycle.push_back(core_cycles_to(flit_sampled_ns(later)));
+          if (cycle[link + 1] < chosen_end && meets_expiry(cycle)) begin
+            chosen = flit;
+            chosen_cycle = cycle;
+            chosen_end = cycle[link + 1];
+            break;
+          end
+        end
+      end
+      while (core_cycles_to(flit_sampled_ns(restart + 1)) - restart_cycle < 900.0)
+        restart++;
+    end
+    if (chosen.size() == 0) begin
+      fail("no chain of RETRY flits found that meets an expiry whatever the receive delay");
+      return;
+    end
+    foreach (chosen[k])
+      partner.placed_retry[chosen[k]] = 1;
+    for (int link = 0; link + 1 < chosen.size(); link++)
+      note($sformatf("RETRY flit %0d placed %0.3f core cycles short of the expiry that flit %0d sets", chosen[link + 1],
+                     1024.0 - (chosen_cycle[link + 1] - chosen_cycle[link]), chosen[link]));
+    $display("FIGURE retry_links %0d", chosen.size() - 1);
+    while (partner.generated <= chosen[chosen.size() - 1] && $realtime < watchdog_ns)
+      wait_ns(5.0);
+    wait_ns(100.0);
+    if (partner.block_timer_replays != timer_replays)
+      fail($sformatf("%0d timer replays between RETRY flits that each came before the expiry",
+                     partner.block_timer_replays - timer_replays));
+  endtask
+
+  // The first few bad flits are RETRY flits, which count as CRC failures and start no replay.
+  task automatic preload_link_errors(int target);
+    int crc = target - model.link.current().count(0, 1);
+    int replays = target - model.link.current().count(1, 1);
+    if (crc < 8 || replays < 8) begin
+      fail($sformatf("LINK_ERRORS already at %0d and %0d before the preload", target - crc, target - replays));
+      return;
+    end
+    for (int k = 0; k < crc || k < replays; k++) begin
+      if (k < crc)
+        partner.forced.push_back((k < 4) ? FORCE_BAD_RETRY : FORCE_CRC);
+      if (k < replays)
+        partner.forced.push_back(FORCE_RETRY);
+    end
+    wait_forced();
+    drain(2000.0);
+  endtask
+
+  // The host keeps reads queued while pairs of a bad flit and a RETRY arrive, one pair every
+  // spacing + 2 flits. The eight pairs around the carry into bit 8 are each sent 16 ns after a
+  // read is taken. Reads wait for the one ahead, so the carry then reaches the counters after this
+  // read's snapshot is loaded and before its answer, where a snapshot taken a byte at a time would
+  // show 0x01FF or 0x0000.
+  task automatic carry_storm(int pairs, int spacing);
+    int carry = 16'h0100 - model.link.current().count(0, 1);
+    read_link_errors(2);
+    wait_link_reads(1);
+    for (int k = 0; k < pairs; k++) begin
+      int taken = model.link.reads_taken;
+      bit aimed = k >= carry - 5 && k < carry + 3;
+      while (aimed && model.link.reads_taken == taken && $realtime < watchdog_ns) begin
+        if (host.directed.size() < 2)
+          read_link_errors(1);
+        wait_ns(0.5);
+      end
+      if (aimed)
+        wait_ns(16.0);
+      partner.forced.push_back(FORCE_CRC);
+      partner.forced.push_back(FORCE_RETRY);
+      if (!aimed)
+        repeat (spacing)
+          partner.forced.push_back(FORCE_NONE);
+      while (partner.forced.size() > 0 && $realtime < watchdog_ns) begin
+        if (host.directed.size() < 2)
+          read_link_errors(1);
+        wait_ns(0.5);
+      end
+    end
+    read_link_errors(4);
+    drain(2000.0);
   endtask
 
   // The partner's session count moves on the first INIT after a core reset, so the grant read
@@ -835,6 +1290,7 @@ module kyoton_spa_tb #(
     host.add_config(HOST_CFG_WR, 16'h0000, 32'hFFFF_FFFF);
     host.add_config(HOST_CFG_WR, 16'h0002, 32'hFFFF_FFFF);
     host.add_config(HOST_CFG_RD, 16'h0005, 32'h0);
+    host.add_config(HOST_CFG_RD, 16'h0006, 32'h0);
     host.add_config(HOST_CFG_RD, 16'hFFFF, 32'h0);
     host.add_config(HOST_CFG_WR, 16'h0003, 32'hABCD_0320);
     host.add_config(HOST_CFG_RD, 16'h0003, 32'h0);
@@ -849,6 +1305,13 @@ module kyoton_spa_tb #(
     wait_ns(200.0);
     model.status_mask = 32'h0000_17FF;
     host.add_config(HOST_CFG_RD, 16'h0002, 32'h0);
+    drain(1000.0);
+
+    note("writes to LINK_ERRORS refused, every register unchanged");
+    host.add_config(HOST_CFG_WR, 16'h0005, 32'hFFFF_FFFF);
+    host.add_config(HOST_CFG_WR, 16'h0005, 32'h0001_0001);
+    for (int index = 0; index <= 5; index++)
+      host.add_config(HOST_CFG_RD, 16'(index), 32'h0);
     drain(1000.0);
 
     note("malformed input");
@@ -899,6 +1362,9 @@ module kyoton_spa_tb #(
     drain(4000.0);
   endtask
 
+  // Bad flits and RETRY flits keep LINK_ERRORS moving between the resets. The host reads it back
+  // to back into each reset, so that reads are taken just before the host side closes and one is
+  // shown through the reset. Random errors stop from then until the new link is up.
   task automatic test_reset_core();
     int session;
     partner.latency_min_ns = 60.0;
@@ -906,40 +1372,93 @@ module kyoton_spa_tb #(
     fresh_lines(16);
     host.pool_per_mille = 200;
     host.config_per_mille = 20;
+    host.link_read_per_mille = 20;
+    host.reset_read_link_errors = 1;
     host.requests_left = 100000;
     host.enabled = 1;
     startup();
     host.add_config(HOST_CFG_WR, 16'h0003, 32'd1000);
     wait_traffic(30);
     for (int k = 0; k < 3; k++) begin
-      wait_ns(rng_real(600.0, 900.0));
+      partner.crc_error_per_mille = 10;
+      partner.rx_error_per_mille = 10;
+      wait_ns(rng_real(300.0, 500.0));
+      link_events(6, 3);
+      wait_forced();
+      wait_ns(rng_real(100.0, 300.0));
+      partner.crc_error_per_mille = 0;
+      partner.rx_error_per_mille = 0;
+      read_link_errors(12);
+      wait_link_reads(rng_range(2, 5));
       session = partner.session;
+      if (k == 1)
+        partner.init_ignore_until_ns = 1.0e30;
       core_reset(rng_real(8.0, 60.0));
+      if (k == 1)
+        late_init();
       while ((partner.session == session || partner.in_init) && $realtime < watchdog_ns)
         wait_ns(10.0);
     end
+    partner.crc_error_per_mille = 10;
+    partner.rx_error_per_mille = 10;
+    link_events(4, 2);
     wait_ns(rng_real(600.0, 900.0));
     host.requests_left = 0;
     drain(6000.0);
+    $display("FIGURE link_reads_after_core_reset %0d", model.link.reads_across_reset);
+    $display("FIGURE link_reads_zero_after_core_reset %0d", model.link.zero_after_reset);
+    $display("FIGURE link_reads_held_through_core_reset %0d", host.link_reads_held);
     if (host.tags_void_count < 3)
       fail($sformatf("%0d TAGS_VOID messages after 3 core resets", host.tags_void_count));
     if (partner.late_completions == 0)
       fail("no request from before a core reset was completed after the new INIT");
+    if (model.link.reads_across_reset < 3 || host.link_reads_held < 3)
+      fail($sformatf("%0d LINK_ERRORS reads answered after a core reset and %0d shown through one, expected 3 of each",
+                     model.link.reads_across_reset, host.link_reads_held));
   endtask
 
+  // The partner answers the block's INIT only after it has sent bad flits, which the block counts,
+  // and RETRY flits, which it must not. The receive path is in sync again by then.
+  task automatic late_init();
+    wait_ns(400.0);
+    note("partner: bad flits and RETRY flits ahead of its INIT");
+    link_events(5, 3);
+    wait_forced();
+    check_link_errors_now("bad flits and RETRY flits in link initialisation");
+    if (model.link.last_value != 32'h0000_0005)
+      fail("expected 5 CRC failures and no replay in link initialisation");
+    partner.init_ignore_until_ns = now_ns;
+  endtask
+
+  // LINK_ERRORS keeps its counts through every emu reset. Before every other reset the host reads
+  // it back to back, and after that reset reads it first, in the first cycle that it may.
   task automatic test_reset_emu();
     partner.latency_min_ns = 60.0;
     partner.latency_max_ns = 300.0;
+    partner.crc_error_per_mille = 10;
+    partner.rx_error_per_mille = 10;
     fresh_lines(16);
     host.pool_per_mille = 200;
     host.config_per_mille = 20;
+    host.link_read_per_mille = 20;
     host.requests_left = 100000;
     host.enabled = 1;
     startup();
     wait_traffic(30);
     for (int k = 0; k < 6; k++) begin
-      wait_ns(rng_real(500.0, 800.0));
-      emu_reset(4.0 * real'((k % 2 == 0) ? 3 : rng_range(3, 10)));
+      int length;
+      wait_ns(rng_real(300.0, 500.0));
+      link_events(4, 2);
+      wait_ns(rng_real(200.0, 300.0));
+      host.first_index_after_emu_reset = (k % 2 == 0) ? 16'h0005 : 16'h0001;
+      if (k % 2 == 0) begin
+        read_link_errors(8);
+        wait_link_reads(rng_range(2, 4));
+      end
+      length = 3;
+      if (k % 2 != 0)
+        length = rng_range(3, 10);
+      emu_reset(4.0 * real'(length));
     end
     wait_ns(rng_real(500.0, 800.0));
     host.requests_left = 0;
@@ -965,6 +1484,8 @@ module kyoton_spa_tb #(
     logic [7:0][31:0] frozen;
     int cycles;
     note("capture mode: functional clocks stopped, scan_clk runs every domain");
+    model.link.open_half(0, now_ns);
+    model.link.open_half(1, now_ns);
     ports_live = 0;
     partner.strict_resume_ns = 1.0e30;
     hold_clocks = 1;
@@ -997,6 +1518,9 @@ module kyoton_spa_tb #(
     if (!host_req_ready)
       fail("host_req_ready low in capture mode before a core reset");
     core_rst_n = 0;
+    model.link.core_reset(now_ns);
+    model.link.open_half(0, now_ns);
+    model.link.open_half(1, now_ns);
     wait_ns(20.0);
     if (!host_req_ready)
       fail("host_req_ready fell in a core reset with no clock running");
@@ -1017,6 +1541,7 @@ module kyoton_spa_tb #(
     emu_rst_n = 0;
     tx_rst_n = 0;
     rx_rst_n = '0;
+    model.link.core_reset(now_ns);
     host_rsp_ready = 0;
     scan_cycles(8);
     test_mode = 0;
@@ -1037,10 +1562,12 @@ module kyoton_spa_tb #(
     host.pool_per_mille = 200;
     host.requests_left = 100000;
     host.enabled = 1;
+    host.link_read_per_mille = 20;
     startup();
     wait_traffic(30);
     for (int k = 0; k < 3; k++) begin
       tx_reset(rng_real(5.0, 40.0));
+      read_link_errors(1);
       wait_ns(rng_real(100.0, 200.0));
     end
     host.requests_left = 0;
@@ -1059,6 +1586,7 @@ module kyoton_spa_tb #(
     fresh_lines(16);
     host.pool_per_mille = 200;
     host.ready_per_mille = 900;
+    host.link_read_per_mille = 20;
     host.requests_left = 100000;
     host.enabled = 1;
     startup();
@@ -1070,6 +1598,10 @@ module kyoton_spa_tb #(
       rx_reset(order[k], (k * WORDS_PER_SCHEDULE / LANES + rng_below(8)) % WORDS_PER_SCHEDULE, rng_real(5.0, 80.0));
       wait_ns(rng_real(50.0, 150.0));
     end
+
+    check_link_errors_now("every lane reset");
+    if (model.link.last_value[15:0] != 0)
+      fail("flits counted as CRC failures around lane resets");
 
     note("each lane loses lock on its own");
     shuffle_lanes(order);
@@ -1127,7 +1659,7 @@ module kyoton_spa_tb #(
       phase_ps[RX + lane] = rng_real(0.0, 1000.0);
       skew_bits[lane] = rng_range(0, 64);
     end
-    if (test == "skew_ppm") begin
+    if (test == "skew_ppm" || test == "replay") begin
       int early;
       int late;
       early = rng_below(LANES);
@@ -1136,6 +1668,17 @@ module kyoton_spa_tb #(
         skew_bits[lane] = rng_range(0, 160);
       skew_bits[early] = 0;
       skew_bits[late] = 160;
+      early_lane = early;
+      late_lane = late;
+    end
+    if (test == "replay") begin
+      real early_phase = phase_ps[RX + early_lane];
+      if (early_phase > phase_ps[RX + late_lane]) begin
+        phase_ps[RX + early_lane] = phase_ps[RX + late_lane];
+        phase_ps[RX + late_lane] = early_phase;
+      end
+      if (phase_ps[RX + late_lane] < phase_ps[RX + early_lane] + 50.0)
+        phase_ps[RX + late_lane] = phase_ps[RX + early_lane] + 50.0;
     end
     if (test == "workload")
       for (int lane = 0; lane < LANES; lane++)
@@ -1151,6 +1694,8 @@ module kyoton_spa_tb #(
     core_fall_ns = 0.0;
     partner.skp_extra_per_mille = 150;
     watchdog_ns = (test == "workload") ? 21000.0 + WORKLOAD_DRAIN_NS : (test == "hazards") ? 50000.0 : 20000.0;
+    if (test == "replay")
+      watchdog_ns = 40000.0;
     bench_ready = 1;
     note($sformatf("test %s, seed %0d, core_clk %0.4f ns", test, seed, period_ns));
 
@@ -1171,6 +1716,7 @@ module kyoton_spa_tb #(
     endcase
 
     stamp();
+    final_link_read();
     final_checks();
     $display("FIGURE cycles %0d", core_cycles);
     note($sformatf("%0d requests, %0d reads, %0d writes, %0d configuration answers, %0d request and %0d response beats",

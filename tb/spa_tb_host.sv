@@ -14,6 +14,8 @@ package spa_tb_host_pkg;
     logic [31:0] value;
     int beats;                                       // beats actually sent, fewer for a cut write
     bit without_sop;                                 // a lone beat where a header is expected
+    bit no_gap;                                      // shown at once after the message before
+    real shown_ns;                                   // header beat first shown
   endclass
 
   // HOST MODEL
@@ -30,6 +32,9 @@ package spa_tb_host_pkg;
     int ready_per_mille = 700;
     int write_per_mille = 400;
     int config_per_mille = 30;
+    int link_read_per_mille = 0;                     // LINK_ERRORS reads among random messages
+    bit reset_read_link_errors = 0;                  // the request shown through a core reset reads LINK_ERRORS
+    logic [15:0] first_index_after_emu_reset = 16'h0001;
     addr_t pool[$];                                  // lines shared by many requests
     int pool_per_mille = 1000;                       // requests that go to the shared lines
     spa_tb_message directed[$];                      // sent ahead of random traffic
@@ -47,7 +52,9 @@ package spa_tb_host_pkg;
     bit tags_void_due;
     bit in_reset;                                    // emu_rst_n is low
     real tags_void_after_ns;                         // set when the core reset ends
+    real core_rise_ns;
     int config_tag;
+    int link_reads_held;                             // LINK_ERRORS reads shown through a core reset
 
     // RESPONSE STATE
     bit in_read;
@@ -65,6 +72,8 @@ package spa_tb_host_pkg;
       hold = 0;
       tags_void_due = 0;
       tags_void_after_ns = 1.0e30;
+      core_rise_ns = -1.0e30;
+      link_reads_held = 0;
       in_reset = 0;
       cut_pending = 0;
       saw_response = 0;
@@ -88,18 +97,26 @@ package spa_tb_host_pkg;
     endfunction
 
     function addr_t pick_line();
-      if (pool.size() > 0 && rng_per_mille(pool_per_mille))
-        return pool[rng_below(pool.size())];
+      if (pool.size() > 0)
+        if (rng_per_mille(pool_per_mille))
+          return pool[rng_below(pool.size())];
       return addr_t'(rng64());
     endfunction
 
     function spa_tb_message random_message();
       spa_tb_message message = new();
+      bit link_read = 0;
       message.beats = 1;
       message.without_sop = 0;
       message.data = rng_line();
       message.line = pick_line();
-      if (rng_per_mille(config_per_mille)) begin
+      if (link_read_per_mille > 0)
+        link_read = rng_per_mille(link_read_per_mille);
+      if (link_read) begin
+        message.opcode = HOST_CFG_RD;
+        message.tag = 8'(rng64());
+        message.index = 16'h0005;
+      end else if (rng_per_mille(config_per_mille)) begin
         int choice = rng_below(8);
         message.opcode = (choice < 5) ? HOST_CFG_RD : HOST_CFG_WR;
         message.tag = 8'(rng64());
@@ -109,7 +126,7 @@ package spa_tb_host_pkg;
           1: message.index = 16'h0001;
           2: message.index = 16'h0003;
           3: message.index = 16'h0004;
-          4: message.index = 16'(rng_range(5, 65535));
+          4: message.index = 16'(rng_range(6, 65535));
           5: message.index = 16'h0001;
           6: message.index = 16'h0000;
           default: message.index = 16'(rng_range(5, 65535));
@@ -138,14 +155,19 @@ package spa_tb_host_pkg;
       directed.push_back(message);
     endfunction
 
-    function void add_config(logic [3:0] opcode, logic [15:0] index, logic [31:0] value);
+    function void add_config(logic [3:0] opcode, logic [15:0] index, logic [31:0] value, bit no_gap = 0);
       spa_tb_message message = new();
       message.opcode = opcode;
       message.index = index;
       message.value = value;
       message.tag = 8'(config_tag++);
       message.beats = 1;
+      message.no_gap = no_gap;
       directed.push_back(message);
+    endfunction
+
+    function bit next_without_gap();
+      return directed.size() > 0 && directed[0].no_gap;
     endfunction
 
     function void add_malformed(logic [3:0] opcode, bit without_sop);
@@ -185,7 +207,8 @@ package spa_tb_host_pkg;
 
     function logic [255:0] header_beat(spa_tb_message message);
       logic [255:0] data;
-      data[255:64] = {3{64'(rng64())}};
+      for (int k = 1; k < 4; k++)
+        data[64*k +: 64] = rng64();
       data[63:0] = '0;
       data[3:0] = message.opcode;
       data[11:4] = message.tag;
@@ -209,6 +232,8 @@ package spa_tb_host_pkg;
         model.malformed();
         return;
       end
+      if (current.opcode == HOST_CFG_RD && current.index == 16'h0005 && current.shown_ns < core_rise_ns)
+        link_reads_held++;
       if (current.opcode inside {HOST_CFG_RD, HOST_CFG_WR})
         model.config_request(current.opcode, current.tag, current.index, current.value);
       else
@@ -241,15 +266,27 @@ package spa_tb_host_pkg;
 
     function void drive(output bit valid, output bit sop, output logic [255:0] data, output bit response_ready);
       if (!presenting && !in_reset) begin
-        if (!active && !hold && !rng_per_mille(gap_per_mille))
-          void'(start_message());
-        if (active && (beat == 0 || !rng_per_mille(beat_gap_per_mille))) begin
+        bit show = 0;
+        if (!active && !hold) begin
+          if (next_without_gap())
+            void'(start_message());
+          else if (!rng_per_mille(gap_per_mille))
+            void'(start_message());
+        end
+        if (active) begin
+          show = 1;
+          if (beat > 0)
+            show = !rng_per_mille(beat_gap_per_mille);
+        end
+        if (show) begin
           presenting = 1;
           beat_sop = (beat == 0) && !current.without_sop;
-          if (beat == 0)
+          if (beat == 0) begin
+            current.shown_ns = now_ns;
             beat_data = header_beat(current);
-          else
+          end else begin
             beat_data = current.data[256*(beat - 1) +: 256];
+          end
         end
       end
       valid = presenting;
@@ -318,6 +355,11 @@ package spa_tb_host_pkg;
         spa_tb_message message = new();
         message.opcode = HOST_MEM_RD;
         message.line = pick_line();
+        if (reset_read_link_errors) begin
+          message.opcode = HOST_CFG_RD;
+          message.index = 16'h0005;
+          message.tag = 8'(config_tag++);
+        end
         message.beats = 1;
         directed.push_front(message);
         void'(start_message());
@@ -327,6 +369,7 @@ package spa_tb_host_pkg;
     // Answers already on their way may still come until the reset has crossed to the host side.
     function void core_reset_ended(real settled_ns);
       tags_void_after_ns = (settled_ns > now_ns) ? settled_ns : now_ns;
+      core_rise_ns = now_ns;
     endfunction
 
     // The host's own domain is reset with the block's: a partial message is dropped, and a register
@@ -351,7 +394,7 @@ package spa_tb_host_pkg;
     function void add_first_config();
       spa_tb_message message = new();
       message.opcode = HOST_CFG_RD;
-      message.index = 16'h0001;
+      message.index = first_index_after_emu_reset;
       message.tag = 8'(config_tag++);
       message.beats = 1;
       directed.push_front(message);

@@ -42,6 +42,10 @@ package spa_tb_lane_pkg;
     longint relock_bit;                              // first bit of the EIEOS after it
     real break_ns;                                   // when the broken EIEOS started on the pins
     real break_words;                                // words from it to the next EIEOS
+    int early_skp_schedule;                          // a SKP ordered set goes ahead of data block 16 here
+    int started_schedule;                            // the schedule whose EIEOS was appended last
+    longint schedule_bits;                           // stream bit where that EIEOS starts
+    int schedule_skp;                                // SKP blocks that follow it
 
     function new(int lane, spa_tb_word_source source, int lead_bits);
       this.lane = lane;
@@ -59,6 +63,8 @@ package spa_tb_lane_pkg;
       sent = 0;
       break_bit = -1;
       break_ns = -1.0;
+      early_skp_schedule = -1;
+      started_schedule = -1;
     endfunction
 
     function void append(logic [129:0] value, int width);
@@ -82,6 +88,9 @@ package spa_tb_lane_pkg;
         end
         STATE_EIEOS: begin
           skp_left = source.skp_blocks(lane, schedule);
+          started_schedule = schedule;
+          schedule_bits = appended;
+          schedule_skp = skp_left;
           if (breaking) begin
             breaking = 0;
             break_bit = appended;
@@ -101,6 +110,11 @@ package spa_tb_lane_pkg;
           end
         end
         STATE_HEADER: begin
+          if (schedule == early_skp_schedule && word == WORDS_PER_SCHEDULE - 4) begin
+            early_skp_schedule = -1;
+            append(BLOCK_SKP, 130);
+            return;
+          end
           if (break_armed && word == WORDS_PER_SCHEDULE - 12) begin
             break_armed = 0;
             breaking = 1;

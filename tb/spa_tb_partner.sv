@@ -6,6 +6,12 @@ package spa_tb_partner_pkg;
   import spa_tb_lane_pkg::*;
   import spa_ref_pkg::*;
 
+  // FORCED FLITS
+  localparam int FORCE_NONE = 0;
+  localparam int FORCE_CRC = 1;                      // a NULL flit with a bad CRC
+  localparam int FORCE_RETRY = 2;
+  localparam int FORCE_BAD_RETRY = 3;                // a RETRY flit with a bad CRC
+
   // A request held by the expander until it completes.
   class spa_tb_held;
     int session;
@@ -36,12 +42,19 @@ package spa_tb_partner_pkg;
     int last_data_error_per_mille = 0;               // flit holding the last data slot of a MEM_DATA
     int rx_error_per_mille = 0;                      // flits from the block taken as corrupt
     int skp_extra_per_mille = 0;
+    bit skp_level = 0;                               // extra SKP blocks only to bring lanes level
     bit record_arrivals = 0;
     bit slow_line_enabled = 0;                       // one line answered after a long delay
     addr_t slow_line;
     real slow_latency_ns = 1500.0;
     bit hold_new = 0;                                // requests taken now wait for release_held()
     int tracker_entries = 32;                        // link tags run from 0 to this less one
+    bit ack_hold = 0;                                // flits to the block repeat held_ack
+    int held_ack;
+    real init_ignore_until_ns = -1.0;                // INIT flits from the block are ignored until then
+    int forced[$];                                   // kinds of the next flits to the block, ahead of all else
+    bit placed_crc[longint];                         // flit index to the block: a NULL flit with a bad CRC, counted if 1
+    bit placed_retry[longint];                       // flit index to the block: a RETRY naming ack_out()
 
     // LANES
     spa_tb_lane_encoder encoder[LANES];
@@ -110,6 +123,19 @@ package spa_tb_partner_pkg;
     int flits_seen;                                  // PROTOCOL flits on the block's lanes, replays included
     int flits_taken;                                 // taken in sequence with a good CRC
     int timer_replays;
+    int crc_injected;                                // flits to the block sent with a bad CRC
+    int retries_forced;
+    int block_replays;                               // replays seen on the block's lanes
+    int block_timer_replays;                         // of them, replays with no RETRY sent just before
+    real block_timer_ns[$];
+    real last_retry_ns;
+    int ack_stalls;
+    real ack_wait_max_ns;
+    bit seq_valid;
+    int seq_last;
+    int seq_max;
+    bit seen_valid[128];
+    real seen_ns[128];
     int reads_together;                              // reads that found an older read of their line here
     int full_count;                                  // times every link tag came to be in use here
     bit full;
@@ -137,6 +163,8 @@ package spa_tb_partner_pkg;
       cmp_grant = 0;
       cmp_grant_seen = 0;
       first_request_ns = -1.0;
+      last_retry_ns = -1.0e30;
+      ack_wait_max_ns = 0.0;
       clear_link();
     endfunction
 
@@ -159,6 +187,9 @@ package spa_tb_partner_pkg;
       block_rwd_credits = 0;
       cmp_credits = 0;
       burst_left = 0;
+      seq_valid = 0;
+      for (int s = 0; s < 128; s++)
+        seen_valid[s] = 0;
     endfunction
 
     function bit strict_active();
@@ -174,11 +205,19 @@ package spa_tb_partner_pkg;
     // than one block ahead of another.
     function void plan_schedule();
       int fewest = skp_extra[0];
-      for (int lane = 1; lane < LANES; lane++)
+      int most = skp_extra[0];
+      for (int lane = 1; lane < LANES; lane++) begin
         if (skp_extra[lane] < fewest)
           fewest = skp_extra[lane];
+        if (skp_extra[lane] > most)
+          most = skp_extra[lane];
+      end
       for (int lane = 0; lane < LANES; lane++) begin
-        int extra = (skp_extra[lane] == fewest && rng_per_mille(skp_extra_per_mille)) ? 1 : 0;
+        int extra = 0;
+        if (skp_level)
+          extra = (skp_extra[lane] < most) ? 1 : 0;
+        else if (skp_extra[lane] == fewest)
+          extra = rng_per_mille(skp_extra_per_mille) ? 1 : 0;
         skp_plan[skp_planned % 64][lane] = 1 + extra;
         skp_extra[lane] += extra;
       end
@@ -205,7 +244,15 @@ package spa_tb_partner_pkg;
 
     function flit_t flit_at(longint index);
       while (generated <= index) begin
-        sent[generated % 512] = next_flit();
+        if (placed_crc.exists(generated)) begin
+          sent[generated % 512] = corrupt(flit_seal(flit_make(FLIT_NULL, 7'd0, 7'(ack_out()))), placed_crc[generated]);
+          placed_crc.delete(generated);
+        end else if (placed_retry.exists(generated)) begin
+          sent[generated % 512] = held_retry_flit();
+          placed_retry.delete(generated);
+        end else begin
+          sent[generated % 512] = next_flit();
+        end
         generated++;
       end
       if (index + 512 <= generated)
@@ -213,17 +260,61 @@ package spa_tb_partner_pkg;
       return sent[index % 512];
     endfunction
 
-    function flit_t corrupt(flit_t flit);
+    // Every flit sent with a bad CRC reaches the block, so each one is an event for LINK_ERRORS,
+    // unless the test places it where the receive path drops it.
+    function flit_t corrupt(flit_t flit, bit counted = 1);
       int bit_index = rng_below(544);
       flit[bit_index] = ~flit[bit_index];
+      crc_injected++;
+      if (counted)
+        model.link.crc_failure(now_ns);
       return flit;
+    endfunction
+
+    function int ack_out();
+      return ack_hold ? held_ack : rx_expected;
+    endfunction
+
+    function void hold_ack();
+      held_ack = ack_out();
+      ack_hold = 1;
+    endfunction
+
+    function flit_t retry_flit();
+      last_retry_ns = now_ns;
+      model.link.retry(now_ns);
+      return flit_seal(flit_make(FLIT_RETRY, 7'(rx_expected), 7'(ack_out())));
+    endfunction
+
+    // While acknowledges are withheld the partner acts as a receiver that still expects the held
+    // number, so the RETRY names it: the oldest flit that the block keeps.
+    function flit_t held_retry_flit();
+      last_retry_ns = now_ns;
+      retries_forced++;
+      model.link.retry(now_ns);
+      return flit_seal(flit_make(FLIT_RETRY, 7'(ack_out()), 7'(ack_out())));
     endfunction
 
     function flit_t next_flit();
       flit_t flit;
       bit last_data = 0;
+      bit last_data_hit = 0;
       if (in_init)
-        return flit_seal(flit_make(FLIT_INIT, 7'd0, 7'(rx_expected)));
+        return flit_seal(flit_make(FLIT_INIT, 7'd0, 7'(ack_out())));
+
+      if (forced.size() > 0) begin
+        case (forced.pop_front())
+          FORCE_CRC: return corrupt(flit_seal(flit_make(FLIT_NULL, 7'd0, 7'(ack_out()))));
+          FORCE_RETRY: begin
+            retries_forced++;
+            return retry_flit();
+          end
+          FORCE_BAD_RETRY: return corrupt(flit_seal(flit_make(FLIT_RETRY, 7'(rx_expected), 7'(ack_out()))));
+          default: ;
+        endcase
+      end
+      if (now_ns < init_ignore_until_ns)
+        return flit_seal(flit_make(FLIT_NULL, 7'd0, 7'(ack_out())));
 
       if (replay_count > 0 && !replaying && now_ns - progress_ns > 1024.0 * core_period_ns) begin
         timer_replays++;
@@ -237,12 +328,12 @@ package spa_tb_partner_pkg;
         retry_armed = 1;
         retry_sent_ns = now_ns;
         retries_sent++;
-        return flit_seal(flit_make(FLIT_RETRY, 7'(rx_expected), 7'(rx_expected)));
+        return retry_flit();
       end
 
       if (replaying) begin
         flit = replay[replay_next];
-        flit[15:9] = 7'(rx_expected);
+        flit[15:9] = 7'(ack_out());
         replay_next = (replay_next + 1) % 128;
         if (replay_next == tx_seq)
           replaying = 0;
@@ -253,7 +344,7 @@ package spa_tb_partner_pkg;
       end
 
       if (replay_count < 127 && content_due()) begin
-        flit = flit_make(FLIT_PROTOCOL, 7'(tx_seq), 7'(rx_expected));
+        flit = flit_make(FLIT_PROTOCOL, 7'(tx_seq), 7'(ack_out()));
         for (int s = 0; s < 4; s++) begin
           bit slot_last;
           flit[16 + 128*s +: 128] = next_slot(slot_last);
@@ -267,8 +358,10 @@ package spa_tb_partner_pkg;
         tx_seq = (tx_seq + 1) % 128;
         flit = flit_seal(flit);
         if (rng_per_mille(lost_per_mille))
-          return flit_seal(flit_make(FLIT_NULL, 7'd0, 7'(rx_expected)));
-        if (last_data && rng_per_mille(last_data_error_per_mille)) begin
+          return flit_seal(flit_make(FLIT_NULL, 7'd0, 7'(ack_out())));
+        if (last_data)
+          last_data_hit = rng_per_mille(last_data_error_per_mille);
+        if (last_data_hit) begin
           last_data_errors++;
           flit = corrupt(flit);
         end else if (rng_per_mille(crc_error_per_mille)) begin
@@ -277,7 +370,7 @@ package spa_tb_partner_pkg;
         return flit;
       end
 
-      return flit_seal(flit_make(FLIT_NULL, 7'd0, 7'(rx_expected)));
+      return flit_seal(flit_make(FLIT_NULL, 7'd0, 7'(ack_out())));
     endfunction
 
     // MESSAGES TO THE BLOCK
@@ -556,6 +649,51 @@ package spa_tb_partner_pkg;
       clear_link();
       cmp_grant_seen = 0;
       cmp_grant = 0;
+      model.link.partner_init();
+    endfunction
+
+    // REPLAYS OF THE BLOCK
+    // A PROTOCOL flit that is neither the next one nor new starts a replay. With no RETRY sent in
+    // the 400 ns before, the block's own timer started it.
+    function void follow_sequence(int seq);
+      int ahead = (seq - seq_max) & 127;
+      if (!seen_valid[seq] && ((seq - rx_expected) & 127) < 64) begin
+        seen_valid[seq] = 1;
+        seen_ns[seq] = now_ns;
+      end
+      if (!seq_valid) begin
+        seq_valid = 1;
+        seq_max = seq;
+      end else if (seq != ((seq_last + 1) & 127) && (ahead == 0 || ahead >= 64)) begin
+        block_replays++;
+        if (now_ns - last_retry_ns > 400.0) begin
+          block_timer_replays++;
+          block_timer_ns.push_back(now_ns);
+          model.link.timer_replay(now_ns);
+        end
+      end else if (ahead != 0 && ahead < 64) begin
+        seq_max = seq;
+      end
+      seq_last = seq;
+    endfunction
+
+    // The block's timer cannot expire while every flit is acknowledged within 400 ns of reaching
+    // the partner, because the lanes add well under 350 ns both ways. A longer wait may hide an
+    // expiry next to a RETRY, so it adds a replay that may or may not be counted.
+    function void acknowledged(int seq);
+      real waited_ns;
+      if (!seen_valid[seq])
+        return;
+      seen_valid[seq] = 0;
+      if (ack_hold)
+        return;
+      waited_ns = now_ns - seen_ns[seq];
+      if (waited_ns > ack_wait_max_ns)
+        ack_wait_max_ns = waited_ns;
+      if (waited_ns > 400.0) begin
+        ack_stalls++;
+        model.link.possible_replay(seen_ns[seq] + 300.0, now_ns + 100.0);
+      end
     endfunction
 
     function void take_ack(int ack);
@@ -578,9 +716,13 @@ package spa_tb_partner_pkg;
       int ack = flit[15:9];
       bit good = flit_crc_good(flit);
       bit injected = 0;
-      if (good && kind == FLIT_PROTOCOL && rng_per_mille(rx_error_per_mille)) begin
-        good = 0;
-        injected = 1;
+      if (good && kind == FLIT_PROTOCOL)
+        follow_sequence(seq);
+      if (good && kind == FLIT_PROTOCOL) begin
+        if (rng_per_mille(rx_error_per_mille)) begin
+          good = 0;
+          injected = 1;
+        end
       end
       if (!good) begin
         bad_flits++;
@@ -592,7 +734,8 @@ package spa_tb_partner_pkg;
       end
 
       if (kind == FLIT_INIT) begin
-        on_init();
+        if (now_ns >= init_ignore_until_ns)
+          on_init();
         return;
       end
       if (in_init) begin
@@ -600,6 +743,7 @@ package spa_tb_partner_pkg;
         grant_due = 1;
         init_exit_ns = now_ns;
         first_request_ns = -1.0;
+        model.link.link_up(now_ns);
         note("partner: link up");
       end
 
@@ -616,6 +760,7 @@ package spa_tb_partner_pkg;
         int distance = (seq - rx_expected) & 127;
         flits_seen++;
         if (distance == 0) begin
+          acknowledged(seq);
           flits_taken++;
           rx_expected = (rx_expected + 1) % 128;
           retry_armed = 0;

@@ -72,6 +72,8 @@ module spa_host_if_tb;
     .link_active      (CORE_STATUS[9]),
     .quiet            (CORE_STATUS[10]),
     .protocol_error   (CORE_STATUS[11]),
+    .crc_failed       (1'b0),
+    .replay_started   (1'b0),
     .cfg_quiet_cycles (cfg_quiet_cycles),
     .cfg_cmp_credits  (cfg_cmp_credits)
   );
@@ -119,10 +121,10 @@ module spa_host_if_tb;
       send_queue.push_back(make_beat(1'b1, MEM_RD, fields));
     end
     else if (config_only || kind < 10) begin
-      send_queue.push_back(make_beat(1'b1, CFG_RD, config_fields(16'($urandom_range(5)), $urandom)));
+      send_queue.push_back(make_beat(1'b1, CFG_RD, config_fields(16'($urandom_range(6)), $urandom)));
     end
     else if (kind < 18) begin
-      send_queue.push_back(make_beat(1'b1, CFG_WR, config_fields(16'($urandom_range(5)), $urandom_range(40))));
+      send_queue.push_back(make_beat(1'b1, CFG_WR, config_fields(16'($urandom_range(6)), $urandom_range(40))));
     end
     else if (kind < 18 + malformed_pct) begin
       case ($urandom_range(2))
@@ -191,6 +193,10 @@ module spa_host_if_tb;
       4: begin
         if (write) cmp_credits = value[4:0];
         result = {27'd0, cmp_credits};
+      end
+      5: begin
+        refused = write;
+        result = 32'd0;
       end
       default: refused = 1'b1;
     endcase
