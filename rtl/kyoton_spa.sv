@@ -288,8 +288,8 @@ module kyoton_spa #(
   logic [255:0] req_data;
   logic         req_flush;
   logic         credit_valid;
-  logic [7:0]   credit_req;
-  logic [7:0]   credit_rwd;
+  logic [8:0]   credit_req;
+  logic [8:0]   credit_rwd;
   logic         retire_valid;
   logic [7:0]   retire_tag;
   logic [7:0]   lookup_tag;

@@ -218,11 +218,28 @@ module spa_host_if (
     .q   (status_emu)
   );
 
+  // CONFIGURATION INTO THE CORE
+  // The bits of one write can leave their synchronizers one core cycle apart, so the core takes
+  // the registers only from two successive samples that agree. The crossing's 600 ps bound keeps
+  // a mixed sample to a single cycle.
+  logic [20:0] config_sample;
+  logic [20:0] config_previous;
+  logic [20:0] config_core;
+
   spa_sync #(.WIDTH(21)) u_sync_config (
     .clk (core_clk),
     .d   ({quiet_cycles_emu, cmp_credits_emu}),
-    .q   ({cfg_quiet_cycles, cfg_cmp_credits})
+    .q   (config_sample)
   );
+
+  always_ff @(posedge core_clk) begin
+    config_previous <= config_sample;
+    if (config_sample == config_previous) begin
+      config_core <= config_previous;
+    end
+  end
+
+  assign {cfg_quiet_cycles, cfg_cmp_credits} = config_core;
 
   // LINK ERRORS
   logic link_errors_seen;

@@ -22,8 +22,8 @@ module spa_request_engine #(
 
   // response path
   input  logic         credit_valid,
-  input  logic [7:0]   credit_req,
-  input  logic [7:0]   credit_rwd,
+  input  logic [8:0]   credit_req,
+  input  logic [8:0]   credit_rwd,
   input  logic         retire_valid,
   input  logic [7:0]   retire_tag,
   input  logic [7:0]   lookup_tag,

@@ -18,8 +18,8 @@ module spa_response (
   output logic [7:0]   retire_tag,
 
   output logic         credit_valid,
-  output logic [7:0]   credit_req,
-  output logic [7:0]   credit_rwd,
+  output logic [8:0]   credit_req,
+  output logic [8:0]   credit_rwd,
   output logic [2:0]   cmp_credit_count,
 
   output logic         rsp_valid,

@@ -30,8 +30,8 @@ module spa_response_decode (
   output logic [511:0] link_data,
 
   output logic         credit_valid,
-  output logic [7:0]   credit_req,
-  output logic [7:0]   credit_rwd,
+  output logic [8:0]   credit_req,
+  output logic [8:0]   credit_rwd,
 
   output logic [2:0]   credit_return_count,
   output logic         error,
@@ -286,7 +286,7 @@ module spa_response_decode (
   assign link_addr = stage_c ? message_tag : mem_result_host_tag;
 
   // CREDIT MESSAGES
-  // The partner never holds more than 255 credits of a class, so two returns sum within 8 bits.
+  // Two messages of one flit can grant up to 510 credits of a class between them.
   logic [1:0] credit_pair;
   logic [7:0] req_first;
   logic [7:0] req_second;
@@ -321,8 +321,8 @@ module spa_response_decode (
   end
 
   always_ff @(posedge clk) begin
-    credit_req <= (credit_pair[0] ? req_first : 8'd0) + (credit_pair[1] ? req_second : 8'd0);
-    credit_rwd <= (credit_pair[0] ? rwd_first : 8'd0) + (credit_pair[1] ? rwd_second : 8'd0);
+    credit_req <= (credit_pair[0] ? {1'b0, req_first} : 9'd0) + (credit_pair[1] ? {1'b0, req_second} : 9'd0);
+    credit_rwd <= (credit_pair[0] ? {1'b0, rwd_first} : 9'd0) + (credit_pair[1] ? {1'b0, rwd_second} : 9'd0);
   end
 
   // RETURNS AND ERRORS

@@ -871,7 +871,13 @@ module kyoton_spa_tb #(
     drain(3000.0);
   endtask
 
+  localparam int LARGE_GRANT_QUIET = 512;          // core cycles
+  localparam int LARGE_GRANT_REQUESTS = 8;         // of each class
+  localparam real LARGE_GRANT_ARRIVAL_NS = 600.0;
+
   task automatic test_min_credit();
+    int total;
+    int first;
     partner.req_grant = 1;
     partner.rwd_grant = 1;
     partner.credit_delay_min_ns = 5.0;
@@ -884,6 +890,81 @@ module kyoton_spa_tb #(
     host.enabled = 1;
     startup();
     drain(10000.0);
+
+    // GRANTS OF 256 OR MORE
+    host.add_config(HOST_CFG_WR, 16'h0003, 32'(LARGE_GRANT_QUIET));
+    drain(1000.0);
+    partner.latency_min_ns = 20.0;
+    partner.latency_max_ns = 60.0;
+    host.gap_per_mille = 0;
+    host.beat_gap_per_mille = 0;
+    host.ready_per_mille = 1000;
+
+    partner.grant_parts = '{255, 1};
+    partner.grant_per_flit = 1;
+    partner.grant_slot = 0;
+    large_grant("255 + 1 in two flits");
+
+    total = rng_range(256, 255 + LARGE_GRANT_REQUESTS);
+    first = rng_range(total - 255, 255);
+    partner.grant_parts = '{first, total - first};
+    partner.grant_per_flit = 2;
+    partner.grant_slot = 2 * rng_below(2);
+    large_grant($sformatf("%0d + %0d in slots %0d and %0d of one flit", first, total - first,
+                          partner.grant_slot, partner.grant_slot + 1));
+  endtask
+
+  // After a core reset the partner grants 256 or more credits of each class, and with completions
+  // and credit returns held back every read and write must reach the expander. The grant less 256
+  // is below the requests of each class, so a count that wraps at 256 stalls some of them. A
+  // request that issued between two grant flits would hide the wrap, so the first one must come
+  // well after the block has acknowledged the whole grant.
+  task automatic large_grant(string what);
+    int session = partner.session;
+    int expected;
+    bit arrived = 0;
+    real start;
+    note($sformatf("core reset, then a grant of %s", what));
+    partner.hold_new = 1;
+    partner.hold_credits = 1;
+    core_reset(20.0);
+    start = $realtime;
+    while ((partner.session == session || partner.in_init || partner.grant_acknowledged_ns < 0.0 || host.tags_void_due)
+           && $realtime - start < 1000.0)
+      wait_ns(5.0);
+
+    if (partner.grant_acknowledged_ns < 0.0 || host.tags_void_due) begin
+      fail($sformatf("grant of %s: TAGS_VOID or the acknowledge of the grant missing 1000 ns after the core reset", what));
+    end else begin
+      real quiet_end_ns = partner.init_exit_ns + real'(LARGE_GRANT_QUIET) * core_period_ns;
+      if (quiet_end_ns > $realtime)
+        wait_ns(quiet_end_ns - $realtime);
+      for (int k = 0; k < LARGE_GRANT_REQUESTS; k++)
+        host.add_read(addr_t'(rng64()));
+      for (int k = 0; k < LARGE_GRANT_REQUESTS; k++)
+        host.add_write(addr_t'(rng64()), rng_line());
+      expected = model.outstanding() + host.directed.size() + ((host.active && host.beat == 0) ? 1 : 0);
+      start = $realtime;
+      while (!(host.idle() && !host.presenting && partner.outstanding() == expected)
+             && $realtime - start < LARGE_GRANT_ARRIVAL_NS)
+        wait_ns(5.0);
+      arrived = partner.outstanding() == expected;
+      note($sformatf("grant of %s: %0d of %0d requests at the expander after %0.0f ns, grant acknowledged %0.0f ns after link up",
+                     what, partner.outstanding(), expected, $realtime - start,
+                     partner.grant_acknowledged_ns - partner.init_exit_ns));
+      if (!arrived)
+        fail($sformatf("grant of %s: %0d of %0d requests reached the expander within %0.0f ns, credit returns held back",
+                       what, partner.outstanding(), expected, LARGE_GRANT_ARRIVAL_NS));
+      if (partner.first_request_ns >= 0.0 && partner.first_request_ns < partner.grant_acknowledged_ns + 100.0)
+        fail($sformatf("grant of %s: first request %0.0f ns after the grant was acknowledged, quiet time too short for the case",
+                       what, partner.first_request_ns - partner.grant_acknowledged_ns));
+    end
+
+    partner.hold_new = 0;
+    partner.release_held();
+    partner.release_credits();
+    if (arrived)
+      drain(2000.0);
   endtask
 
   task automatic test_write_burst();

@@ -31,6 +31,9 @@ package spa_tb_partner_pkg;
     // SETTINGS
     int req_grant = 48;
     int rwd_grant = 48;
+    int grant_parts[$];                              // grant split into CREDIT messages, REQ and RWD alike
+    int grant_per_flit = 1;                          // of those messages
+    int grant_slot = 0;                              // slot of the first message in its flit
     real latency_min_ns = 100.0;
     real latency_max_ns = 300.0;
     bit reverse_hazards = 0;
@@ -48,6 +51,7 @@ package spa_tb_partner_pkg;
     addr_t slow_line;
     real slow_latency_ns = 1500.0;
     bit hold_new = 0;                                // requests taken now wait for release_held()
+    bit hold_credits = 0;                            // REQ and RWD returns wait for release_credits()
     int tracker_entries = 32;                        // link tags run from 0 to this less one
     bit ack_hold = 0;                                // flits to the block repeat held_ack
     int held_ack;
@@ -77,6 +81,8 @@ package spa_tb_partner_pkg;
     slot_t slot_queue[$];
     bit slot_queue_last_data[$];
     bit grant_due;
+    int grant_open;                                  // flits of a split grant not yet acknowledged
+    real grant_acknowledged_ns;
     real credit_due_ns[$];
     bit credit_due_rwd[$];
     spa_tb_held held[$];
@@ -177,6 +183,8 @@ package spa_tb_partner_pkg;
       slot_queue.delete();
       slot_queue_last_data.delete();
       grant_due = 0;
+      grant_open = 0;
+      grant_acknowledged_ns = -1.0;
       credit_due_ns.delete();
       credit_due_rwd.delete();
       rx_expected = 0;
@@ -535,6 +543,32 @@ package spa_tb_partner_pkg;
           held[k].ready_ns = now_ns;
     endfunction
 
+    function void release_credits();
+      hold_credits = 0;
+      foreach (credit_due_ns[k])
+        if (credit_due_ns[k] > now_ns)
+          credit_due_ns[k] = now_ns;
+    endfunction
+
+    // SPLIT GRANT
+    // The messages go out ahead of all else, grant_per_flit of them in each flit from grant_slot on,
+    // the other slots EMPTY.
+    function void queue_grant();
+      int flits = (grant_parts.size() + grant_per_flit - 1) / grant_per_flit;
+      for (int f = 0; f < flits; f++) begin
+        slot_t slots[4] = '{default: '0};
+        for (int m = 0; m < grant_per_flit && f * grant_per_flit + m < grant_parts.size(); m++) begin
+          int part = grant_parts[f * grant_per_flit + m];
+          slots[grant_slot + m] = msg_credit(part, part, 0);
+          block_req_credits += part;
+          block_rwd_credits += part;
+        end
+        foreach (slots[s])
+          queue_slot(slots[s]);
+      end
+      grant_open = flits;
+    endfunction
+
     // LANES FROM THE BLOCK
     function void take_lane_words(logic [LANES-1:0][31:0] words);
       for (int lane = 0; lane < LANES; lane++)
@@ -700,6 +734,11 @@ package spa_tb_partner_pkg;
       int freed = (ack - replay_oldest) & 127;
       if (freed == 0 || freed > replay_count)
         return;
+      if (grant_open > 0) begin
+        grant_open = (freed < grant_open) ? grant_open - freed : 0;
+        if (grant_open == 0)
+          grant_acknowledged_ns = now_ns;
+      end
       if (replaying && ((replay_next - replay_oldest) & 127) < freed)
         replay_next = ack;
       replay_oldest = ack;
@@ -740,7 +779,10 @@ package spa_tb_partner_pkg;
       end
       if (in_init) begin
         in_init = 0;
-        grant_due = 1;
+        if (grant_parts.size() > 0)
+          queue_grant();
+        else
+          grant_due = 1;
         init_exit_ns = now_ns;
         first_request_ns = -1.0;
         model.link.link_up(now_ns);
@@ -830,7 +872,7 @@ package spa_tb_partner_pkg;
     endfunction
 
     function void take_credit_later(bit rwd);
-      credit_due_ns.push_back(now_ns + rng_real(credit_delay_min_ns, credit_delay_max_ns));
+      credit_due_ns.push_back(hold_credits ? 1.0e30 : now_ns + rng_real(credit_delay_min_ns, credit_delay_max_ns));
       credit_due_rwd.push_back(rwd);
     endfunction
 
