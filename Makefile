@@ -9,7 +9,7 @@ OUT := build/flow$(if $(filter-out 32,$(TRACKER_ENTRIES)),_entries$(TRACKER_ENTR
 PARAMETERS := TRACKER_ENTRIES=$(TRACKER_ENTRIES)
 
 # LAYOUT_FROM may name another folder that holds a routed layout (final.odb, final.def, final.gds),
-# such as the ECO's build/eco. The hand-off views, their read-back and the clock check then take its
+# such as a copy kept from an earlier run. The hand-off views, their read-back and the clock check then take its
 # files as they stand and write their results into it. The folder is named by its absolute path, so
 # that make never rebuilds its files by the flow's rules, even where it is build/flow itself.
 LAYOUT_FROM :=
@@ -17,7 +17,7 @@ LAYOUT_FOLDER := $(if $(LAYOUT_FROM),$(abspath $(LAYOUT_FROM)),$(OUT))
 
 FILE_LIST := rtl/files.f
 RTL_FILES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^+/d' $(FILE_LIST) 2>/dev/null)
-# The RTL that the checks compare with or simulate; the ECO's checks name its patched copy.
+# The RTL that the checks compare with or simulate; the derivative's checks name its own copy.
 CHECK_FILE_LIST ?= $(FILE_LIST)
 CHECK_RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^+/d' $(CHECK_FILE_LIST) 2>/dev/null)
 
@@ -153,7 +153,6 @@ check-floorplan-bad:
 
 include tools/equivalence.mk
 include flow/views.mk
-include flow/eco.mk
 include flow/derivative.mk
 include scripts/chip_top.mk
 include scripts/clocks.mk

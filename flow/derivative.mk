@@ -1,8 +1,8 @@
 # FULL-RATE DERIVATIVE
-# kyoton_spa_128 is release 1.1's function at 128 tracker entries, on a deeper strip. It is a layer
-# over the 1.1 sources: a copy of the ECO's patched sources with the derivative's own patches and a
-# default of 128 entries in the top and the bench top, and a settings file that reads the frozen
-# settings and overrides the outline, regions, channels and spare cells. The stage scripts run as
+# kyoton_spa_128 is the 1.x line's function at 128 tracker entries, on a deeper strip. It is a layer
+# over the project's sources: a copy of them with the derivative's own patches and a default of 128
+# entries in the top and the bench top, and a settings file that reads the 1.x settings and
+# overrides the outline, regions, channels and spare cells. The stage scripts run as
 # generated copies whose settings.tcl reads that file; the derivative's grid stage also places the
 # spare cells. The base rules of the Makefile build it in a make of its own with the variables below.
 DERIVATIVE := build/kyoton_spa_128
@@ -26,16 +26,17 @@ $(DERIVATIVE)/src.inputs $(DERIVATIVE_FLOW)/scripts.inputs: FORCE
 	$(derivative_stamp)
 
 # SOURCES
-$(DERIVATIVE)/src.inputs: $(ECO)/src.inputs $(ECO)/design.json $(DERIVATIVE_PATCHES) scripts/derivative_sources.py
+DERIVATIVE_SOURCES := $(shell find rtl tb tests/unit -type f 2>/dev/null | sort) design.json
+$(DERIVATIVE)/src.inputs: $(DERIVATIVE_SOURCES) $(DERIVATIVE_PATCHES) scripts/derivative_sources.py
 $(DERIVATIVE)/design.json: $(DERIVATIVE)/src.inputs
-	python3 scripts/derivative_sources.py $(ECO_SRC) $(DERIVATIVE_SRC) $@ --entries $(DERIVATIVE_ENTRIES) \
+	python3 scripts/derivative_sources.py . $(DERIVATIVE_SRC) $@ --entries $(DERIVATIVE_ENTRIES) \
 	    --settings $(DERIVATIVE_SETTINGS) $(addprefix --patch ,$(DERIVATIVE_PATCHES))
 	sed -e 's@//.*@@' -e '/^ *$$/d' -e 's@^@$(DERIVATIVE_SRC)/@' $(DERIVATIVE_SRC)/rtl/files.f > $(DERIVATIVE)/files.f
 
 # STAGE SCRIPTS
-# Copies of the frozen stage scripts. Their settings.tcl reads the derivative's settings file and
+# Copies of the 1.x stage scripts. Their settings.tcl reads the derivative's settings file and
 # carries the checksums of both settings files, so that every stage's stamp follows their content;
-# their settings_cts.tcl reads the frozen clock settings and then the derivative's. The patches in
+# their settings_cts.tcl reads the 1.x clock settings and then the derivative's. The patches in
 # derivative/flow change a copy where the derivative's layout meets a case that the 1.x layout
 # never did.
 # The grid stage places the spare cells before it writes its database, and its copy carries the
@@ -84,7 +85,7 @@ derivative-early: derivative-place
 
 # PIN PLACES
 # The derivative's pins keep the layer, x and distance from their edge of the 1.1 layout's pins.
-# Release 1.0 and 1.1 have the same pins, which the ECO keeps, so the base layout stands for both.
+# Every 1.x release has the same pins, so the 1.x layout stands for 1.1.
 DERIVATIVE_PIN_REFERENCE := build/flow/final.def
 .PHONY: derivative-check-pins derivative-check-pins-bad
 derivative-check-pins: derivative-place

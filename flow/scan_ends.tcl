@@ -7,7 +7,8 @@
 
 # Pin on a flop's output net that carries its chain on: a scan input, a lockup latch, a scan
 # output, or a buffer that repair put on the scan net alone. Where repair put one buffer on the
-# scan input and functional loads together, the scan input behind it is the pin.
+# scan input and functional loads together, the scan input behind it is the pin. Repair also
+# rebuffers with pairs of inverters, which are followed as buffers are.
 proc scan_branch {inst} {
     set net [[$inst findITerm QN] getNet]
     set branches [scan_pins_on $net]
@@ -28,7 +29,7 @@ proc scan_pins_on {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI" || [string match scan_lockup_* [$load getName]] || [scan_only_buffer $load]} {
             lappend branches $iterm
-        } elseif {[string match BUF* [[$load getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
             lappend branches {*}[scan_pins_on [[$load findITerm Y] getNet]]
         }
     }
@@ -36,7 +37,7 @@ proc scan_pins_on {net} {
 }
 
 proc scan_only_buffer {inst} {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         return 0
     }
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -55,7 +56,7 @@ proc scan_next {branch} {
         return port
     }
     set load [$branch getInst]
-    if {[string match BUF* [[$load getMaster] getName]]} {
+    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
         foreach iterm [[[$load findITerm Y] getNet] getITerms] {
             if {[$iterm isInputSignal]} {
                 return [scan_next $iterm]

@@ -7,12 +7,12 @@ import shutil
 import subprocess
 import sys
 
-# The derivative's sources: a copy of the ECO's patched sources, with the derivative's own patches
-# on top, in which the design's top and the bench top take the derivative's tracker size as their
+# The derivative's sources: a copy of the project's sources, with the derivative's own patches on
+# top, in which the design's top and the bench top take the derivative's tracker size as their
 # default. Sign-off elaborates the top with its default parameters, and the bench may not override
 # them, so the size must be the default in both.
 parser = argparse.ArgumentParser(description="Writes the derivative's copy of the sources and its design.json.")
-parser.add_argument("patched", help="folder of the ECO's patched sources")
+parser.add_argument("sources", help="the project's root, which holds rtl, tb, tests/unit and design.json")
 parser.add_argument("out", help="folder of the derivative's sources")
 parser.add_argument("design", help="design.json to write, with paths from the project's root")
 parser.add_argument("--entries", type=int, required=True)
@@ -22,7 +22,9 @@ args = parser.parse_args()
 
 if os.path.exists(args.out):
     shutil.rmtree(args.out)
-shutil.copytree(args.patched, args.out)
+for folder in ["rtl", "tb", "tests/unit"]:
+    shutil.copytree(os.path.join(args.sources, folder), os.path.join(args.out, folder))
+shutil.copy(os.path.join(args.sources, "design.json"), os.path.join(args.out, "design.json"))
 
 # DERIVATIVE PATCHES
 for patch in args.patch:

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# UNIT_SOURCES names another copy of the sources, such as the ECO's patched one.
+# UNIT_SOURCES names another copy of the sources.
 sources=${UNIT_SOURCES:-.}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then

@@ -80,9 +80,23 @@ reason = "reset handshake of each FIFO side, a request and its answer that stay 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host.drop_responses", "u_host.u_registers.cmp_credits_used", "u_host.u_registers.quiet_cycles",
-        "u_host.status_core", "gen_lane[*].u_lane_rx.rx_locked_q"]
-reason = "configuration registers, status bits and a lane's lock state, which change seldom and are read only through two-stage synchronizers"
+from = ["u_host.u_registers.cmp_credits_used", "u_host.u_registers.quiet_cycles"]
+reason = "QUIET_CYCLES and CMP_CREDITS, each bit into a two-stage synchronizer; the core takes the bus only from two successive samples that agree, and the 600 ps bound on the crossing keeps a mixed sample to one core cycle, so the core holds the old or the new value of a write and never a mix"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.drop_responses", "u_host.status_core", "gen_lane[*].u_lane_rx.rx_locked_q"]
+reason = "status bits and a lane's lock state, each a flag of its own that changes seldom and is read only through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_registers.link_errors_request", "u_host.u_link_errors.request_seen"]
+reason = "request and acknowledge of the LINK_ERRORS read, a four-phase handshake; each side changes its level only after it has seen the other's through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_link_errors.snapshot"]
+reason = "the LINK_ERRORS snapshot, loaded in the core when the synchronized request rises and held until the next request, which the emu side raises only after the acknowledge has fallen; the emu side reads it only while its synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "reset"
@@ -93,3 +107,11 @@ reason = "asynchronous reset pins, each into the three-flop reset synchronizer o
 scheme = "qualified"
 from = ["gen_lane[*].u_lane_rx.u_elastic_buffer.mem", "u_tx.u_fifo.mem", "u_host.u_req_fifo.mem", "u_host.u_rsp_fifo.mem"]
 reason = "FIFO words, read only after the synchronized Gray pointer shows them written"
+
+# Saturation takes 65,535 events of each kind, which the top-level bench cannot make within the time
+# that gate simulation allows, so the counters' unit bench saturates them. Mutants are drawn in the
+# flattened top, which it does not instantiate, so it catches none of them.
+[[extra_bench]]
+top = "spa_link_errors_tb"
+files = ["rtl/spa_sync.sv", "rtl/spa_link_errors.sv", "rtl/spa_host_registers.sv", "tests/unit/spa_link_errors_tb.sv"]
+plusargs = ["+seed=1"]

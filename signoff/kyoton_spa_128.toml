@@ -80,9 +80,13 @@ reason = "reset handshake of each FIFO side, a request and its answer that stay 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host.drop_responses", "u_host.u_registers.cmp_credits_used", "u_host.u_registers.quiet_cycles",
-        "u_host.status_core", "gen_lane[*].u_lane_rx.rx_locked_q"]
-reason = "configuration registers, status bits and a lane's lock state, which change seldom and are read only through two-stage synchronizers"
+from = ["u_host.u_registers.cmp_credits_used", "u_host.u_registers.quiet_cycles"]
+reason = "QUIET_CYCLES and CMP_CREDITS, each bit into a two-stage synchronizer; the core takes the bus only from two successive samples that agree, and the 600 ps bound on the crossing keeps a mixed sample to one core cycle, so the core holds the old or the new value of a write and never a mix"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.drop_responses", "u_host.status_core", "gen_lane[*].u_lane_rx.rx_locked_q"]
+reason = "status bits and a lane's lock state, each a flag of its own that changes seldom and is read only through its own two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

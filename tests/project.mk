@@ -34,19 +34,16 @@ model:
 	model/run.sh
 	model/run.sh --bad
 
-# Release 1.1 is the ECO. From a clean checkout the base flow rebuilds the routed 1.0 database, the
-# ECO edits it into its own layout and GDS, the hand-off views come from that layout, and every
-# check of the sign-off command and the project's own checks judge it (outside CI).
-# RECORD=--record renews runs/signoff.csv.
+# Every check of the sign-off command and the project's own checks on the routed layout, from a
+# clean checkout, outside CI. RECORD=--record renews runs/signoff.csv.
 RECORD :=
-ECO_LAYOUT_FROM := build/eco
-signoff: eco
-	$(MAKE) --no-print-directory views LAYOUT_FROM=$(ECO_LAYOUT_FROM)
-	signoff run $(ECO_CONFIG) --out build/signoff/kyoton_spa -j 10 $(RECORD); \
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/kyoton_spa -j 10 $(RECORD); \
 	status=$$?; \
-	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k check-route check-clocks check-scan check-xprop check-slvt check-gray check-equivalence \
+	    check-floorplan || status=1; \
 	exit $$status
 
-# The release bars on the ECO's configuration, after a whole run.
+# The release bars, after a whole run.
 release:
-	signoff run $(ECO_CONFIG) --release --out build/signoff/release -j 10
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j 10
