@@ -113,6 +113,16 @@ global_route -start_incremental -allow_congestion
 source $::env(ECO_EDITS)
 puts "ECO: [llength $added] cells added, $removed removed, [dict size $touched] nets touched"
 
+proc report_scan_hops {title pins} {
+    if {[llength $pins] == 0} {
+        puts "ECO scan hops, $title: none"
+        return
+    }
+    puts "ECO scan hops, $title: worst hold at the fast corner"
+    report_checks -path_delay min -to $pins -corner fast -format end -group_path_count 5
+    report_checks -path_delay min -to $pins -corner fast
+}
+
 # PLACEMENT OF THE NEW CELLS
 # Every cell of the base layout is locked, so the legaliser moves only the new ones into the
 # nearest free sites.
@@ -188,14 +198,35 @@ repair_timing -setup -setup_margin 0
 repair_design
 repair_hold $hold_margin "functional mode after the ECO"
 
+# Shift and capture are repaired on their own constraints, as in the flow's scan hold stage. Read
+# on top of the functional ones, the constant on scan_clk and the false hold paths into SI would
+# leave no scan path to repair, so the shift mode replaces the functional one and starts empty.
+set scan_hops {}
+dict for {name flag} $touched {
+    if {![dict exists $nets $name]} continue
+    set net [dict get $nets $name]
+    if {[catch {$net getName}]} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend scan_hops {*}[get_pins -quiet "[[$iterm getInst] getName]/SI"]
+        }
+    }
+}
+puts "ECO scan hops: [llength $scan_hops] scan inputs on new or changed nets"
+
+set_mode shift
 read_sdc $project/constraints/shift.sdc
 set_input_delay {*}[at_mean_arrival scan_clk] -min -20.0 [get_ports scan_in*]
 estimate_parasitics -global_routing
+report_scan_hops "shift mode before repair" $scan_hops
 repair_hold $shift_hold_margin "shift mode after the ECO"
+report_scan_hops "shift mode after repair" $scan_hops
 unset_case_analysis [get_ports {rx_data* host_req_valid host_req_sop host_req_data* host_rsp_ready}]
 read_sdc $project/constraints/capture.sdc
 estimate_parasitics -global_routing
+report_scan_hops "capture mode before repair" $scan_hops
 repair_hold $shift_hold_margin "capture mode after the ECO"
+report_scan_hops "capture mode after repair" $scan_hops
 
 foreach object $guarded {
     $object setDoNotTouch 0
@@ -254,6 +285,7 @@ puts $file "cells removed $removed"
 puts $file "nets rerouted [dict size $touched]"
 close $file
 
+set_mode func
 read_sdc $project/constraints/func.sdc
 set_thread_count $route_thread_count
 lassign [split $signal_layers -] bottom_layer top_layer
