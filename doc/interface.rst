@@ -309,17 +309,17 @@ A read or write of an index not listed, or a write to a read-only register, is a
      - ``STATUS``
      - RO
      - 
-     - bits 7:0 lane block lock, 8 receive path in sync, 9 link active, 10 quiet time running, 11 ``host_error`` (sticky), 12 link protocol error (sticky in the core)
+     - bits 7:0 lane block lock, 8 receive path in sync, 9 link active, 10 quiet time running, 11 ``host_error`` (sticky), 12 link protocol error (sticky in the core); bits 31:13 read as zero
    * - 0x0003
      - ``QUIET_CYCLES``
      - RW
      - 3072
-     - bits 15:0, core cycles of quiet time after link initialisation
+     - bits 15:0, core cycles of quiet time after link initialisation; bits above are not stored and read as zero
    * - 0x0004
      - ``CMP_CREDITS``
      - RW
      - 16
-     - bits 4:0, completion credits granted to the partner at link initialisation; 0 and values above 16 read back as written and act as 16
+     - bits 4:0, completion credits granted to the partner at link initialisation; 0 and values above 16 read back as written and act as 16; bits above are not stored and read as zero
    * - 0x0005
      - ``LINK_ERRORS``
      - RO
@@ -329,12 +329,15 @@ A read or write of an index not listed, or a write to a read-only register, is a
 Bits 12 and 10 to 0 of ``STATUS`` follow core signals through two-stage synchronizers, so they lag by up to three ``emu_clk`` cycles.
 ``host_error`` is cleared by ``emu_rst_n`` only, and the link protocol error by ``core_rst_n`` only.
 ``QUIET_CYCLES`` and ``CMP_CREDITS`` are sampled by the core at link initialisation, so a write takes effect at the next one.
+The core takes the two registers together, as values that were written, and never a mix of the bits of two writes.
+A write that lands in a register at least one ``emu_clk`` cycle before the core leaves ``INIT`` takes effect at that initialisation, one that lands after the core has left ``INIT`` takes effect at the next, and one that lands in between takes effect at either, whole.
+An ``emu_rst_n`` that meets link initialisation moves the two registers to their reset values in the same way.
 
 ``LINK_ERRORS`` counts two link events in the core.
 Bits 15:0 add one for each received flit whose CRC check fails, including flits received during link initialisation.
 No flit is checked or counted while the receive path is out of sync.
 A flit still being framed or checked when the path loses sync is dropped and is not counted either, even when its CRC result comes in the core cycle in which sync is lost and shows a failure.
-Such a flit can end on the lane word just before the one on which sync is lost, as when one lane alone sends a ``SKP`` ordered set in the middle of a schedule.
+Whether a bad flit that ends on the lane word just before that one is counted depends on the lane skew, and either count is correct.
 Bits 31:16 add one for each core cycle in which the transmitter starts a replay, either on a ``RETRY`` with a good CRC that names an unacknowledged flit or the next flit to be sent, or on the expiry of its 1024-cycle timer, whether or not a flit is then sent again.
 A ``RETRY`` and an expiry in the same cycle start one replay and count one.
 A ``RETRY`` received during link initialisation starts no replay and is not counted.
@@ -451,6 +454,8 @@ A receiver keeps the sequence number it expects next.
 A ``PROTOCOL`` flit with a good CRC and that number is taken, and the number advances.
 One with a good CRC and an older number (up to 64 behind) is a duplicate and is dropped.
 One with a good CRC and any other number, or any flit with a bad CRC, is dropped, and the receiver sends a ``RETRY`` flit naming the number it expects, unless it has sent one within the last 256 core cycles without taking a flit since.
+The 256 core cycles count from the receiver's decision to send a ``RETRY``.
+A ``RETRY`` names the number expected when the bad flit was dropped and carries the acknowledge current when it is sent, so its number can lie behind its acknowledge.
 
 Every flit carries the sender's current acknowledge, which is also written afresh when a flit is replayed; the CRC is computed as the flit is sent.
 An acknowledge of a good flit frees every flit before that number from the sender's replay buffer.
@@ -473,7 +478,7 @@ The partner, on each good ``INIT`` flit, clears its link state (sequence numbers
 It then sends its own grant of request credits in a ``CREDIT`` message.
 A partner may keep the requests that it accepted before the ``INIT``, and complete them later.
 The block therefore runs a quiet time of ``QUIET_CYCLES`` core cycles from the moment that it leaves ``INIT``.
-During it nothing issues, and each ``CMP`` or ``MEM_DATA`` received is dropped, with its data, and its credit returned.
+During it nothing issues, and each ``CMP`` or ``MEM_DATA`` received is dropped, with its data, and its credit returned, without setting the link protocol error bit, whatever its link tag; a completion without a credit, and an opcode that the partner may not send, still set it.
 
 Messages
 ~~~~~~~~
@@ -533,6 +538,8 @@ Each message of a class needs one credit of that class, held by its sender.
 The partner grants ``REQ`` and ``RWD`` credits to the block, and the block grants ``CMP`` credits to the partner; ``CREDIT`` messages add to the receiver's count.
 The block returns a ``CMP`` credit for each completion once its header has moved from the completion buffer into the response queue, or at once when it is dropped.
 The partner returns ``REQ`` and ``RWD`` credits as it takes requests, at its own pace.
+The block holds up to 65,535 ``REQ`` and 65,535 ``RWD`` credits, and a grant that would take a count beyond that leaves it at 65,535.
+Every ``CREDIT`` message of a flit adds its counts in full, however many a flit carries.
 A completion that arrives without a credit, a ``CMP`` or ``MEM_DATA`` whose link tag is not in use or belongs to a request of the other type, or an opcode that the partner may not send, is dropped and sets the link protocol error bit of ``STATUS``.
 
 Resets at the ports
@@ -554,12 +561,15 @@ From then on no port takes a beat while the logic behind it is in reset, or whil
        After the reset the link initialises again and the quiet time runs.
        The first response is one ``TAGS_VOID``, and ``host_req_ready`` stays low until the host has taken it, so every request taken later belongs to the new session.
        Power-on counts as a core reset, so the first response after it is also ``TAGS_VOID``.
+       From four ``emu_clk`` cycles (16 ns) after ``core_rst_n`` falls, ``host_req`` takes no beat and ``host_rsp`` starts no response but ``TAGS_VOID``.
+       The ``tx_data`` lanes send zero from the transmit FIFO's reset handshake until it refills, then restart the schedule with ``EIEOS`` and ``SKP``, so the partner loses block lock.
        ``LINK_ERRORS`` is cleared.
        A configuration answer not yet taken at the reset is sent after ``TAGS_VOID``.
    * - ``emu_rst_n``
      - ``host_req_ready`` and ``host_rsp_valid`` fall, and the registers take their reset values, apart from ``LINK_ERRORS``, which keeps its counts.
        The core drops any partial message, carries out every request that it had taken, and drops their answers.
        ``host_req_ready`` stays low until those requests have completed.
+       A ``TAGS_VOID`` still owed for a core reset is dropped with them.
    * - ``tx_rst_n``
      - ``tx_data`` lanes send zero during the reset, then restart the schedule with ``EIEOS`` and ``SKP``.
        Flits in flight are lost, and the partner asks for their replay.
@@ -699,7 +709,7 @@ Where a check reads only what the ports show, it holds the outcome and not the c
      - outcome
      - checked by
    * - ``core_rst_n`` in mid-traffic
-     - As in the table of resets above. A write whose header moved before the reset loses its remaining data beats and never reaches the expander.
+     - As in the table of resets above. A write whose header moved before the reset loses its remaining data beats and never reaches the expander. The host still sends those beats; they are dropped without setting ``host_error``.
      - ``+test=reset_core``, ``spa_host_if_tb``, ``spa_async_fifo_tb``
    * - ``emu_rst_n`` in mid-traffic
      - As in the table of resets above. A request still in the host request FIFO may be carried out or lost, and its answer is dropped either way.

@@ -117,6 +117,7 @@ The FIFO reopens once both sides are out of reset and the request and the answer
        The host side closes both FIFOs at the handshake, drops the response beats in flight, and sends ``TAGS_VOID`` when the response FIFO reopens.
        It keeps ``host_req_ready`` low until the host has taken ``TAGS_VOID``.
        For ``QUIET_CYCLES`` core cycles after the block leaves ``INIT`` nothing issues, and completions of the old session are dropped with their credits returned.
+       The ``tx_data`` lanes send zero from the transmit FIFO's reset handshake until it refills, then restart the schedule with ``EIEOS`` and ``SKP``, so the partner loses block lock.
    * - ``emu_rst_n``
      - host request and response FIFOs
      - The core side pulses ``req_flush``, and the engine drops a partial write.
@@ -179,6 +180,7 @@ Link credits and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``REQ`` and ``RWD`` counters clear while the link initialises, and add the partner's ``CREDIT`` messages.
+They are 16 bits wide and stop at 65,535, and the two ``CREDIT`` messages that one half of a flit can carry are added in 9 bits, so no grant of up to 65,535 credits is lost, however the partner splits it.
 A read and a write each use one credit of their class at issue.
 
 The host stream carries at most 8 GB/s, 125 lines per microsecond of read data, since a line takes two beats at 250 MHz.
@@ -187,6 +189,7 @@ A read answer takes five slots (1.25 flits), so the link can return 331 lines pe
 By Little's law the tracker sustains ``TRACKER_ENTRIES`` divided by the round trip, which is the expander's latency plus about 40 ns in the block and on the lanes.
 At 1.0 us of expander latency 128 entries give about 123 lines per microsecond, so the stream stays near its limit of 125, and 32 entries give about 31.
 The block is built with 32 entries (see Size), and the goal is at least 27.5 read lines per microsecond, a quarter of the 110 that the 128-entry plan was held to.
+At 128 and 160 entries the goal is at least 110 read lines per microsecond.
 The bench's workload run measures it with reads only, the expander answering each read after 0.9 to 1.1 us, and the host issuing and accepting at full rate.
 At the longest latency 32 entries give 32 / 1.14 us = 28.1, so the goal leaves the block about 60 ns of its own round trip; writes or hazards in the mix lower the rate, and the goal does not cover them.
 
@@ -367,7 +370,7 @@ Every crossing is one of four kinds: an asynchronous FIFO with Gray pointers, a 
      - two-stage synchronizer of a level
    * - ``QUIET_CYCLES``, ``CMP_CREDITS``
      - ``emu_clk``, ``core_clk``
-     - two-stage synchronizer, static: sampled only at link initialisation
+     - two-stage synchronizer of each bit, then a core copy loaded only from two successive samples that agree
    * - ``LINK_ERRORS`` request (``u_host.u_registers.link_errors_request``)
      - ``emu_clk``, ``core_clk``
      - two-stage synchronizer of a level, four-phase handshake
@@ -383,6 +386,12 @@ Every crossing is one of four kinds: an asynchronous FIFO with Gray pointers, a 
 
 Every Gray pointer bus must arrive with a bit-to-bit spread of 100 ps or less, and within 600 ps of launch at its first synchronizer flop.
 The constraints bound each crossing with ``set_max_delay -ignore_clock_latency`` of at most 600 ps and a hold false path.
+
+The 21 bits of ``QUIET_CYCLES`` and ``CMP_CREDITS`` change together at one ``emu_clk`` edge, but each bit's synchronizer can pass the change one core cycle before or after the others, so a sample of the synchronized bus can mix the old and the new value.
+The 600 ps bound is shorter than the 740.7 ps core period, so the bits reach their first stages within one core cycle of each other and a mixed sample lasts one cycle.
+The core therefore keeps its own copy of the bus and loads it only when the synchronized bus equals its value of the cycle before.
+A mixed sample differs from the old and from the new value, so it never equals a neighbour and is never loaded, and the copy holds the new value from four core cycles after the bits arrive.
+Link initialisation, the response decode and the transmit packer read only that copy.
 
 Memories
 --------
@@ -491,6 +500,8 @@ RTL freeze
 The RTL is frozen at commit 268a58d, which sets ``TRACKER_ENTRIES`` to 32 and is otherwise the RTL of the first freeze (commit e89aec5).
 The change after the first freeze has its reason in the 128-entry layout, whose placed count was 37 % above the planned size.
 From here an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
+Release 1.1 added ``LINK_ERRORS`` as a patch over the frozen RTL, built as an ECO on the 1.0 database.
+Release 1.2 takes that patch into the RTL itself with the mends of design review cases G1 and G2, and lays the block out again on the frozen outline; the synthesis area of cells and SRAMs rises by 72 um2 (28,229 um2 against 28,157 um2 for the frozen RTL in the same synthesis), 0.15 % of the core.
 
 .. list-table:: Frozen outline
    :header-rows: 1
