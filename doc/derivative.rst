@@ -1,4 +1,4 @@
-``kyoton_spa_128`` is the block of release 1.1, ``LINK_ERRORS`` included, at the planned 128 tracker entries, which keep the host stream full against the expander's 1 us.
+``kyoton_spa_128`` is the block of the 1.x line, ``LINK_ERRORS`` included, at the planned 128 tracker entries, which keep the host stream full against the expander's 1 us.
 It goes on a chip whose floorplan gives it a deeper strip: the PHY and its lane pitch to the south are the same, and the transactor fabric's boundary lies at the derivative's north edge.
 Clocks, modes, ports, port budgets, the constraints of each mode, the clock limits, the Gray bus limits, the SLVT cap and the IR limit are those of ``kyoton_spa``.
 The level is built beside the 1.x line, which keeps building and signing off from the same commit.
@@ -6,9 +6,9 @@ The level is built beside the 1.x line, which keeps building and signing off fro
 Sources
 ~~~~~~~
 
-The derivative is a layer over the 1.1 sources, and no frozen file changes:
+The derivative is a layer over the project's sources, and no file of the 1.x line changes:
 
-- ``scripts/derivative_sources.py`` copies the ECO's patched sources, applies the derivative's own patches (``derivative/*.patch``, none so far), and gives the top (``kyoton_spa.sv``) and the bench top a default of 128 entries, since sign-off elaborates the top with its default parameters and the bench may not override them. It also writes the design file, whose paths run from the project's root, as the ECO's does.
+- ``scripts/derivative_sources.py`` copies the project's sources (``rtl``, ``tb``, ``tests/unit`` and the design file), applies the derivative's own patches (``derivative/*.patch``, none so far), and gives the top (``kyoton_spa.sv``) and the bench top a default of 128 entries, since sign-off elaborates the top with its default parameters and the bench may not override them. It also writes the derivative's design file, whose paths run from the project's root.
 - ``flow/settings_128.tcl`` reads the frozen settings and overrides the outline, the regions, the clear boxes under the response SRAMs' channels, the spare cells and, through a procedure that the clock stages call after the frozen clock settings, the core clock trunk.
 - The stage scripts run as generated copies in the derivative's build folder, whose ``settings.tcl`` reads that file. The grid stage's copy also places the spare cells (``flow/spares.tcl``). ``derivative/flow/scan_ends.patch`` changes one copy: repair had rebuffered a synchronizer's scan output with a pair of inverters, which the frozen script follows only for buffers, and the first placement stopped there (``u_rst_sync_tx.stage1 carries its chain on 0 pins``). ``derivative/flow/scan_hold.patch`` has the scan hold stage repair the host request inputs in capture mode with 20 ps more margin, as the frozen stage does for the scan inputs in shift, since sign-off read them 20 ps under the repair's estimate.
 - ``signoff/kyoton_spa_128.toml`` is the ECO's configuration without its ``[frozen]`` table and ECO goals, on the derivative's files and the locked limits of ``kyoton_spa_128``.

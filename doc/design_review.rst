@@ -8,6 +8,7 @@ The change of unit order in the floorplan (the response group beside the deskew 
 The change to 32 tracker entries, the outline derived from it and the designed ``core_clk`` trunk with its scan branches were reviewed the same way, with only the requirements, the specification and the floorplan document; its cases are T1 to T10.
 The change request for release 1.1 (the ``LINK_ERRORS`` counters, built as an ECO on the routed 1.0 database) was reviewed once before it was filed, with cases L1 to L5, and twice more before it was built by readers who had only the requirements, the interface, the specification and the ECO plan, with cases E1 to E10.
 The change request for release 2.0 (the derivative ``kyoton_spa_128`` at 128 tracker entries, beside the 1.x line) was reviewed once before it was filed, with cases D1 to D5, and once more before the derivative was built by a reader who had only the requirements, the plan, the request, the specification and the floorplan notes, with cases B1 to B10.
+Three faults reported against release 1.1, each with a failing case, are G1 to G3; they were mended in release 1.2.
 Bench runs are named by their ``+test=`` argument, as listed in the verification plan, and run at the default 32 tracker entries unless a row says otherwise.
 
 .. list-table::
@@ -354,3 +355,18 @@ Bench runs are named by their ``+test=`` argument, as listed in the verification
      - minor
      - Sign-off judges the layout as ``kyoton_spa``; the hand-off comes from a copy read back from its DEF under the new name, and its GDS from the routed GDS with the top cell renamed.
      - chip-top read-back of the derivative's views
+   * - G1
+     - The partner grants 255 and then 1 ``REQ`` and ``RWD`` credit after a core reset, and eight reads never reach the lanes: the counts and the sum of two ``CREDIT`` messages of one flit were 8 bits, so 256 credits read as 0.
+     - serious
+     - Counts of 16 bits that stop at 65,535, and a 9-bit sum of the messages of one flit; the range is stated in the interface's Credits section.
+     - ``+test=min_credit`` (grants of 255 + 1 in two flits and 256 to 263 in one flit, credit returns held back)
+   * - G2
+     - ``QUIET_CYCLES`` goes from 3072 to 4096 while the link initialises; for one core cycle the synchronized bits read 0, the core leaves ``INIT`` in that cycle, skips the quiet time, and an old completion answers a new read.
+     - serious
+     - The core copy of both registers is loaded only from two successive synchronized samples that agree, and the crossing's 600 ps bound keeps a mixed sample to one cycle.
+     - ``spa_config_crossing_tb`` (bits forced into the synchronizer's first stage one cycle apart, 36 exits from ``INIT``)
+   * - G3
+     - The ECO read the shift and capture constraints over the functional ones, so the constant on ``scan_clk`` and the false hold paths into ``SI`` left no scan path for its test-mode hold repair.
+     - serious
+     - Shift replaces the functional mode and starts empty before its repair, and capture is read on top of shift, as in the flow's scan hold stage.
+     - the ECO's log on the 1.1 change (worst scan hop +5.9 ps at FF before the shift repair, 41 hold buffers); release 1.2 is a new run and uses the flow's scan hold stage

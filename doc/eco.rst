@@ -55,3 +55,16 @@ The commit that brought the patch (08b4f16) raised them to 2,000 and 4,000, afte
 Release 1.1 ended at 1,779 cells added and 3,992 nets rerouted, 8 nets under the raised target.
 
 The figures of each run are in the run record of the ECO.
+
+After release 1.1
+-----------------
+
+Release 1.2 is a new run of the flow, not an ECO, and ``make`` no longer includes the ECO's rules (``flow/eco.mk``).
+The ECO's patch, scripts and sign-off configuration stay in the tree as they ran, and they run at commit 50ef682, the release commit of 1.1, on the 1.0 database that ``make`` rebuilds there.
+
+Two changes have been made to them since.
+The hold repair of ``flow/eco.tcl`` in shift and capture read each test mode's constraints over the functional ones, and ``read_sdc`` adds to the constraints in force, so the functional constant on ``scan_clk`` and the false hold paths into ``SI`` left no scan path to repair.
+The shift mode now replaces the functional one and starts empty, and capture is read on top of it, as in the flow's scan hold stage.
+The log prints the worst hold paths into the scan inputs on new and changed nets before and after each repair.
+The three mends of release 1.2 were first tried as an ECO on the 1.0 database, which needed two changes to the plan (a changed register that the patched synthesis proves unneeded is kept with its old logic, and new registers behind a gate of the patched netlist that shares a name with one of the layout get a gate of their own); that ECO missed setup and left 129 gcells of overflow, so the release went to a new run and the plan was left as it ran for 1.1 (record: release 1.2).
+

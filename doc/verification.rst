@@ -153,8 +153,8 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - Six shared lines, 40% writes, newer requests to a line completed before older ones. Then a write held 400 ns and a read of its line, with 140 reads sent behind them at the full host rate, so the queue drains while the host still fills it. The burst runs five times, because an ordered set on the lanes delays arrivals wherever it falls. Prints ``FIGURE issue_per_cycle_after_stall``, the best of the five rates over the reads that find a free entry (``TRACKER_ENTRIES`` less one, at most 120), and fails below 0.88. Then the offer sweep: in each round a held write stalls a read of its line with a quarter of the tracker plus 4 reads queued behind (at most 24), and that write and 3 to 15 more held writes (7 in later rounds at 32 entries) complete one or two a flit while the queue drains, so lower entries retire in the cycles of issues. Reads held at the expander raise the start of each later round (by 2 entries at 32, 5 at 128), which gives ten rounds at 32 entries. Every request must get its own answer, and ``TRACKER_ENTRIES`` reads held at the expander must all issue at the end, and no more. Prints the hazard and tracker counts as figures and fails if any is zero.
      - R12, S1
    * - ``min_credit``
-     - The partner grants one ``REQ`` and one ``RWD`` credit and returns them 5 to 30 ns after each request.
-     - R1
+     - The partner grants one ``REQ`` and one ``RWD`` credit and returns them 5 to 30 ns after each request. Then two core resets with credit returns and completions held back: a grant of 255 and then 1 of each class in two flits, and two ``CREDIT`` messages in one flit adding to 256 to 263, after which 8 reads and 8 writes must reach the expander within 600 ns and be answered.
+     - R1, large grants
    * - ``write_burst``
      - 64 writes at the full host rate into an idle engine, read back, then reads with a CRC error on 40% of the flits that carry a read's last data slot.
      - R2
@@ -342,7 +342,7 @@ Saturation
 ~~~~~~~~~~
 
 Each flit from the partner is at most one event, a bad CRC or a good ``RETRY``, so 65,535 of each kind need about 131,000 flits, or 316 us at the lanes' rate, and no faster stimulus exists at the ports.
-The counters' unit bench ``spa_link_errors_tb`` saturates both halves and runs as an extra bench of the ECO configuration.
+The counters' unit bench ``spa_link_errors_tb`` saturates both halves and runs as an extra bench of the sign-off configuration.
 The mutant check draws its mutants in the flattened top, which the unit bench does not instantiate, so that bench catches none of them.
 
 A saturation phase at the ports was built into ``replay`` and passed on the RTL (patch of commit a4060a2: both halves taken past 0xFFFF by pairs of a bad flit and a ``RETRY``, exactly 0xFFF0_FFF0 on the way and 0xFFFF_FFFF at the end, 334 us simulated and 20.9 s of wall time).
@@ -480,20 +480,45 @@ Gate simulation was not run, so the time that the longer ``replay`` takes on the
    * - mutant check time
      - 555 s
 
+Credit grants and the configuration crossing
+--------------------------------------------
+
+After the minimum-credit phase, ``min_credit`` resets the core twice with completions and credit returns held back.
+The first time, the partner grants 255 and then 1 credit of each class in two successive flits.
+The second time, it grants two ``CREDIT`` messages in one flit, in slots 0 and 1 or 2 and 3, that add up to between 256 and 263.
+In both cases eight reads and eight writes must reach the expander within 600 ns and then be answered with the right data.
+The grant less 256 is smaller than the number of requests of each class, so a count or a per-flit sum that wraps at 256 stalls them at every seed.
+The first request must also come at least 100 ns after the whole grant was acknowledged, so that no request issued between the two grant flits hides the wrap.
+
+On the 8-bit counts and sum of release 1.1 the run fails at the default seed and seeds 1 to 3 (``grant of 255 + 1 in two flits: 0 of 16 requests reached the expander within 600 ns``, and 0 to 6 of 16 for the pair in one flit), and on the mended RTL it passes at the default seed and seeds 1 to 10, with every request at the expander 165 ns after the quiet time.
+Copies of the mended RTL with the 8-bit counts alone, the 8-bit sum alone or an 8-bit ``RWD`` count alone fail the first phase, the second phase and the writes of the first phase, each at the default seed and seeds 1 to 3.
+The two phases add about 1.6 us of simulated time to the run.
+Not covered: two ``CREDIT`` messages across the halves of a flit (slots 1 and 2) or more than two in one flit, the stop at 65,535, which the ports cannot reach in a run, and different grants of the two classes.
+
+``spa_config_crossing_tb`` tests the configuration crossing on the host interface joined to the transmit link.
+It changes ``QUIET_CYCLES`` and ``CMP_CREDITS`` while the link is in ``INIT``, either by a host write (3072 and 12 to 4096 and 3) or by an emu reset, and makes the new value reach the core with some bits one core cycle ahead of the others by forcing the synchronizer's first stage, which is the most skew that the crossing's 600 ps bound allows.
+The partner's ``INIT`` is moved over every core cycle from three before to five after the mixed cycle, with the falling bits first and the rising bits first, 36 exits in all.
+In every cycle, and at the exit, the core must hold exactly the old or exactly the new value of both registers, and the quiet counter must load that value.
+On the crossing of release 1.1 it fails 40 checks, among them ``link leaves INIT with QUIET_CYCLES 0 CMP_CREDITS 0, quiet_count loaded with 0``; on the mended crossing it passes, taking the old value at 24 exits and the new at 12.
+A copy that held the mixed sample for two core cycles, outside the bound, makes the mended crossing take 0 too, so the mend holds only while the bound holds, which the constraints and timing reports carry.
+The test forces the first stage rather than delaying a flop, tries two splits of the bits and one pair of values a change, checks ``CMP_CREDITS`` at the host interface's output rather than in the transmit packer, and names internal signals, so a rename breaks it.
+
+``spa_host_if_tb`` packs the value of a configuration write four bits below where the RTL reads it, and its reference reads the same bits, so it passes while its writes do not carry the values that it means; the top-level ``config`` run checks the registers at their true places.
+
 Full-rate derivative
 --------------------
 
 The derivative ``kyoton_spa_128`` runs the same bench at 128 entries.
-Its sources are the ECO's patched copy with a default of 128 in the top and in the bench top, so the bench's expectations that depend on the tracker size (``fill_tracker``, the workload's drain time, the hazard counts) follow the default, and its workload is unchanged.
-Against the 1.1 sources, the derivative's differ in those two defaults alone:
+Its sources are a copy of the project's sources with a default of 128 in the top and in the bench top, so the bench's expectations that depend on the tracker size (``fill_tracker``, the workload's drain time, the hazard counts) follow the default, and its workload is unchanged.
+Against the project's sources, the derivative's differ in those two defaults alone:
 
 .. code-block:: text
 
-   diff -r build/eco/src build/kyoton_spa_128/src
+   diff -r rtl build/kyoton_spa_128/src/rtl; diff -r tb build/kyoton_spa_128/src/tb
    rtl/kyoton_spa.sv:         parameter int TRACKER_ENTRIES = 32  ->  128
    tb/kyoton_spa_tb.sv:       parameter int TRACKER_ENTRIES = 32  ->  128
 
-The three bench changes of ``LINK_ERRORS`` above (the exact count at ``+seed=3``, a ``RETRY`` in the cycle of an expiry, losses of sync in the check's cycle) are in the ECO's bench, so both levels run them.
+The three bench changes of ``LINK_ERRORS`` above (the exact count at ``+seed=3``, a ``RETRY`` in the cycle of an expiry, losses of sync in the check's cycle) and the large grants of ``min_credit`` are in the project's bench, so both levels run them.
 The derivative's sign-off configuration runs the twelve runs of the design file, gate simulation, coverage and mutants on its own RTL and netlists, and CI runs its function, coverage and mutant checks (``make derivative-function``, ``derivative-coverage``, ``derivative-mutants``).
 
 On the derivative's first whole sign-off run the bench passed 26 of 26 items with 123.7 read lines per microsecond and 0.93 issues a cycle after a long stall (design review case R12), gate simulation 24 of 24, coverage 100 % of lines, and the mutant check 96.7 % of all mutants and 85 % in control, with the four survivors of the 1.x line (record: sign-off of the derivative, first run).
