@@ -65,8 +65,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # NORTH HOST STREAM
 set third [expr {$die_width / 3}]
 # The request pins stand over the request side, which holds the host request FIFO; spread over the
-# whole west third they sent 256 nets east to west through the SRAM channels.
-spread_pins [list host_req_valid host_req_ready host_req_sop {*}[bus host_req_data 0 255]] 2.0 [expr {$tracker_west - 2.0}] north
+# whole west third they sent 256 nets east to west through the SRAM channels. They end where the
+# request side of release 1.0 ended, less 2 um, and stay there while the regions follow the units'
+# areas, since the chip top wires to them.
+set request_pins_east 94.46563        ;# um, release 1.0's request side east edge (96.46563) less 2 um
+spread_pins [list host_req_valid host_req_ready host_req_sop {*}[bus host_req_data 0 255]] 2.0 $request_pins_east north
 # The response pins take the west part of the east third, over the response group's SRAMs.
 spread_pins [list host_rsp_valid host_rsp_ready host_rsp_sop {*}[bus host_rsp_hdr 0 15] {*}[bus host_rsp_data 0 255]] \
     [expr {2 * $third + 2.0}] [expr {$replay_start - 2.0}] north
