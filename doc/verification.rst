@@ -153,7 +153,7 @@ The runs are short except ``workload``, which measures over 10 us of steady traf
      - Six shared lines, 40% writes, newer requests to a line completed before older ones. Then a write held 400 ns and a read of its line, with 140 reads sent behind them at the full host rate, so the queue drains while the host still fills it. The burst runs five times, because an ordered set on the lanes delays arrivals wherever it falls. Prints ``FIGURE issue_per_cycle_after_stall``, the best of the five rates over the reads that find a free entry (``TRACKER_ENTRIES`` less one, at most 120), and fails below 0.88. Then the offer sweep: in each round a held write stalls a read of its line with a quarter of the tracker plus 4 reads queued behind (at most 24), and that write and 3 to 15 more held writes (7 in later rounds at 32 entries) complete one or two a flit while the queue drains, so lower entries retire in the cycles of issues. Reads held at the expander raise the start of each later round (by 2 entries at 32, 5 at 128), which gives ten rounds at 32 entries. Every request must get its own answer, and ``TRACKER_ENTRIES`` reads held at the expander must all issue at the end, and no more. Prints the hazard and tracker counts as figures and fails if any is zero.
      - R12, S1
    * - ``min_credit``
-     - The partner grants one ``REQ`` and one ``RWD`` credit and returns them 5 to 30 ns after each request. Then two core resets with credit returns and completions held back: a grant of 255 and then 1 of each class in two flits, and two ``CREDIT`` messages in one flit adding to 256 to 263, after which 8 reads and 8 writes must reach the expander within 600 ns and be answered.
+     - The partner grants one ``REQ`` and one ``RWD`` credit and returns them 5 to 30 ns after each request. Then two core resets with credit returns and completions held back: a grant of 255 and then 1 of each class in two flits, two ``CREDIT`` messages in one flit adding to 256 to 263, and 4096 to 4103 in seventeen messages four to a flit, after each of which 8 reads and 8 writes must reach the expander within 600 ns and be answered.
      - R1, large grants
    * - ``write_burst``
      - 64 writes at the full host rate into an idle engine, read back, then reads with a CRC error on 40% of the flits that carry a read's last data slot.
@@ -489,11 +489,12 @@ The second time, it grants two ``CREDIT`` messages in one flit, in slots 0 and 1
 In both cases eight reads and eight writes must reach the expander within 600 ns and then be answered with the right data.
 The grant less 256 is smaller than the number of requests of each class, so a count or a per-flit sum that wraps at 256 stalls them at every seed.
 The first request must also come at least 100 ns after the whole grant was acknowledged, so that no request issued between the two grant flits hides the wrap.
+A third core reset brings a grant of 4096 to 4103 credits of each class in seventeen ``CREDIT`` messages, four to a flit, so that bit 12 of each count is carried: the mutant check's draw of bit 12 of the ``REQ`` sum stuck at 0 survived the first two phases, and copies of the RTL with bit 12 of the ``REQ`` or the ``RWD`` sum stuck at 0 fail this phase at the default seed and seeds 1 to 5 (1 and 9 of 16 requests at the expander), while the RTL passes at those seeds.
 
 On the 8-bit counts and sum of release 1.1 the run fails at the default seed and seeds 1 to 3 (``grant of 255 + 1 in two flits: 0 of 16 requests reached the expander within 600 ns``, and 0 to 6 of 16 for the pair in one flit), and on the mended RTL it passes at the default seed and seeds 1 to 10, with every request at the expander 165 ns after the quiet time.
 Copies of the mended RTL with the 8-bit counts alone, the 8-bit sum alone or an 8-bit ``RWD`` count alone fail the first phase, the second phase and the writes of the first phase, each at the default seed and seeds 1 to 3.
-The two phases add about 1.6 us of simulated time to the run.
-Not covered: two ``CREDIT`` messages across the halves of a flit (slots 1 and 2) or more than two in one flit, the stop at 65,535, which the ports cannot reach in a run, and different grants of the two classes.
+The three phases add about 2.4 us of simulated time to the run.
+Not covered: two ``CREDIT`` messages across the halves of a flit (slots 1 and 2), bits 9 to 11 and 13 to 15 of the counts, the stop at 65,535, and different grants of the two classes; a stuck bit among those would survive.
 
 ``spa_config_crossing_tb`` tests the configuration crossing on the host interface joined to the transmit link.
 It changes ``QUIET_CYCLES`` and ``CMP_CREDITS`` while the link is in ``INIT``, either by a host write (3072 and 12 to 4096 and 3) or by an emu reset, and makes the new value reach the core with some bits one core cycle ahead of the others by forcing the synchronizer's first stage, which is the most skew that the crossing's 600 ps bound allows.

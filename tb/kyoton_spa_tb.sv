@@ -912,13 +912,22 @@ module kyoton_spa_tb #(
     partner.grant_slot = 2 * rng_below(2);
     large_grant($sformatf("%0d + %0d in slots %0d and %0d of one flit", first, total - first,
                           partner.grant_slot, partner.grant_slot + 1));
+
+    // GRANT OF 4096 OR MORE
+    total = rng_range(4096, 4095 + LARGE_GRANT_REQUESTS);
+    partner.grant_parts = {};
+    for (int left = total; left > 0; left -= 255)
+      partner.grant_parts.push_back(left < 255 ? left : 255);
+    partner.grant_per_flit = 4;
+    partner.grant_slot = 0;
+    large_grant($sformatf("%0d in %0d messages, four a flit", total, partner.grant_parts.size()));
   endtask
 
   // After a core reset the partner grants 256 or more credits of each class, and with completions
   // and credit returns held back every read and write must reach the expander. The grant less 256
-  // is below the requests of each class, so a count that wraps at 256 stalls some of them. A
-  // request that issued between two grant flits would hide the wrap, so the first one must come
-  // well after the block has acknowledged the whole grant.
+  // (or 4096) is below the requests of each class, so a count that loses bit 8 (or bit 12) stalls
+  // some of them. A request that issued between two grant flits would hide the loss, so the first
+  // one must come well after the block has acknowledged the whole grant.
   task automatic large_grant(string what);
     int session = partner.session;
     int expected;
