@@ -42,6 +42,8 @@ check-equivalence: $(EQUIVALENCE_NETLIST)
 
 # The check must reject a netlist with one gate changed, by its verdict (exit 1).
 check-equivalence-bad: $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_BAD_EDIT)
+	@if sed -f $(EQUIVALENCE_BAD_EDIT) $(EQUIVALENCE_NETLIST) | cmp -s - $(EQUIVALENCE_NETLIST); then \
+	    echo "$(EQUIVALENCE_BAD_EDIT) left $(EQUIVALENCE_NETLIST) as it was"; false; fi
 	$(call prove_equal,$(EQUIVALENCE_BAD_DIR),$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_BAD_EDIT))
 	@grep -i "verdict" $(EQUIVALENCE_BAD_DIR)/eqcheck.log | tail -1
 	@status=$$(cat $(EQUIVALENCE_BAD_DIR)/exit_status); \
