@@ -58,3 +58,8 @@ run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
 2026-12-24-derivative-floorplan run 10 (branch stage at half a stage of lead),routed,+72.4,0.0,+10.3,0 gcells,0,20149
 2026-12-24-derivative-signoff run 10 whole sign-off (working build),sign-off FAIL (hold capture FF; record),+85.2,0.0,-3.6 (capture FF),0 gcells,0,20149
 2026-12-24-derivative-signoff run 11 (commit 418a4fe; capture hold of host inputs),sign-off slack only PASS,+85.2,0.0,+1.0 (capture FF),0 gcells,0,
+2026-12-24-release-1-2 ECO of the mends on the 1.0 database (working build; not landed),routed,-36.4,-43.5,,129 gcells,0,
+2026-12-24-release-1-2 ECO with padded new cells (working build; not landed),route (final stage stopped),,,,133 gcells,362,
+2026-12-24-release-1-2 new run (working build; 14 request pins one track off),sign-off slack only PASS,+54.1,0.0,+9.9 (FF),8 gcells,0,16345
+2026-12-24-release-1-2 whole run (commit 152434e; 14 request pins one track off),sign-off PASS,+54.1,0.0,+9.9 (FF),8 gcells,0,16345
+2026-12-24-release-1-2 whole run (commit 885ab03 release 1.2),sign-off PASS,+35.8,0.0,+4.4 (capture FF),4 gcells,0,16437
