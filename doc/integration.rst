@@ -4,10 +4,10 @@ Integration notes
 Kyoton-SPA is the CXL.mem speed adapter between the emulated host on the transactor fabric and one x8 memory expander link of the PHY.
 It is delivered as one hard block, ``kyoton_spa``, and the chip carries two copies, one per expander port.
 Each copy is a 6:1 strip on the die edge, with its lane pins facing the PHY to the south and its host pins facing the transactor fabric to the north.
-Release 1.1 is release 1.0 with the read-only register ``LINK_ERRORS``, added as an ECO on the routed database, so its ports, pins, outline and LEF are those of release 1.0. It passed every check of the sign-off command, with one target still open, the global route overflow, as the README and the release notes say.
+Release 1.2 is release 1.1, with the read-only register ``LINK_ERRORS``, and two faults mended, laid out by a new run of the flow; its ports, pins, outline and LEF are those of release 1.0, and its timing models and SPEF are new. It passed every check of the sign-off command, with one target still open, the global route overflow, as the README and the release notes say.
 
 The block is built with 32 tracker entries on a die of 544.32 x 90.72 um.
-The pin table, the outline's figures and the clock arrivals of the port budgets are generated from a routed layout and its hand-off by ``make integration-notes`` (``make integration-notes LAYOUT_FROM=build/eco`` for the layout of another folder), and the measured figures at the end come from the release run that the release notes name.
+The pin table, the outline's figures and the clock arrivals of the port budgets are generated from a routed layout and its hand-off by ``make integration-notes``, and the measured figures at the end come from the release run that the release notes name.
 
 Placement
 ---------
@@ -203,8 +203,8 @@ The release notes list the files of the release.
 
 The views have been read back at a small chip top with two copies, in a fresh session for each mode and corner (``make check-chip-top``), and each mode's constraints have been read alone on the netlist and SPEF.
 The record of the hand-off read-back gives the results.
-With the budgets placed as above, no port group of either copy reads more than 0.58 ps better than the block's own timing, in func and shift at SS and FF, and ``make check-chip-top`` fails any group that reads more than 2 ps better.
-The outputs read 1.6 to 23.6 ps worse than in the block, which takes credit for the clock path that the launching register shares with its reference register, and a timing model cannot carry that credit.
+With the budgets placed as above, no port group of either copy reads more than 0.59 ps better than the block's own timing, in func and shift at SS and FF, and ``make check-chip-top`` fails any group that reads more than 2 ps better.
+With the views of release 1.1 the outputs read 1.6 to 23.6 ps worse than in the block, which takes credit for the clock path that the launching register shares with its reference register, and a timing model cannot carry that credit.
 The record of the timing models that read better than the block gives the figures.
 
 Measured figures
@@ -217,37 +217,37 @@ Measured figures
      - value
      - source
    * - ``core_clk`` insertion, latest arrival
-     - 302.3 to 346.4 ps, skew 44.1 ps
-     - ``make eco-check-clocks``, SS, release run of commit 50ef682
+     - 309.6 to 354.5 ps, skew 44.8 ps
+     - ``make check-clocks``, SS, release run of commit 885ab03
    * - ``emu_clk`` insertion, latest arrival
-     - 273.4 to 298.8 ps, skew 25.3 ps
+     - 270.1 to 283.6 ps, skew 13.4 ps
      - same
    * - ``tx_clk`` insertion, latest arrival
-     - 226.1 to 244.4 ps, skew 18.3 ps
+     - 248.4 to 267.5 ps, skew 19.1 ps
      - same
    * - ``rx_clk0`` to ``rx_clk7`` insertion, latest arrival
-     - 142.8 to 158.2 ps, skew 10.0 ps at most
+     - 141.1 to 171.6 ps, skew 9.7 ps at most
      - same
    * - ``scan_clk`` insertion in shift and capture, latest arrival
-     - 314.9 to 371.8 ps, skew 57.0 ps
+     - 318.2 to 371.1 ps, skew 52.9 ps
      - same
    * - static IR drop of the block
      - 1.53 % (10.7 mV) on VDD
-     - sign-off, release run of commit 50ef682
+     - sign-off, release run of commit 885ab03
    * - static IR drop left to the chip's grid
      - 1.47 % on VDD
      - 3 % less the block's drop
    * - power, workload
-     - 292.5 mW, 253.1 mW of it in the SRAMs (estimate)
-     - sign-off, release run of commit 50ef682
+     - 292.6 mW, 253.1 mW of it in the SRAMs (estimate)
+     - sign-off, release run of commit 885ab03
    * - scan chains
-     - 16 of 1,718 flops
-     - ``make eco-check-scan``, release run of commit 50ef682
+     - 16 of 1,721 to 1,722 flops
+     - ``make check-scan``, release run of commit 885ab03
    * - chip-top read-back, worst port slack
-     - setup +153.3 ps (transmit lanes, SS), hold +3.9 ps (host requests, FF)
-     - ``make check-chip-top LAYOUT_FROM=build/eco``, views of the release run of commit 50ef682
+     - setup +178.8 ps (transmit lanes, SS), hold +5.2 ps (scan inputs, shift, SS)
+     - ``make check-chip-top``, views of the release run of commit 885ab03
    * - models against the block's own port timing
-     - at most 0.58 ps better (tolerance 2 ps); 64.5 ps better with the views of release 1.0
+     - at most 0.59 ps better (tolerance 2 ps); 64.5 ps better with the views of release 1.0
      - same
 
 The latest arrivals are at SS with the late derate and the port's BUFx4 driver.
