@@ -101,7 +101,7 @@ Figures are from the derivative's sign-off run on run 10 and, where marked, from
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs, side by side where they are independent, with a tally at the end (the test command; both levels' flows run through detailed routing and the GDS); the CI of commit 9e06f5b, with the ECO and the derivative, passed on this machine in 56 min 2 s |
+| `make test` | the checks that CI runs, side by side where they are independent, with a tally at the end (the test command; both levels' flows run through detailed routing and the GDS); the CI of commit 9e06f5b, with the ECO and the derivative, passed on this machine in 56 min 2 s, and a clean-checkout trial of commit 0894667 with an empty environment, without the ECO's rows, passed all 42 checks in 32 min 13 s while the release bars shared the machine |
 | `make` | the flow from synthesis to the routed GDS, the pictures and the hand-off views in `build/flow/handoff/` (GDS, LEF, netlist, SPEF and timing models at SS and FF, constraints of each mode, each read back alone, and a manifest of checksums), of which the views take about five minutes |
 | `make check-chip-top` | two blocks at a small chip top, read from the hand-off's LEF and timing models at SS and FF and timed against the port budgets, and held to the block's own timing of its ports within 2 ps (outside CI, about half a minute); `check-chip-top-bad` and `check-chip-top-model-bad` show it rejecting a top without budgets and a model that reads faster |
 | `make views LAYOUT_FROM=folder` | the hand-off views of a routed layout in another folder (`final.odb`, `final.def`, `final.gds`), taken as it stands and written into its `handoff/` without running the flow; `check-chip-top`, `check-handoff-sdc-bad`, `check-clocks`, `check-clocks-bad` and `release-notes` take the same variable |
