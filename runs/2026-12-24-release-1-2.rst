@@ -201,9 +201,9 @@ Its flow (``make derivative-flow-ci``) and ``make derivative-checks`` in the wor
 The overflow is listed for the derivative, whose floorplan and sign-off are deferred.
 Its function, coverage and mutant checks (``make derivative-function``, ``derivative-coverage``, ``derivative-mutants``) and its early check passed: 26 of 26 bench items with 123.7 read lines per microsecond, 100 % of lines, 96.7 % of mutants.
 
-What was not run
-----------------
+CI, and what was not run
+------------------------
 
 - A CI trial (``.ci/run`` with an empty environment) on a clean clone of commit 0894667, while the release bars shared the machine, passed all 42 checks in 32 min 13 s; it is the only run of the CI rows on a clean checkout of the new tree.
-- Gate simulation of the new bench phases at 128 entries.
-- The ECO of the mends was not taken to sign-off.
+- Not run: gate simulation of the new bench phases at 128 entries.
+- Not run: sign-off of the ECO of the mends, which was left for the new run.
